@@ -1,0 +1,686 @@
+Channelizer design
+==================
+
+The channelizer splits four real IF beams into 32 sub-bands each, moves contiguous groups of sub-bands
+between beams in a sub-band switch, and rebuilds four output beams. It is built in IHP SG13G2 and runs on
+one clock, ``clk``, at 137.5 MHz (7.2727 ns), which is twice the beam sample rate. It has about 84,000
+placed cells and 12 two-port 256x32 SRAMs.
+
+The design has two levels. The partition ``beam_port`` (about 18,000 cells, two SRAMs) handles one beam.
+It is hardened once and placed four times. The top, ``channelizer`` (about 12,000 cells besides the
+partitions, four SRAMs), holds the sub-band switch in a spine column east of the partitions and places the
+four instances.
+
+============== ===== ============ ===========
+instance       beam  place        orientation
+============== ===== ============ ===========
+``u_beam_nw``  0     north-west   R0
+``u_beam_ne``  1     north-east   R0
+``u_beam_sw``  2     south-west   MX
+``u_beam_se``  3     south-east   MX
+============== ===== ============ ===========
+
+The cell counts are estimates until the first synthesis of each level.
+
+Partition ``beam_port``
+-----------------------
+
+Each partition takes one beam at one 12-bit sample every second clock, splits it into 16-bit sub-band
+samples for the switch, and rebuilds one output beam from the switched sub-bands that it receives. Analysis
+and synthesis share one DCT-IV core.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - unit
+     - instance
+     - function
+   * - ``ingress``
+     - ``u_ingress``
+     - beam input register, elastic buffer, control-word forwarding queue
+   * - ``analysis_window``
+     - ``u_analysis_window``
+     - ELT analysis butterflies, with the overlap state in SRAM A
+   * - ``dct4_core``
+     - ``u_dct4_core``
+     - 32-point DCT-IV with ``MULTIPLIERS`` pipelined multipliers, working set in registers
+   * - ``core_sequencer``
+     - ``u_core_sequencer``
+     - per-block schedule of the core, of the SRAM ports and of the streams
+   * - ``synthesis_window``
+     - ``u_synthesis_window``
+     - ELT synthesis butterflies and overlap-add, with the state in SRAM B
+   * - ``subband_tx``, ``subband_rx``
+     - ``u_subband_tx``, ``u_subband_rx``
+     - sub-band bus registers at the pins
+   * - ``egress``
+     - ``u_egress``
+     - beam output register and status word insertion
+   * - ``feedthrough``
+     - ``u_feedthrough``
+     - buffers for the buses of the west instance, no registers
+   * - ``sram_2p_256x32``
+     - ``u_sram_analysis``, ``u_sram_synthesis``
+     - SRAM A and SRAM B
+
+Top ``channelizer``
+-------------------
+
+The top holds the sub-band switch. Each bank stores one input beam as sub-bands, and the crossbar reads the
+banks under a schedule that gives each output a different bank in each sample slot. The schedule and
+routing tables are loaded by configuration packets on the ingress streams and take effect at a frame
+boundary.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 28 50
+
+   * - unit
+     - instance
+     - function
+   * - ``ingress_station``
+     - ``u_ingress_station``
+     - one register stage for each ingress beam stream at the east edge
+   * - ``egress_station``
+     - ``u_egress_station``
+     - one register stage for each egress beam stream at the east edge
+   * - ``bank_writer``
+     - ``u_bank_writer_0`` to ``u_bank_writer_3``
+     - receive register at the west edge of the spine, write staging at the bank
+   * - ``sram_2p_256x32``
+     - ``u_bank_0`` to ``u_bank_3``
+     - sub-band banks, port A writes and port B reads
+   * - ``config_parser``
+     - ``u_config_parser_0`` to ``u_config_parser_3``
+     - packet assembly, check and validation for one ingress stream
+   * - ``config_tables``
+     - ``u_config_tables``
+     - shadow and active schedule and routing tables, commit at the frame boundary
+   * - ``read_sequencer``
+     - ``u_read_sequencer_0`` to ``u_read_sequencer_3``
+     - source bank, address, half, guard and sign for one output
+   * - ``crossbar``
+     - ``u_crossbar``
+     - 4x4 selection of read data, output register and launch register
+   * - ``reset_sync``
+     - ``u_reset_sync``
+     - two-stage reset synchronizer with asynchronous assertion
+   * - ``clock_gate``
+     - one for each gated register group
+     - wrapper for the gating cell ``sg13g2_slgcp_1`` of the kit
+
+Streams and timebase
+--------------------
+
+All registers of both levels leave reset on the same clock edge. The top synchronizes ``rst_n`` once, each
+partition registers its ``rst_n`` pin once more, and the spine takes its reset through a matching register.
+A slot generator in each unit that needs the timebase adds ``MULTIPLIERS`` to a 4-bit phase in each cycle
+and opens a sample slot when the phase wraps. The other cycles are control slots. A block is 32 sample
+slots and a frame is 8 blocks, and the units count slots rather than clocks.
+
+A beam stream has 14 bits (``valid``, ``control`` and 12 data bits) and a sub-band stream has 19 bits
+(``valid``, ``control``, ``frame`` and 16 data bits). Ingress does not depend on the timebase phase. Samples
+pass through a small elastic buffer that the sample slots empty, and control words enter a forwarding queue
+that the control slots empty. Configuration packets travel as ingress control words. Downstream, the switch
+sends one status word per frame, which the partition forwards to its egress stream.
+
+You will find the cycle-exact rules for the release edge, the slots, the elastic buffer, the streams and the
+status word in the Channelizer interface document, sections Clock, reset and timebase, Beam streams,
+Sub-band streams and Status word.
+
+Signal processing
+-----------------
+
+The analysis is an extended lapped transform (ELT) with M = 32 sub-bands and overlap factor K = 2, so each
+basis function is 128 samples long. The transform and its window follow H. S. Malvar, "Signal Processing
+with Lapped Transforms", Artech House, 1992. The analysis folds four input blocks into 32 values with
+windowing butterflies and applies a 32-point DCT-IV. The synthesis is the transpose, a DCT-IV followed by
+windowing butterflies with overlap-add. The DCT-IV is computed through a 16-point complex FFT with a
+pre-twiddle and a post-twiddle, and one core serves both directions once each per block. The exact integer
+arithmetic, with each rounding and saturation, is given in the Channelizer interface document, section
+Signal processing, and the reference model reproduces it bit for bit.
+
+The word widths are 12 bits at the input, 16 bits for sub-band samples and 12 bits at the output. Sub-band
+samples saturate symmetrically to plus and minus 32767, so the negation in the switch cannot overflow. For
+any input, the values that the core stores stay within 92,651 in magnitude, inside the 18-bit range, and a
+butterfly sum before its halving stays within 171,198, which needs 19 bits.
+
+With the switch passing each beam straight through, an egress sample differs from the input sample 384
+slots earlier by at most 10 LSB, provided no sub-band sample saturates. The bound is the sum of two worst
+cases. Each rounding error lies in an interval set by its step (a halving addition, for example, can only
+round up by half a unit), and these intervals, weighted by the gains of their paths to the output, add up to
+at most 10.65 LSB. The quantized window and twiddles add at most 0.31 LSB at full-scale input. The error is
+an integer, so the bound is 10 LSB. Over 5.7 million samples of random, full-scale, sine, step and ramp
+input the largest error seen by the reference model's check is 3 LSB.
+
+The analysis scales sub-band samples to twice the orthonormal transform of the input. The largest gain from
+a sine to a sub-band sample is then 11.3, so no sine within the 12-bit input range saturates a sub-band.
+Only an input shaped to match one basis function saturates, and the bound then does not apply. Four times
+the orthonormal transform would halve the rounding error, but every sine above -3 dBFS would then saturate.
+
+Sizing parameter ``MULTIPLIERS``
+--------------------------------
+
+``MULTIPLIERS`` is the number of multipliers in the DCT-IV core and the parameter that moves the size most.
+The plan is 8 and the accepted range is 4 to 8. It is a parameter of ``beam_port`` with a default of 8,
+which the top does not override. The slot generator gives a beam rate of exactly 137.5 MHz times
+``MULTIPLIERS``/16.
+
+=============== ========================= ====================== ============
+``MULTIPLIERS`` sample slots              block period (clocks)  beam rate
+=============== ========================= ====================== ============
+8               odd cycles                64                     68.750 Msps
+7               7 in 16 cycles            73.14 on average       60.156 Msps
+6               6 in 16 cycles            85.33 on average       51.563 Msps
+5               5 in 16 cycles            102.4 on average       42.969 Msps
+4               one in four cycles        128                    34.375 Msps
+=============== ========================= ====================== ============
+
+The core schedule is set per block of 32 slots, so its work fits at each accepted count. A DCT-IV pass takes
+48 complex products (16 in the pre-twiddle, 8 in each of the first two FFT stages and 16 in the
+post-twiddle), because the last two FFT stages multiply only by 1 and -j and use additions. Two passes per
+block need 384 real 18x18 products. A block lasts 512/``MULTIPLIERS`` clocks, so the core offers 512
+multiplier cycles per block at any count and is 75% busy. The window butterflies have their own multipliers,
+sized for the full rate. Each direction takes 128 products per block, which needs at least two multipliers
+in each direction at 64 clocks per block.
+
+Memories
+--------
+
+The 12 SRAMs are ``RM_IHPSG13_2P_256x32_c2_bm_bist`` (702.83 um by 136.97 um) behind the wrapper
+``sram_2p_256x32``, with ``A_DLY`` and ``B_DLY`` tied to 1 and the BIST inputs tied off. Read data is
+registered at the macro pins with no logic in between, because the clock-to-output time is about 5.3 ns at
+the slow corner. No word is read on one port while the other port writes it, and the simulation model of
+the wrapper asserts this while the port is enabled.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 60
+
+   * - instance
+     - level
+     - contents
+   * - ``u_sram_analysis`` (SRAM A)
+     - partition
+     - analysis overlap state and the transform reorder buffer
+   * - ``u_sram_synthesis`` (SRAM B)
+     - partition
+     - synthesis overlap-add state
+   * - ``u_bank_0`` to ``u_bank_3``
+     - top
+     - sub-bands of input beam b for two frames of eight blocks
+
+SRAM contents survive a reset. Each unit counts the blocks written since reset and reads older state as
+zero, so the output after any reset matches a design started from zero state. The address maps of SRAM A
+and SRAM B follow the schedule of the core sequencer and are defined with its RTL.
+
+Each bank is written on port A and read on port B. A word holds two sub-bands of one block, and each sample
+is written alone into its half with the bit mask, so no sample waits for its partner.
+
+=========== ===============================================
+bank bits   contents
+=========== ===============================================
+address 7   page, the parity of the frame number
+address 6:4 block number within the frame
+address 3:0 pair p
+data 15:0   sub-band 2p
+data 31:16  sub-band 2p+1
+=========== ===============================================
+
+The read side runs two blocks (64 slots) behind the write side. Block m of a page is then read after its
+last write and well before the next write to the same word, 16 blocks later, so no bank word is read and
+written in the same cycle.
+
+Bus plan
+--------
+
+The wide buses run between the spine and the east edges of the partitions. Transport between the spine and
+any partition takes one cycle with no station on the way, so the feedthroughs in the east instances are
+buffers only. Each count below is the number of clock edges from the first register named to the last, and
+the four buses of a kind have the same count whatever their length.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 48 14 10 10
+
+   * - bus
+     - path
+     - stations
+     - cycles
+     - limit
+   * - sub-band upstream
+     - partition output register, spine receive register, write staging, bank write
+     - none
+     - 3
+     - 5
+   * - sub-band downstream
+     - bank read address, read data register, crossbar register, launch register, partition input register
+     - none
+     - 4
+     - 6
+   * - beam ingress
+     - ``u_ingress_station``, partition input register
+     - ``u_ingress_station``
+     - 1
+     - none
+   * - beam egress
+     - partition output register, ``u_egress_station``
+     - ``u_egress_station``
+     - 1
+     - none
+
+The two spare cycles on each sub-band bus are kept in reserve. They can only be spent on all four buses of a
+kind together, because the latency must be identical for the four instances and must hold from the far west
+corner.
+
+Length and layers in the table below are taken from the first routed run of the top, and the flat slack from
+the flat timing run on that database with the extracted parasitics of both levels. Both runs are recorded in
+runs/, with the source of each figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 14 24 12 12 12
+
+   * - bus
+     - beam
+     - partition
+     - route
+     - length (um)
+     - layers
+     - flat slack (ns)
+   * - sub-band upstream
+     - 0
+     - ``u_beam_nw``
+     - feedthrough of ``u_beam_ne``
+     -
+     -
+     -
+   * - sub-band upstream
+     - 1
+     - ``u_beam_ne``
+     - direct
+     -
+     -
+     -
+   * - sub-band upstream
+     - 2
+     - ``u_beam_sw``
+     - feedthrough of ``u_beam_se``
+     -
+     -
+     -
+   * - sub-band upstream
+     - 3
+     - ``u_beam_se``
+     - direct
+     -
+     -
+     -
+   * - sub-band downstream
+     - 0
+     - ``u_beam_nw``
+     - feedthrough of ``u_beam_ne``
+     -
+     -
+     -
+   * - sub-band downstream
+     - 1
+     - ``u_beam_ne``
+     - direct
+     -
+     -
+     -
+   * - sub-band downstream
+     - 2
+     - ``u_beam_sw``
+     - feedthrough of ``u_beam_se``
+     -
+     -
+     -
+   * - sub-band downstream
+     - 3
+     - ``u_beam_se``
+     - direct
+     -
+     -
+     -
+   * - beam ingress
+     - 0
+     - ``u_beam_nw``
+     - corridor, feedthrough of ``u_beam_ne``
+     -
+     -
+     -
+   * - beam ingress
+     - 1
+     - ``u_beam_ne``
+     - corridor
+     -
+     -
+     -
+   * - beam ingress
+     - 2
+     - ``u_beam_sw``
+     - corridor, feedthrough of ``u_beam_se``
+     -
+     -
+     -
+   * - beam ingress
+     - 3
+     - ``u_beam_se``
+     - corridor
+     -
+     -
+     -
+   * - beam egress
+     - 0
+     - ``u_beam_nw``
+     - corridor, feedthrough of ``u_beam_ne``
+     -
+     -
+     -
+   * - beam egress
+     - 1
+     - ``u_beam_ne``
+     - corridor
+     -
+     -
+     -
+   * - beam egress
+     - 2
+     - ``u_beam_sw``
+     - corridor, feedthrough of ``u_beam_se``
+     -
+     -
+     -
+   * - beam egress
+     - 3
+     - ``u_beam_se``
+     - corridor
+     -
+     -
+     -
+
+Floorplan
+---------
+
+The partitions sit in a 2x2 grid west of the spine, and the converter-interface block of the chip abuts the
+east edge of the subsystem. The south pair is mirrored about the horizontal axis. The top routes no signal
+over a partition, because Metal5 and TopMetal1 there carry the partition grid. Signals use Metal1 to Metal5
+at both levels.
+
+::
+
+    west boundary                                                  east edge
+    +---+-------------+---+-------------+----+-----------------------+
+    |   |             |   |             |    |  bank 0               |
+    |   |  u_beam_nw  |   |  u_beam_ne  |    |  bank 1               |
+    |   |  R0         |   |  R0         |    |                       |
+    | T +-------------+ C +-------------+ S  |  crossbar and tables  |
+    |   |        middle channel         |    |                       |
+    |   +-------------+   +-------------+    |                       |
+    |   |  u_beam_sw  |   |  u_beam_se  |    |  bank 2               |
+    |   |  MX         |   |  MX         |    |  bank 3               |
+    +---+-------------+---+-------------+----+-----------------------+
+
+    T  tie strip
+    C  channel between the west and the east instances
+    S  side channel of the spine
+
+Partition
+~~~~~~~~~
+
+The partition is square, at 52% starting utilization counted as synthesized cells and SRAMs over the core
+area. With the two SRAMs at 96,266.6 um\ :sup:`2` each, the core side is
+
+.. math::
+
+   S = \sqrt{\frac{A_\mathrm{cells} + 192{,}533\ \mathrm{um}^2}{0.52}}
+
+where the cell area :math:`A_\mathrm{cells}` is taken from the first synthesis of the partition. S is
+rounded up to whole rows of 3.78 um and whole sites of 0.48 um, and the outline adds the core margin of the
+floorplan settings on each side. The estimate of about 1,000 um corresponds to 327,000 um\ :sup:`2` of
+cells, about 18 um\ :sup:`2` per cell at 18,000 cells.
+
+In the frame of the partition, SRAM A lies along the north edge in R0 with its pins facing south, and SRAM
+B lies along the south edge in MX with its pins facing north. Both sit against the west edge, so each SRAM
+strip takes 702.83 um of the side and blocks Metal1 to Metal4 over a height of 136.97 um. The analysis logic
+is placed under SRAM A, the synthesis logic over SRAM B, and the core between them near the east edge. The
+feedthroughs run on Metal3 and Metal5 through the middle band, parallel to the SRAM strips, and do not cross
+an SRAM.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 60 18
+
+   * - edge
+     - pins
+     - count
+   * - east, middle band
+     - ``beam_in_*``, ``beam_out_*``, ``subband_in_*``, ``subband_out_*`` and the east ends ``thru_*_east``
+     - 132
+   * - west, middle band
+     - the west ends ``thru_*_west``
+     - 66
+   * - south, near the east corner
+     - ``clk``, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in[3:0]``, ``scan_out[3:0]``
+     - 12
+
+The east-edge pins follow the order of the spine. Each bus pin of the partition sits next to the
+feedthrough pin of the same bit, and each west end sits at the height of its east end. The pairs are
+``beam_in_*`` with ``thru_beam_in_east``, ``beam_out_*`` with ``thru_beam_out_east``, ``subband_in_*`` with
+``thru_subband_in_east`` and ``subband_out_*`` with ``thru_subband_out_east``, bit by bit in the order
+given in the Channelizer interface document, section Partition ``beam_port`` (``{valid, control, data}``
+for a beam bus and ``{valid, control, frame, data}`` for a sub-band bus). A bus pin of a west instance
+then meets the feedthrough end of the east instance one pin pitch away, and no bus needs more than a
+one-pitch jog in the 20 um channel.
+
+Top
+~~~
+
+The channels between partitions are at most 20 um wide. The channels beside the SRAMs of the spine are not
+capped. The subsystem is 2S plus the middle channel high, and its width is the tie strip, two partition
+sides, the channel between them and the spine.
+
+The spine is at least one bank wide (702.83 um) plus its side channels, and as tall as two partitions plus
+the middle channel. It is symmetric about the horizontal centre line. Banks 0 and 1 are placed in the north
+half and banks 2 and 3 in the south half, each with its pins toward the logic that uses it, and the crossbar
+and the tables are at the centre. Horizontal corridors between the banks carry the beam streams from the
+east edge to the partitions.
+
+Mirroring the south pair reverses their east-edge order. The south half of the spine is a mirror of its
+north half, so a mirrored partition meets a mirrored spine order, and no bus twists in a channel. The mirror
+also turns the narrow pins of the south pair toward the middle channel, where the top routes clock, reset and
+scan to the four instances.
+
+In the west instances the feedthrough inputs have no driver, and the top ties them low. There are 33 such
+inputs on each edge of each west instance. Those on the west edge are tied from cells in a strip one row
+band wide along the west boundary of the subsystem. Those on the east edge are tied from cells in the channel
+between the west and the east instance. The feedthrough outputs of the west instances are left open.
+
+Power
+-----
+
+=========== ============================ ==========================================================
+level       layers                       use
+=========== ============================ ==========================================================
+partition   Metal1                       rails along the rows
+partition   Metal5                       straps across the Metal4 supply pins of the SRAMs
+partition   TopMetal1                    straps, which are the supply pins of the partition
+top         TopMetal1                    straps over the spine and the channels
+top         TopMetal2                    straps over the whole subsystem, with vias to the
+                                         TopMetal1 pins of the partitions
+=========== ============================ ==========================================================
+
+The supply enters at both ends of each TopMetal2 strap at the subsystem boundary, and sign-off takes those
+points as the sources. Static IR drop is limited to 3% per rail in total, shared as 1.5% within the
+partition and 1.5% at the top, because the drops of the two levels add. The drop of each level is analysed
+with the activity of the workload run of the testbench.
+
+Clock
+-----
+
+The design has one clock domain. ``clk`` enters at the east edge. The clock tree of the top balances the
+spine registers, the banks and the clock pins of the four partitions, and it takes the insertion delay of
+each partition from its timing view. The clock pins of the west instances are reached along the middle
+channel, and the tree matches their longer route.
+
+Clock gates use ``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper, with ``scan_en`` as the test enable,
+so the gated registers receive the clock in scan shift.
+
+Test
+----
+
+All registers are scanned. Flip-flops are swapped to ``sg13g2_sdfrbp_1`` after the floorplan and stitched
+by location after global placement.
+
+========== ======== ==========================================================
+level      chains   make-up
+========== ======== ==========================================================
+partition  4        ``scan_in[i]`` to ``scan_out[i]`` inside one partition
+top        8        one top segment and two partition chains each
+========== ======== ==========================================================
+
+The four partitions have 16 chains, two for each top chain. A lockup latch is placed where a chain passes
+from one level to the other, because registers on the two sides are balanced only to the mean clock
+arrival.
+
+====== ========= =========== =============
+mode   clock     ``scan_en`` ``test_mode``
+====== ========= =========== =============
+func   137.5 MHz 0           0
+shift  25 MHz    1           1
+====== ========= =========== =============
+
+While ``scan_en`` is high, the resets are held inactive at both levels, the reset registers of the
+partitions included, so shifting never resets a flip-flop. Both ports of each SRAM are disabled while
+``scan_en`` is high, so shift does not write or read a macro. With ``test_mode`` high and ``scan_en`` low,
+the resets of both levels follow ``rst_n`` directly. The Channelizer interface document, section Reset and
+test, gives these rules per port.
+
+Budgets at the partition boundary
+---------------------------------
+
+The bus ports of the partition are registered at the pin, and so is ``rst_n``, so the reset tree of the
+partition has a whole cycle. The feedthroughs are buffers only. The cycle is 7.2727 ns. The setup
+uncertainty of 0.22 ns is taken off once, which leaves 7.0527 ns for a path that crosses the boundary. The
+partition takes the following shares of it, and the top keeps the rest.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 50
+
+   * - path
+     - partition
+     - port delay in the partition constraints
+   * - input pin to first register
+     - 1.0 ns
+     - input delay 7.0527 - 1.0 = 6.0527 ns
+   * - last register to output pin
+     - 1.0 ns
+     - output delay 7.0527 - 1.0 = 6.0527 ns
+   * - feedthrough, pin to pin
+     - 2.5 ns
+     - 7.0527 - 2.5 = 4.5527 ns in total, split as below
+
+A feedthrough path joins a west instance to the spine. The end that faces the west instance carries the
+1.0 ns share of that instance, and the end that faces the spine carries the 3.5527 ns of the top. So
+``thru_beam_out_west`` and ``thru_subband_out_west`` have an input delay of 1.0 ns, ``thru_beam_out_east``
+and ``thru_subband_out_east`` an output delay of 3.5527 ns, ``thru_beam_in_east`` and
+``thru_subband_in_east`` an input delay of 3.5527 ns, and ``thru_beam_in_west`` and
+``thru_subband_in_west`` an output delay of 1.0 ns. The one-pitch jog between the two instances is part of
+the share of the top.
+
+The timer applies 5% late and early derates to the cell and net delays at both levels, so each share is met
+by derated delays, and the port delays are not reduced again. A 1.0 ns share allows about 0.95 ns of nominal
+delay, including the setup or clock-to-output time of the register, and the 2.5 ns share about 2.38 ns. The
+derates also separate the late and early clock arrival of a register by about a tenth of the clock path
+below the point where launch and capture part. The level that owns that part of the clock path pays the
+spread from its share.
+
+The port delays count from the mean clock arrival at the registers of the partition, not from its clock pin.
+Before the clock tree is built they apply to the ideal clock. Afterwards they refer to the register closest
+to the mean arrival at each corner, where the mean is taken midway between the early and late arrivals. The
+top balances the mean register arrival of the partition against its own registers through the insertion
+delay in the partition timing view, so the two levels meet at that mean, and each share stays independent of
+the insertion delay of the partition. A port register that is clocked away from the mean loses the
+difference from its share, and sign-off limits that skew.
+
+These are setup budgets for the ``func`` mode. The minimum port delays are zero, so each level meets hold
+on its own against a neighbour of zero delay, and flat timing checks hold across the boundary at the fast
+corner with 50 ps of uncertainty. A project script checks the partition budgets in each of the four
+placed contexts. A timing model of the partition is used while the top is planned, but flat timing with the
+extracted parasitics of both levels decides.
+
+Verification
+------------
+
+The reference model implements the Channelizer interface document bit for bit. It covers the timebase, the
+ingress buffer and queue, both transforms, the switch with its tables and guards, configuration packets and
+status words. It checks the 18-bit range of the core on each vector and the error bound of section Signal
+processing on straight-through signals without saturation.
+
+The self-checking top-level testbench is written from the interface document, independently of the RTL.
+Each run plays a stimulus from tests/cases/, generated with the reference model, and compares each egress
+word with the words that the model expects. The bus latencies and the SRAM collision rule are asserted in all runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - run
+     - what it shows
+   * - workload
+     - sustained full-rate input on all four beams, at least 500 samples per 1,000 clocks on each beam at 8
+       multipliers, and the activity for power
+   * - straight
+     - straight-through reconstruction of impulses, tones, steps and noise on both source phases, and the
+       latency of 384 slots
+   * - groups
+     - even and odd shifts, band-edge, shifted-edge and overlapping groups, and a permuted schedule
+   * - fullscale
+     - full-scale tones through odd-shift groups, sub-band saturation and negation, with the assertion that
+       no sub-band sample is -32768
+   * - packets
+     - good, bad, truncated and rejected packets, entries that are not permutations, packets on several beams
+       at once, control overflow, underrun and overrun
+   * - commit
+     - commits just before, on and just after a read-side frame start, and a table packet rejected while a
+       commit is pending
+   * - phases
+     - sources on both phases relative to the reset release, a first sample in cycle 0, and words during
+       reset ignored
+   * - reset
+     - a reset in mid-traffic against the model restarted from zero, a clean first status word, a one-cycle
+       reset pulse and samples in the first cycle after reset
+
+A separate elaboration at ``MULTIPLIERS`` = 4 checks that the slot count per 1,000 clocks equals the stated
+rate.
+
+Sign-off is the ``signoff`` command, run on ``signoff/beam_port.toml`` and then on
+``signoff/channelizer.toml``. It checks the testbench on RTL and netlists, coverage and mutants,
+equivalence, setup and hold in both modes at the slow and fast corners, port budgets, electrical limits, the
+layout, the power grid, static IR drop, DRC and LVS. CI runs the lock, design and bench checks, the early
+checks of each level and the flow through global placement. ``make signoff`` rebuilds both levels from a
+clean checkout and runs the command and the scripts below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - script
+     - checks
+   * - scan shift simulation
+     - a pattern through each chain of both levels, with the assertions of the SRAM models on
+   * - four-state simulation
+     - no control output and no egress word is unknown after reset
+   * - flat timing
+     - setup and hold across both levels with the extracted parasitics of both levels
+   * - partition budgets
+     - the port budgets above in each of the four placed contexts
+   * - floorplan and scan
+     - utilization, keep-outs, pin sides and order, macro orientation, chains, routing layers, channel
+       widths, the tie strip and its cells
+
+The results of each run are recorded in runs/.
