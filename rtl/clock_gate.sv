@@ -1,0 +1,18 @@
+// Clock gate
+
+module clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic scan_en,
+  output logic gated_clk
+);
+
+  // Gate with scan_en as test enable
+  sg13g2_slgcp_1 u_cell (
+    .GATE(enable),
+    .SCE (scan_en),
+    .CLK (clk),
+    .GCLK(gated_clk)
+  );
+
+endmodule
