@@ -84,8 +84,10 @@ Sub-band streams
 ----------------
 
 A sub-band stream has 19 bits: ``valid``, ``control``, ``frame`` and 16 data bits. Samples travel in
-sample slots and control words in control slots. ``frame`` is 1 on the first sample of a frame (block
-position 0 of a block whose number is a multiple of 8) and 0 elsewhere.
+sample slots and control words in control slots. ``frame`` is 1 on the first sample of a frame and 0 elsewhere.
+Frames count sub-band blocks, not slot blocks: ``frame`` marks sub-band 0 of analysis block ``m`` with
+``m`` a multiple of 8, which travels upstream in slot block ``m + 3`` and downstream in slot block
+``m + 5``.
 
 Upstream, from each partition to the switch, the stream carries sub-band samples and the forwarded ingress
 control words. Downstream, from the switch to each partition, it carries switched sub-band samples and one
@@ -291,9 +293,9 @@ commit packet while a commit is pending        commit pending
 ============================================== ===================
 
 A complete, valid table packet writes one entry of the shadow tables. A complete, valid commit packet
-that completes in cycle ``t`` makes a commit pending. Let ``F`` be the first cycle after ``t`` in which the
-spine presents the read address of position 0 of a block whose number is a multiple of 8 (a read-side
-frame start). Reads from cycle ``F`` on use the shadow tables as they stood at the end of cycle ``t``, and
+that completes in cycle ``t`` makes a commit pending. Let ``F`` be the first cycle after ``t + 1`` in
+which the spine presents the read address of position 0 of a block whose number is a multiple of 8 (a
+read-side frame start). The spare cycle lets the read side look up its tables one cycle ahead. Reads from cycle ``F`` on use the shadow tables as they stood at the end of cycle ``t``, and
 the configuration number increments by one. The commit is pending in cycles ``t + 1`` to ``F``, and any
 packet that completes while a commit is pending is rejected. Packets that complete in the same cycle are
 applied in beam order with table writes before a commit, so the highest beam's entry stands and every

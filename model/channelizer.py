@@ -368,7 +368,7 @@ def simulate_switch_control(epoch):
             elif content[0] == "routing":
                 shadow["routing"][content[1]][content[2]] = content[3:]
         if any(content[0] == "commit" for content, _ in decoded):
-            later = [f for f in frame_starts if f > cycle]
+            later = [f for f in frame_starts if f > cycle + 1]
             pending = {"complete": cycle, "frame_start": later[0] if later else epoch.cycles,
                        "tables": copy_tables(shadow)}
     commit_due(epoch.cycles)

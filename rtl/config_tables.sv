@@ -22,8 +22,8 @@ module config_tables (
 );
 
   // Straight through: output o reads bank o, group 0 covers 0 to 31 from source 0, the rest are empty.
-  // Groups are held as {first destination, last position, shift}, where the last position also stops the
-  // source at 31 and the shift is source minus destination: {0, 31, 0} and, for {31, 0, 0}, {31, 0, -31}.
+  // Groups are held as {first destination, last destination, shift}, where the shift is source minus
+  // destination: {0, 31, 0} and, for {31, 0, 0}, {31, 0, -31}.
   localparam logic [7:0] RESET_ENTRY = 8'b11_10_01_00;
   localparam logic [15:0] RESET_FIRST_GROUP = {5'd0, 5'd31, 6'd0};
   localparam logic [15:0] RESET_OTHER_GROUP = {5'd31, 5'd0, 6'd33};
@@ -33,8 +33,6 @@ module config_tables (
   logic [31:0][7:0]  shadow_schedule;
   logic [31:0][15:0] shadow_routing;
   logic [3:0][5:0]   group_shift;
-  logic [3:0][5:0]   source_limit;
-  logic [3:0][4:0]   last_position;
   logic [3:0][15:0]  resolved_group;
   logic [31:0]       schedule_enable;
   logic [31:0][7:0]  schedule_data;
@@ -57,6 +55,7 @@ module config_tables (
   logic        frame_next;
   logic        frame_start;
   logic        table_copy;
+  logic        commit_copied;
   logic        commit_request;
   logic        table_request;
   logic        commit_accept;
@@ -76,20 +75,11 @@ module config_tables (
   assign commit_accept = commit_request && !commit_pending;
   assign rejected = commit_pending && (commit_request || table_request);
 
-  // Resolve each beam's routing group
-  // The read side compares a position with the first destination and the last position only, which keeps its
-  // look-up within one cycle. The last position is the last destination or the position whose source is 31,
-  // whichever comes first.
+  // Find each beam's routing shift
   always_comb begin
     for (int beam = 0; beam < 4; beam++) begin
       group_shift[beam] = {1'b0, entry_second[beam]} - {1'b0, entry_first[beam][9:5]};
-      source_limit[beam] = 6'd31 - group_shift[beam];
-      if (source_limit[beam][5] || (source_limit[beam][4:0] > entry_first[beam][4:0])) begin
-        last_position[beam] = entry_first[beam][4:0];
-      end else begin
-        last_position[beam] = source_limit[beam][4:0];
-      end
-      resolved_group[beam] = {entry_first[beam][9:5], last_position[beam], group_shift[beam]};
+      resolved_group[beam] = {entry_first[beam], group_shift[beam]};
     end
   end
 
@@ -153,12 +143,12 @@ module config_tables (
     assign shadow_routing[k] = routing_entry;
   end
 
-  // Copy the shadow tables before the frame start
-  // The read side looks up each position in its sample slot and the address of the next one, so position 1 of
-  // the new frame is looked up in the frame start cycle and the copy must land by the end of the cycle before.
-  // It repeats in every cycle that waits for the frame start, which is harmless because a pending commit
-  // freezes the shadow tables.
-  assign table_copy = commit_pending && frame_next;
+  // Copy the shadow tables in the control slots before the frame start
+  // The read side looks up each position in its sample slot, so the copy must land by the end of the cycle
+  // before the frame start. A commit that becomes pending only in the frame start cycle is not copied and
+  // waits for the next frame. Repeated copies are harmless because a pending commit freezes the shadow
+  // tables.
+  assign table_copy = commit_pending && frame_next && !sample_slot;
 
   clock_gate u_active_schedule_gate (
     .clk      (clk),
@@ -195,11 +185,21 @@ module config_tables (
   end
 
   // Track the pending commit and the configuration number
+  // The cycle before a frame start is always a control slot with frame_next set, so a commit is copied
+  // there exactly when it was pending in that cycle.
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      commit_copied <= 1'b0;
+    end else begin
+      commit_copied <= table_copy;
+    end
+  end
+
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       commit_pending <= 1'b0;
       configuration <= 6'd0;
-    end else if (commit_pending && frame_start) begin
+    end else if (commit_copied && frame_start) begin
       commit_pending <= 1'b0;
       configuration <= configuration + 6'd1;
     end else if (commit_accept) begin
@@ -247,13 +247,5 @@ module config_tables (
       status_word <= status_launch_word;
     end
   end
-
-  // Check that no commit completes in the cycle before a frame start
-  // Such a commit would be copied too late for the look-ups of the frame start. At 8 multipliers packets
-  // complete in sample-slot cycles only, so it cannot happen.
-  commit_before_frame_start: assert property (
-    @(posedge clk)
-    ($past(commit_accept) !== 1'b1) || !frame_start
-  );
 
 endmodule

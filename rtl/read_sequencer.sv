@@ -28,12 +28,15 @@ module read_sequencer (
   logic              page;
 
   logic [4:0]        first_destination [8];
-  logic [4:0]        last_position [8];
+  logic [4:0]        last_destination [8];
   logic [5:0]        shift [8];
+  logic [4:0]        last_source [8];
   logic [7:0]        same_shift;
   logic [7:0]        odd_shift;
   logic [7:0]        hit_centre;
   logic [7:0]        hit_right;
+  logic [7:0]        range_centre;
+  logic [7:0]        range_right;
 
   logic              centre_covered;
   logic [2:0]        centre_group;
@@ -91,30 +94,35 @@ module read_sequencer (
   end
 
   // Split the routing groups
+  // The last position whose source is at most 31 is 31 minus the shift, the inverted shift when it is positive.
   always_comb begin
     for (int g = 0; g < 8; g++) begin
       first_destination[g] = routing_groups[g][15:11];
-      last_position[g] = routing_groups[g][10:6];
+      last_destination[g] = routing_groups[g][10:6];
       shift[g] = routing_groups[g][5:0];
+      last_source[g] = shift[g][5] ? 5'd31 : ~shift[g][4:0];
     end
   end
 
   // First stage, in the sample slot
 
   // Compare the slot's position and its right neighbour with every group
-  // A group covers the positions from its first destination to its last position. The source is the position
-  // plus the shift, so the half of the word follows the parity of both, and a zero shift keeps a band edge on
-  // itself.
+  // A group covers the positions from its first to its last destination. The source is the position plus
+  // the shift, so the half of the word follows the parity of both, and a zero shift keeps a band edge on
+  // itself. The source never falls below 0 inside a group, only above 31.
   always_comb begin
     for (int g = 0; g < 8; g++) begin
       same_shift[g] = shift[g] == 6'd0;
       odd_shift[g] = shift[g][0];
-      hit_centre[g] = (position >= first_destination[g]) && (position <= last_position[g]);
-      hit_right[g] = ({1'b0, position} + 6'd1 >= {1'b0, first_destination[g]}) && (position < last_position[g]);
+      hit_centre[g] = (position >= first_destination[g]) && (position <= last_destination[g]);
+      hit_right[g] = ({1'b0, position} + 6'd1 >= {1'b0, first_destination[g]}) && (position < last_destination[g]);
+      range_centre[g] = position <= last_source[g];
+      range_right[g] = position < last_source[g];
     end
   end
 
   // Pick the lowest covering group of each
+  // That group decides the position even where its source lies above 31, which leaves the position uncovered.
   always_comb begin
     centre_covered = 1'b0;
     centre_group = 3'd0;
@@ -124,13 +132,13 @@ module read_sequencer (
     right_group = 3'd0;
     for (int g = 7; g >= 0; g--) begin
       if (hit_centre[g]) begin
-        centre_covered = 1'b1;
+        centre_covered = range_centre[g];
         centre_group = 3'(g);
         centre_odd = odd_shift[g];
         centre_same = same_shift[g];
       end
       if (hit_right[g]) begin
-        right_covered = 1'b1;
+        right_covered = range_right[g];
         right_group = 3'(g);
       end
     end

@@ -26,9 +26,13 @@ module sram_2p_256x32 (
 
   // Check same-word access
   // The macro has no collision handling, so a word written on one port must not be accessed on the other.
+  // Cycles with an unknown enable or address are skipped, because both are unknown at power-up until the
+  // reset acts. The reduction XOR is unknown exactly when one of its bits is, and unlike $isunknown it is
+  // accepted by the synthesis reader.
   same_word_access: assert property (
     @(posedge clk)
-    !(a_macro_enable && b_macro_enable && (a_address == b_address) && (a_write || b_write))
+    (^{a_macro_enable, b_macro_enable, a_address, b_address} === 1'bx)
+    || !(a_macro_enable && b_macro_enable && (a_address == b_address) && (a_write || b_write))
   );
 
   // Instantiate macro

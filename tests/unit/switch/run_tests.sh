@@ -11,6 +11,7 @@ build=${BUILD_DIR:-$root/build/top}
 sim_run=${SIM_RUN:-$root/tools/sim_run}
 seed=${SEED:-1}
 jobs=4
+multipliers="4 5 6 7 8"
 failures=0
 passes=0
 
@@ -147,10 +148,14 @@ run_sim() {
     return
   fi
   lists=$build/lists
-  expect_pass parser "$lists/parser.f"
+  for m in $multipliers; do
+    expect_pass "parser_m$m" "$lists/parser.f" "MULTIPLIERS=$m"
+  done
   expect_pass guard "$lists/guard.f"
   if check_partition; then
-    expect_pass latency "$lists/latency.f"
+    expect_pass latency_m8 "$lists/latency.f"
+    expect_pass latency_m5 "$lists/latency.f" "MULTIPLIERS=5"
+    expect_pass latency_functional_power_up "$lists/latency.f" "+functional_power_up"
   fi
 }
 
@@ -186,10 +191,28 @@ run_mutants() {
     "s/routing_enable\[k\] = !commit_pending;/routing_enable[k] = !commit_pending \&\& (commit == 4'd0);/" \
     "$lists/parser.f" "tb_parser: FAIL"
   expect_mutant_caught copy_at_frame_start config_tables.sv \
-    "s/assign table_copy = commit_pending \&\& frame_next;/assign table_copy = commit_pending \&\& frame_start;/" \
+    "s/assign table_copy = commit_pending \&\& frame_next \&\& !sample_slot;/assign table_copy = commit_pending \&\& frame_start;/" \
     "$lists/parser.f" "tb_parser: FAIL"
-  expect_mutant_caught source_limit_ignored config_tables.sv \
-    "s/if (source_limit\[beam\]\[5\] || /if (1'b1 || /" "$lists/parser.f" "tb_parser: FAIL"
+  expect_mutant_caught copy_in_frame_start config_tables.sv \
+    "s/assign table_copy = commit_pending \&\& frame_next \&\& !sample_slot;/assign table_copy = commit_pending \&\& frame_next;/" \
+    "$lists/parser.f" "tb_parser: FAIL"
+  expect_mutant_caught no_spare_cycle config_tables.sv \
+    "s/end else if (commit_copied \&\& frame_start) begin/end else if (commit_pending \&\& frame_start) begin/" \
+    "$lists/parser.f" "tb_parser: FAIL" "MULTIPLIERS=8"
+  expect_mutant_caught no_spare_cycle_m5 config_tables.sv \
+    "s/end else if (commit_copied \&\& frame_start) begin/end else if (commit_pending \&\& frame_start) begin/" \
+    "$lists/parser.f" "tb_parser: FAIL" "MULTIPLIERS=5"
+  expect_mutant_caught bad_rejected_as_pending config_tables.sv \
+    "s/assign rejected = commit_pending \&\& (commit_request || table_request);/assign rejected = commit_pending \&\& (commit_request || table_request || (bad_packet != 4'd0));/" \
+    "$lists/parser.f" "tb_parser: FAIL"
+  expect_mutant_caught launch_cycle_flag_included config_tables.sv \
+    "s/status_launch_word <= {3'd0, pending_flag, truncated_flag, bad_flag, configuration};/status_launch_word <= {3'd0, pending_flag || rejected, truncated_flag, bad_flag, configuration};/" \
+    "$lists/parser.f" "tb_parser: FAIL"
+  expect_mutant_caught unknown_opcode_opens_packet config_parser.sv \
+    "s/packet_open <= opcode_known;/packet_open <= 1'b1;/" "$lists/parser.f" "tb_parser: FAIL"
+  expect_mutant_caught frame_start_in_block_1 config_tables.sv \
+    "s/assign frame_next = (position == 5'd0) \&\& (block == FRAME_READ_BLOCK);/assign frame_next = (position == 5'd0) \&\& (block == 3'd1);/" \
+    "$lists/parser.f" "tb_parser: FAIL"
 
   # Guard map
   expect_mutant_caught bank_change_ignored read_sequencer.sv \
@@ -202,6 +225,8 @@ run_mutants() {
     "s/resolve_odd_block <= !block\[0\];/resolve_odd_block <= block[0];/" "$lists/guard.f" "tb_guard: FAIL"
   expect_mutant_caught read_before_write read_sequencer.sv "s/!resolve_started || //" "$lists/guard.f" \
     "tb_guard: FAIL"
+  expect_mutant_caught past_source_passes_on read_sequencer.sv \
+    "s/if (hit_centre\[g\]) begin/if (hit_centre[g] \&\& range_centre[g]) begin/" "$lists/guard.f" "tb_guard: FAIL"
   expect_mutant_caught right_address_shifted read_sequencer.sv \
     "s/assign right_source = {1'b0, position} + right_shift + 6'd1;/assign right_source = {1'b0, position} + right_shift;/" \
     "$lists/guard.f" "tb_guard: FAIL"
@@ -227,6 +252,12 @@ run_mutants() {
       "$lists/latency.f" "tb_latency: FAIL"
     expect_mutant_caught status_one_cycle_early config_tables.sv \
       "s/status_valid <= status_launch_valid;/status_valid <= status_launch;/" "$lists/latency.f" "tb_latency: FAIL"
+    expect_mutant_caught no_spare_cycle_top config_tables.sv \
+      "s/end else if (commit_copied \&\& frame_start) begin/end else if (commit_pending \&\& frame_start) begin/" \
+      "$lists/latency.f" "tb_latency: FAIL" "MULTIPLIERS=5"
+    expect_mutant_caught sram_unknown_at_power_up sram_2p_256x32.sv \
+      "/^    (^{a_macro_enable, b_macro_enable, a_address, b_address} === 1'bx)\$/d; s/^    || !(a_macro_enable/    !(a_macro_enable/" \
+      "$lists/latency.f" "same_word_access" "+functional_power_up"
   fi
 }
 
@@ -260,15 +291,16 @@ run_lint() {
   fi
 }
 
-# Build and run one testbench in Verilator: NAME LIST
+# Build and run one testbench in Verilator: NAME LIST [-GNAME=VALUE]
 verilate_bench() {
   name=$1
   list=$2
+  shift 2
   folder=$build/verilator/$name
   log=$build/logs/verilator_$name.log
   rm -rf "$folder"
   if ! verilator --binary --timing --assert --timescale 1ns/1ps -j $jobs "$waivers" -f "$list" --top-module tb \
-      -Mdir "$folder" -o Vtb > "$log" 2>&1; then
+      -Mdir "$folder" -o Vtb "$@" > "$log" 2>&1; then
     fail "Verilator build $name (see $log)"
     return
   fi
@@ -284,7 +316,8 @@ verilate_bench() {
 run_verilator() {
   echo "== testbenches in Verilator, seed $seed"
   lists=$build/lists
-  verilate_bench parser "$lists/parser.f"
+  verilate_bench parser_m8 "$lists/parser.f"
+  verilate_bench parser_m5 "$lists/parser.f" -GMULTIPLIERS=5
   verilate_bench guard "$lists/guard.f"
   if check_partition; then
     verilate_bench latency "$lists/latency.f"

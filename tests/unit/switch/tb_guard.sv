@@ -72,19 +72,14 @@ module tb;
 
   always #(PERIOD / 2.0) clk = !clk;
 
-  // Hold each group as the tables do: first destination, last position with a source up to 31, shift
+  // Hold each group as the tables do: first destination, last destination, shift
   always_comb begin
     for (int k = 0; k < 32; k++) begin
       int first;
-      int last;
       int shift;
       first = int'(routing[k][14:10]);
-      last = int'(routing[k][9:5]);
       shift = int'(routing[k][4:0]) - first;
-      if (31 - shift < last) begin
-        last = 31 - shift;
-      end
-      resolved_routing[k] = {5'(first), 5'(last), 6'(shift)};
+      resolved_routing[k] = {5'(first), routing[k][9:5], 6'(shift)};
     end
   end
 
@@ -110,7 +105,8 @@ module tb;
   logic [1:0] address_bank [int][4];
   logic [3:0] address_pair [int][4];
 
-  // Resolved map of the specification: lowest covering group with its source in range
+  // Resolved map of the specification: the lowest covering group decides, and a source outside 0 to 31
+  // leaves the position uncovered
   function automatic void resolve(int o, int k, output int group, output int source);
     int first;
     int last;
@@ -124,9 +120,11 @@ module tb;
       first = int'(routing[8 * o + g][14:10]);
       last = int'(routing[8 * o + g][9:5]);
       first_source = int'(routing[8 * o + g][4:0]);
-      if (first <= k && k <= last && first_source + k - first >= 0 && first_source + k - first <= 31) begin
-        group = g;
-        source = first_source + k - first;
+      if (first <= k && k <= last) begin
+        if (first_source + k - first >= 0 && first_source + k - first <= 31) begin
+          group = g;
+          source = first_source + k - first;
+        end
         return;
       end
     end
@@ -312,6 +310,19 @@ module tb;
     routing[25] = group_of(0, 31, 0);
     routing[26] = group_of(3, 3, 3);
     apply("overlapping groups");
+
+    // A group whose source runs past 31 still decides its positions, which read zero there
+    straight_through();
+    routing[0] = group_of(0, 31, 8);
+    routing[1] = group_of(0, 31, 0);
+    routing[8] = group_of(10, 31, 20);
+    routing[9] = group_of(20, 31, 20);
+    routing[16] = group_of(4, 20, 0);
+    routing[17] = group_of(21, 31, 6);
+    routing[18] = group_of(0, 31, 0);
+    routing[24] = group_of(2, 29, 31);
+    routing[25] = group_of(0, 31, 0);
+    apply("sources past 31");
 
     // Bank changes between neighbours are guards
     straight_through();
