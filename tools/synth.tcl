@@ -1,0 +1,51 @@
+# Synthesis script
+
+# Read the settings passed by tools.mk
+proc setting {name {default ""}} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
+    if {$default ne ""} { return $default }
+    error "synthesis: $name is not set"
+}
+set top [setting SYNTH_TOP]
+set netlist [setting SYNTH_NETLIST]
+set reports [file dirname $netlist]
+set_thread_count [setting SYNTH_THREADS 8]
+
+# Read the libraries, slow corner first for the time unit
+foreach lib [setting SYNTH_LIBS] { read_liberty $lib }
+foreach lef [setting SYNTH_LEFS] { read_lef $lef }
+set_dont_use [setting SYNTH_DONT_USE]
+set_dont_use -unless_named sg13g2_slgcp_1
+
+# Keep registers by name so that the checks pair them with the source
+set_register_policy keep
+set_keep_registers
+
+# Keep instantiated clock gates and the wrappers' macro
+set_design_rules -same_polarity -keep_cells -keep_macros
+
+# Feedthroughs get a buffer between ports, and every tied input its own tie cell
+set_port_buffer sg13g2_buf_2
+set_tie_cells -low {sg13g2_tielo L_LO} -high {sg13g2_tiehi L_HI} -per_port
+
+# Read and link the source
+set read_options {}
+foreach box [setting SYNTH_BLACKBOXES none] {
+    if {$box ne "none"} { lappend read_options -blackbox $box }
+}
+read_rtl -top $top {*}$read_options {*}[setting SYNTH_FILES]
+link_design $top
+
+# Constrain
+read_sdc -read_dir [setting SYNTH_SDC_DIR] [setting SYNTH_SDC]
+
+# Build
+synthesize -effort [setting SYNTH_EFFORT medium] -stages $reports/stages
+
+# Write the netlist and reports
+write_netlist $netlist
+report_results > $reports/results.rpt
+report_cell_usage > $reports/cells.rpt
+report_design_area > $reports/area.rpt
+report_checks -path_count 20 > $reports/timing.rpt
+report_wns > $reports/wns.rpt
