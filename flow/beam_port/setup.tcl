@@ -1,0 +1,66 @@
+# Beam-port partition settings
+
+# Design
+set sram_dir $::env(SRAM_DIR)
+set sram RM_IHPSG13_2P_256x32_c2_bm_bist
+set design(top) beam_port
+set design(sdc) [file join $::flow::root constraints beam_port.sdc]
+set design(macro_lefs) [list $sram_dir/lef/$sram.lef]
+set design(cells_slow) sg13g2_stdcell_slow_1p08V_125C.lib
+set design(cells_fast) sg13g2_stdcell_fast_1p32V_m40C.lib
+set design(cells_typ) sg13g2_stdcell_typ_1p20V_25C.lib
+set design(macro_libs_slow) [list $sram_dir/lib/${sram}_slow_1p08V_125C.lib]
+set design(macro_libs_fast) [list $sram_dir/lib/${sram}_fast_1p32V_m55C.lib]
+set design(macro_libs_typ) [list $sram_dir/lib/${sram}_typ_1p20V_25C.lib]
+set design(signal_layers) Metal2-Metal5
+set design(dont_use) {sg13g2_dfrbp_* sg13g2_dfrbpq_* sg13g2_sdfbbp_1 sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1
+    sg13g2_dl* sg13g2_ebufn* sg13g2_einvn* sg13g2_antennanp}
+
+# Floorplan
+set floorplan(utilization) 0.52
+set floorplan(margin_x) 3.84
+set floorplan(margin_y) 3.78
+set floorplan(sram_north) u_sram_analysis*
+set floorplan(sram_south) u_sram_synthesis*
+set floorplan(sram_halo) 10.0
+set floorplan(pin_step) 0.84
+set floorplan(pin_layers) {Metal3 Metal5}
+set floorplan(test_pin_layer) Metal4
+set floorplan(test_pin_step) 1.92
+set floorplan(test_pin_inset) 20.0
+
+# Spine order of the east-edge buses, north to south in the partition's own frame
+# Each entry pairs an own bus with the feedthrough end that carries the same bits for the west instance.
+set floorplan(east_buses) {
+    beam_in     {beam_in_valid beam_in_control beam_in_data[11:0]}     thru_beam_in_east
+    subband_out {subband_out_valid subband_out_control subband_out_frame subband_out_data[15:0]} thru_subband_out_east
+    subband_in  {subband_in_valid subband_in_control subband_in_frame subband_in_data[15:0]}     thru_subband_in_east
+    beam_out    {beam_out_valid beam_out_control beam_out_data[11:0]}  thru_beam_out_east
+}
+set floorplan(west_ends) {
+    thru_beam_in_east thru_beam_in_west
+    thru_subband_out_east thru_subband_out_west
+    thru_subband_in_east thru_subband_in_west
+    thru_beam_out_east thru_beam_out_west
+}
+set floorplan(test_pins) {clk rst_n scan_en test_mode scan_in[0] scan_out[0] scan_in[1] scan_out[1]
+    scan_in[2] scan_out[2] scan_in[3] scan_out[3]}
+
+# Scan
+set scan(flops) {sg13g2_dfrbp_1 sg13g2_dfrbpq_1 sg13g2_dfrbp_2 sg13g2_dfrbpq_2}
+set scan(cell) sg13g2_sdfrbp_1
+set scan(chains) 4
+set scan(band) 60.0
+
+# Power grid
+set power(rail_width) 0.44
+set power(strap_layer) TopMetal1
+set power(strap_width) 2.2
+set power(strap_pitch) 75.6
+set power(strap_offset) 13.6
+set power(macro_layer) Metal5
+set power(macro_strap_width) 2.0
+set power(macro_strap_pitch) 20.0
+
+# Placement
+set place(density) 0.62

@@ -1,0 +1,88 @@
+# Channelizer top settings
+
+# Design
+set sram_dir $::env(SRAM_DIR)
+set sram RM_IHPSG13_2P_256x32_c2_bm_bist
+set views [file join $::flow::build .. beam_port abstract]
+set design(top) channelizer
+set design(sdc) [file join $::flow::root constraints channelizer.sdc]
+set design(macro_lefs) [list $sram_dir/lef/$sram.lef $views/beam_port.lef]
+set design(cells_slow) sg13g2_stdcell_slow_1p08V_125C.lib
+set design(cells_fast) sg13g2_stdcell_fast_1p32V_m40C.lib
+set design(cells_typ) sg13g2_stdcell_typ_1p20V_25C.lib
+set design(macro_libs_slow) [list $sram_dir/lib/${sram}_slow_1p08V_125C.lib $views/beam_port_slow.lib]
+set design(macro_libs_fast) [list $sram_dir/lib/${sram}_fast_1p32V_m55C.lib $views/beam_port_fast.lib]
+set design(macro_libs_typ) [list $sram_dir/lib/${sram}_typ_1p20V_25C.lib $views/beam_port_typ.lib]
+set design(signal_layers) Metal2-Metal5
+set design(dont_use) {sg13g2_dfrbp_* sg13g2_dfrbpq_* sg13g2_sdfbbp_1 sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1
+    sg13g2_dl* sg13g2_ebufn* sg13g2_einvn* sg13g2_antennanp}
+
+# Floorplan
+# Partitions by place: instance, column, row, orientation
+set floorplan(partitions) {
+    u_beam_nw west north R0
+    u_beam_ne east north R0
+    u_beam_sw west south MX
+    u_beam_se east south MX
+}
+# Banks 0 to 3, in the order of their instance names, by half, place beside the corridor and orientation
+set floorplan(banks) {
+    north outer R0
+    north inner R0
+    south outer MX
+    south inner MX
+}
+set floorplan(margin_x) 3.84
+set floorplan(margin_y) 3.78
+set floorplan(tie_strip) 10.08
+set floorplan(channel_x) 19.68
+set floorplan(channel_y) 15.0
+set floorplan(side_channel) 40.32
+set floorplan(spine_margin) 40.32
+set floorplan(corridor) 120.0
+set floorplan(tie_cell) sg13g2_tielo
+set floorplan(tie_pins) thru_*
+set floorplan(pin_step) 0.84
+set floorplan(pin_layers) {Metal3 Metal5}
+
+# East-edge ports by corridor, north to south
+set floorplan(stream_pins) {
+    north {ingress_valid[0] ingress_control[0] ingress_data[11:0] egress_valid[0] egress_control[0] egress_data[11:0]
+           ingress_valid[1] ingress_control[1] ingress_data[23:12] egress_valid[1] egress_control[1] egress_data[23:12]}
+    south {ingress_valid[3] ingress_control[3] ingress_data[47:36] egress_valid[3] egress_control[3] egress_data[47:36]
+           ingress_valid[2] ingress_control[2] ingress_data[35:24] egress_valid[2] egress_control[2] egress_data[35:24]}
+}
+set floorplan(centre_pins) {clk rst_n scan_en test_mode scan_in[7:0] scan_out[7:0]}
+
+# Scan
+set scan(flops) {sg13g2_dfrbp_1 sg13g2_dfrbpq_1 sg13g2_dfrbp_2 sg13g2_dfrbpq_2}
+set scan(cell) sg13g2_sdfrbp_1
+set scan(band) 60.0
+set scan(latch) sg13g2_dllrq_1
+# Top chains by number: the partition chains that follow the top's own segment, east instance first
+set scan(plan) {
+    0 {u_beam_ne 0 u_beam_nw 0}
+    1 {u_beam_ne 1 u_beam_nw 1}
+    2 {u_beam_ne 2 u_beam_nw 2}
+    3 {u_beam_ne 3 u_beam_nw 3}
+    4 {u_beam_se 0 u_beam_sw 0}
+    5 {u_beam_se 1 u_beam_sw 1}
+    6 {u_beam_se 2 u_beam_sw 2}
+    7 {u_beam_se 3 u_beam_sw 3}
+}
+
+# Power grid
+set power(rail_width) 0.44
+set power(spine_layer) TopMetal1
+set power(spine_width) 2.2
+set power(spine_pitch) 75.6
+set power(spine_offset) 13.6
+set power(top_layer) TopMetal2
+set power(top_width) 4.0
+set power(top_pitch) 60.0
+set power(macro_layer) Metal5
+set power(macro_strap_width) 2.0
+set power(macro_strap_pitch) 20.0
+
+# Placement
+set place(density) 0.55
