@@ -111,14 +111,14 @@ module config_tables (
 
     clock_gate u_schedule_gate (
       .clk      (clk),
-      .enable   (schedule_enable[k]),
+      .enable   (schedule_enable[k] || !reset_n),
       .scan_en  (scan_en),
       .gated_clk(schedule_clk[k])
     );
 
     clock_gate u_routing_gate (
       .clk      (clk),
-      .enable   (routing_enable[k]),
+      .enable   (routing_enable[k] || !reset_n),
       .scan_en  (scan_en),
       .gated_clk(routing_clk[k])
     );
@@ -150,16 +150,19 @@ module config_tables (
   // tables.
   assign table_copy = commit_pending && frame_next && !sample_slot;
 
+  // Open every table gate during reset
+  // A gated register otherwise sees no clock edge while reset is held, and a simulator that starts all
+  // registers at zero never applies the reset values.
   clock_gate u_active_schedule_gate (
     .clk      (clk),
-    .enable   (table_copy),
+    .enable   (table_copy || !reset_n),
     .scan_en  (scan_en),
     .gated_clk(active_schedule_clk)
   );
 
   clock_gate u_active_routing_gate (
     .clk      (clk),
-    .enable   (table_copy),
+    .enable   (table_copy || !reset_n),
     .scan_en  (scan_en),
     .gated_clk(active_routing_clk)
   );
