@@ -1,0 +1,52 @@
+# Beam-port partition: sign-off configuration
+include = "signoff/beam_port.limits.toml"
+design = "designs/beam_port.json"
+patience = 3
+
+[files]
+synth = "build/beam_port/synth/synth.v"
+def = "build/beam_port/final/final.def"
+gds = "build/beam_port/final/final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/beam_port.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/beam_port.sdc"]
+
+# Partition budgets: 1.0 ns inside for own ports, 2.5 ns through a feedthrough
+[[timing.port]]
+name = ["*"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+driver = "sg13g2_buf_2"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["rst_n", "scan_en", "test_mode", "scan_in*", "beam_in_*", "subband_in_*", "scan_out*", "beam_out_*", "subband_out_*"]
+modes = ["func"]
+input_ns = [0.0, 6.0527]
+output_ns = [0.0, 6.0527]
+
+[[timing.port]]
+name = ["rst_n", "scan_en", "test_mode", "scan_in*", "beam_in_*", "subband_in_*", "scan_out*", "beam_out_*", "subband_out_*"]
+modes = ["shift"]
+input_ns = [0.0, 38.78]
+output_ns = [0.0, 38.78]
+
+[[timing.port]]
+name = ["thru_beam_in_east*", "thru_subband_in_east*", "thru_beam_out_east*", "thru_subband_out_east*"]
+modes = ["func"]
+input_ns = [0.0, 3.5527]
+output_ns = [0.0, 3.5527]
+
+[[timing.port]]
+name = ["thru_beam_in_east*", "thru_subband_in_east*", "thru_beam_out_east*", "thru_subband_out_east*"]
+modes = ["shift"]
+input_ns = [0.0, 36.28]
+output_ns = [0.0, 36.28]

@@ -1,0 +1,808 @@
+#!/usr/bin/env python3
+# Testbench case generator
+
+import argparse
+import importlib.util
+import pathlib
+import sys
+
+import numpy as np
+
+ROOT = pathlib.Path(__file__).resolve().parents[1]
+CASES = ROOT / "tests" / "cases"
+
+MULTIPLIERS = 8
+PHASES = 16
+BEAMS = 4
+BLOCK_SLOTS = 32
+FRAME_BLOCKS = 8
+READ_LAG_BLOCKS = 5
+EGRESS_LAG_SLOTS = 384
+RELEASE_LAG = 3
+INGRESS_LAG = 3
+COMPLETE_LAG = 3
+STATUS_HOP = 5
+EGRESS_LAG = 2
+
+BAD_PACKET = 1 << 6
+TRUNCATED = 1 << 7
+COMMIT_PENDING = 1 << 8
+UNDERRUN = 1 << 9
+OVERRUN = 1 << 10
+CONTROL_OVERFLOW = 1 << 11
+
+
+def load_module(path, name):
+    spec = importlib.util.spec_from_file_location(name, path)
+    module = importlib.util.module_from_spec(spec)
+    sys.path.insert(0, str(pathlib.Path(path).parent))
+    spec.loader.exec_module(module)
+    return module
+
+
+# slot timebase
+def is_sample_slot(cycle):
+    return (cycle * MULTIPLIERS) % PHASES + MULTIPLIERS >= PHASES
+
+
+def slot_of(cycle):
+    return (cycle + 1) * MULTIPLIERS // PHASES - 1
+
+
+def cycle_of(slot):
+    return -(-PHASES * (slot + 1) // MULTIPLIERS) - 1
+
+
+def next_control(cycle):
+    candidate = cycle + 1
+    while is_sample_slot(candidate):
+        candidate += 1
+    return candidate
+
+
+def control_from(cycle):
+    return cycle if not is_sample_slot(cycle) else next_control(cycle)
+
+
+def sample_slot_from(cycle):
+    while not is_sample_slot(cycle):
+        cycle += 1
+    return cycle
+
+
+def frame_start(frame):
+    return cycle_of(BLOCK_SLOTS * (FRAME_BLOCKS * frame + READ_LAG_BLOCKS))
+
+
+def status_egress(frame):
+    return next_control(next_control(frame_start(frame)) + STATUS_HOP) + EGRESS_LAG
+
+
+def egress_cycle(slot):
+    return cycle_of(slot) + EGRESS_LAG
+
+
+# beam words
+def sample(value):
+    return 1 << 13 | (int(value) & 0xFFF)
+
+
+def control(data):
+    return 3 << 12 | (int(data) & 0xFFF)
+
+
+def signed12(value):
+    value &= 0xFFF
+    return value - 0x1000 if value & 0x800 else value
+
+
+# configuration packets
+def with_check(words, corrupt=0):
+    check = 0
+    for word in words:
+        check ^= word & 0x7FF
+    return words + [(~check ^ corrupt) & 0x7FF]
+
+
+def schedule_packet(position, banks, corrupt=0):
+    header = 0x800 | 1 << 8 | position
+    return with_check([header, sum(bank << (2 * o) for o, bank in enumerate(banks))], corrupt)
+
+
+def routing_packet(output, group, first, last, source, corrupt=0):
+    header = 0x800 | 2 << 8 | output << 3 | group
+    return with_check([header, first << 5 | last, source], corrupt)
+
+
+def commit_packet(corrupt=0):
+    return with_check([0x800 | 3 << 8], corrupt)
+
+
+# resolved switch map of one output, as the specification defines it
+def resolve(groups, banks):
+    covered = []
+    for k in range(BLOCK_SLOTS):
+        found = (None, None, None)
+        for g, (first, last, source) in enumerate(groups):
+            if first <= k <= last:
+                src = source + k - first
+                if 0 <= src <= 31:
+                    found = (g, src, (first - source) & 1)
+                break
+        covered.append(found)
+    result = []
+    for k in range(BLOCK_SLOTS):
+        group, src, odd = covered[k]
+        if group is None:
+            result.append(None)
+            continue
+        left = src != 0 if k == 0 else covered[k - 1][0] != group or banks[k - 1] != banks[k]
+        right = src != 31 if k == 31 else covered[k + 1][0] != group or banks[k + 1] != banks[k]
+        result.append(None if left or right else (banks[k], src, odd))
+    return result
+
+
+# signals
+def clip(values):
+    return [int(v) for v in np.clip(np.round(values), -2048, 2047)]
+
+
+def tone(count, band, amplitude, phase=0.0):
+    n = np.arange(count)
+    return amplitude * np.cos(2 * np.pi * (band + 0.5) / 64 * n + phase)
+
+
+class Stimulus:
+    """Ingress words per cycle with rst_n, addressed in cycles after the latest release."""
+
+    def __init__(self):
+        self.rst = []
+        self.words = []
+        self.origin = None
+        self.assertions = []
+        self.origins = []
+
+    def grow(self, length):
+        while len(self.words) < length:
+            self.rst.append(1)
+            self.words.append([None] * BEAMS)
+
+    def reset(self, low=4):
+        self.assertions.append(len(self.words))
+        for _ in range(low):
+            self.rst.append(0)
+            self.words.append([None] * BEAMS)
+        self.origin = len(self.words) + RELEASE_LAG
+        self.origins.append(self.origin)
+        return self.origin
+
+    def line(self, cycle):
+        return self.origin + cycle
+
+    def put_line(self, index, beam, word):
+        self.grow(index + 1)
+        if self.words[index][beam] is not None:
+            raise ValueError(f"line {index} beam {beam} is taken")
+        self.words[index][beam] = word
+
+    def put(self, cycle, beam, word):
+        self.put_line(self.line(cycle), beam, word)
+
+    def source(self, beam, first, values, spacing=2):
+        for i, value in enumerate(values):
+            self.put(first + i * spacing, beam, sample(value))
+
+    def packet(self, beam, first, words, spacing=2):
+        for i, word in enumerate(words):
+            self.put(first + i * spacing, beam, control(word))
+        return first + (len(words) - 1) * spacing
+
+    def free(self, cycle, beam):
+        index = self.line(cycle)
+        return index >= len(self.words) or self.words[index][beam] is None
+
+    def packet_ending(self, beam, words, complete):
+        """Place a packet on an idle queue so that it completes in cycle `complete`."""
+        sent = complete - COMPLETE_LAG
+        assert not is_sample_slot(sent), "a packet completes three cycles after a control slot"
+        for last in (sent - INGRESS_LAG, sent - INGRESS_LAG - 1):
+            cycles = [last - 2 * (len(words) - 1 - i) for i in range(len(words))]
+            if control_from(last + INGRESS_LAG) == sent and all(self.free(c, beam) for c in cycles):
+                for c, word in zip(cycles, words):
+                    self.put(c, beam, control(word))
+                return cycles[0]
+        raise ValueError(f"no free cycles for a packet completing in cycle {complete}")
+
+    def finish(self, cycle):
+        self.grow(self.line(cycle))
+
+    def segment_end(self, origin):
+        later = [a for a in self.assertions if a > origin]
+        return later[0] if later else len(self.words)
+
+    def continue_sources(self, values, forced):
+        """Keep every source's cadence of the previous segment through the latest reset to the end."""
+        start = self.assertions[-1]
+        for b in range(BEAMS):
+            last = max(i for i in range(start) if self.words[i][b] is not None and self.words[i][b] >> 12 == 2)
+            placed = False
+            for index, value in zip(range(last + 2, len(self.words), 2), values[b]):
+                if index >= self.origin and not placed:
+                    value = forced[b]
+                    placed = True
+                if self.words[index][b] is None:
+                    self.put_line(index, b, sample(value))
+
+    def encode(self):
+        lines = []
+        for rst, words in zip(self.rst, self.words):
+            line = rst << 56
+            for b, word in enumerate(words):
+                line |= (word or 0) << (14 * b)
+            lines.append(line)
+        return lines
+
+
+class Case:
+    def __init__(self, name, description, seed):
+        self.name = name
+        self.description = description
+        self.rng = np.random.default_rng(seed)
+        self.seed = seed
+        self.stimulus = Stimulus()
+        self.info = {}
+        self.checks = []
+        self.restart = False
+
+    def noise_in_reset(self):
+        """Random samples and control words in the reset cycles and the three release cycles."""
+        start = self.stimulus.assertions[-1]
+        for index in range(start, self.stimulus.origin):
+            for b in range(BEAMS):
+                value = int(self.rng.integers(-2048, 2048))
+                word = control(value) if self.rng.random() < 0.3 else sample(value)
+                self.stimulus.put_line(index, b, word)
+
+
+# expected output helpers
+def word_at(expected, index, beam):
+    return (int(expected[index]) >> (14 * beam)) & 0x3FFF
+
+
+def status_words(expected, origin, frame):
+    index = origin + status_egress(frame)
+    words = [word_at(expected, index, b) for b in range(BEAMS)]
+    for b, word in enumerate(words):
+        if word >> 12 != 3:
+            raise AssertionError(f"no status word of frame {frame} at line {index} beam {b}: {word:04x}")
+    return [word & 0xFFF for word in words]
+
+
+def egress_samples(expected, origin, beam, first_slot, count):
+    values = []
+    for slot in range(first_slot, first_slot + count):
+        word = word_at(expected, origin + egress_cycle(slot), beam)
+        if word >> 12 != 2:
+            raise AssertionError(f"no egress sample in slot {slot}")
+        values.append(signed12(word))
+    return np.array(values)
+
+
+def expect_status(case, origin, frame, numbers, flags):
+    def check(expected, detail):
+        words = status_words(expected, origin, frame)
+        for b, word in enumerate(words):
+            want = numbers | flags[b] if isinstance(flags, list) else numbers | flags
+            if word != want:
+                raise AssertionError(f"status of frame {frame} beam {b} is {word:03x}, intended {want:03x}")
+        return f"status of frame {frame}: " + " ".join(f"{w:03x}" for w in words)
+    case.checks.append(check)
+
+
+def expect_reconstruction(case, origin, beam, first_cycle, values, bound):
+    def check(expected, detail):
+        first_slot = slot_of(sample_slot_from(first_cycle + INGRESS_LAG))
+        end = case.stimulus.segment_end(origin)
+        count = 0
+        while count < len(values) and origin + egress_cycle(first_slot + EGRESS_LAG_SLOTS + count) < end:
+            count += 1
+        y = egress_samples(expected, origin, beam, first_slot + EGRESS_LAG_SLOTS, count)
+        x = np.array(values[:count])
+        error = int(np.abs(y - x).max())
+        if error > bound:
+            raise AssertionError(f"beam {beam}: straight-through error {error} LSB over {count} samples")
+        return f"beam {beam}: straight-through error at most {error} LSB over {count} samples"
+    case.checks.append(check)
+
+
+class Tables:
+    """Switch tables as a controller intends them, starting from the reset state."""
+
+    def __init__(self):
+        self.schedule = [list(range(BEAMS)) for _ in range(BLOCK_SLOTS)]
+        self.routing = [[(0, 31, 0)] + [(31, 0, 0)] * 7 for _ in range(BEAMS)]
+
+    def copy(self):
+        tables = Tables()
+        tables.schedule = [list(entry) for entry in self.schedule]
+        tables.routing = [list(groups) for groups in self.routing]
+        return tables
+
+    def write(self, packets):
+        for words in packets:
+            opcode = words[0] >> 8 & 7
+            if opcode == 1:
+                self.schedule[words[0] & 0x1F] = [words[1] >> (2 * o) & 3 for o in range(BEAMS)]
+            elif opcode == 2:
+                self.routing[words[0] >> 3 & 3][words[0] & 7] = (words[1] >> 5 & 0x1F, words[1] & 0x1F, words[2] & 0x1F)
+        return self
+
+
+def expect_switch(case, origin, frames, tables):
+    """Sub-band samples that the switch sends in the given read-side frames, from the model's analysis output."""
+    def check(expected, detail):
+        epoch = next(e for e in detail.epochs if e.start_tick == origin)
+        maps = [resolve(tables.routing[o], [tables.schedule[k][o] for k in range(BLOCK_SLOTS)]) for o in range(BEAMS)]
+        blocks = [m for f in frames for m in range(FRAME_BLOCKS * f, FRAME_BLOCKS * (f + 1))
+                  if origin + egress_cycle(BLOCK_SLOTS * (m + 12)) < case.stimulus.segment_end(origin)]
+        guards = 0
+        for o in range(BEAMS):
+            for m in blocks:
+                for k, cell in enumerate(maps[o]):
+                    if cell is None:
+                        want = 0
+                        guards += 1
+                    else:
+                        bank, src, odd = cell
+                        want = -epoch.subbands[bank, m, src] if odd and m % 2 else epoch.subbands[bank, m, src]
+                    if epoch.switched[o, m, k] != want:
+                        raise AssertionError(f"output {o} block {m} position {k}: model switches "
+                                             f"{epoch.switched[o, m, k]}, intended {want}")
+        zero = [[k for k, cell in enumerate(maps[o]) if cell is None] for o in range(BEAMS)]
+        return (f"switch in frames {frames[0]} to {frames[-1]} ({len(blocks)} blocks shown) as intended, zero at "
+                + "; ".join(f"output {o} {zero[o]}" for o in range(BEAMS)))
+    case.checks.append(check)
+
+
+# scenarios
+def workload():
+    case = Case("workload", "sustained random full-rate input on all four beams, straight through", 11)
+    s = case.stimulus
+    s.reset()
+    length = 3200
+    for b in range(BEAMS):
+        values = case.rng.integers(-2048, 2048, size=length // 2)
+        values[0] = 1800 if b % 2 == 0 else -1800
+        s.source(b, 0, values)
+        expect_reconstruction(case, s.origin, b, 0, list(values), 8)
+    s.finish(length)
+    case.info["throughput_from"] = s.line(1100)
+    case.info["throughput_to"] = s.line(3100)
+    expect_status(case, s.origin, 0, 0, 0)
+    return case
+
+
+def straight():
+    case = Case("straight", "straight-through reconstruction of impulses, tones, steps and noise on both source phases", 12)
+    s = case.stimulus
+    s.reset()
+    length = 2300
+    count = length // 2 - 2
+
+    impulses = np.zeros(count)
+    for position, value in [(0, 1500), (37, -2000), (100, 2047), (165, -1024), (230, 700), (231, -700),
+                            (300, -2048), (420, 1200), (500, 333)]:
+        impulses[position] = value
+    impulses[600:] = tone(count - 600, 9, 900)
+    beams = [
+        (0, clip(impulses)),
+        (1, clip(tone(count, 5, 1400) + tone(count, 20, 600))),
+        (2, clip(np.where((np.arange(count) // 32) % 2 == 0, 1500, -1500))),
+        (3, clip(np.concatenate([[1600], case.rng.normal(0, 700, count - 1)]))),
+    ]
+    for b, values in beams:
+        s.source(b, b, values)
+        expect_reconstruction(case, s.origin, b, b, values, 8)
+    s.finish(length)
+    expect_status(case, s.origin, 0, 0, 0)
+    return case
+
+
+def broadband(case, count, level=500):
+    values = case.rng.normal(0, level, count) + tone(count, int(case.rng.integers(0, 32)), level)
+    return clip(values)
+
+
+def configure(case, packets, start=1, beams=range(BEAMS)):
+    """Send packets round-robin over the beams, one word every two cycles; returns the last cycle used."""
+    s = case.stimulus
+    next_free = {b: start for b in beams}
+    order = list(beams)
+    last = start
+    for i, words in enumerate(packets):
+        b = order[i % len(order)]
+        last = max(last, s.packet(b, next_free[b], words))
+        next_free[b] += 2 * len(words)
+    return last
+
+
+def groups():
+    case = Case("groups", "even and odd shifts, band-edge, shifted-edge and overlapping groups, permuted schedule", 13)
+    s = case.stimulus
+    s.reset()
+    length = 2300
+    for b in range(BEAMS):
+        s.source(b, 0, broadband(case, length // 2))
+
+    routing = {
+        0: [(0, 11, 10), (20, 31, 5)],
+        1: [(0, 15, 0), (8, 31, 0), (4, 6, 20)],
+        2: [(1, 14, 0), (16, 30, 17), (0, 31, 25)],
+        3: [(20, 10, 0), (0, 31, 1)],
+    }
+    permutation = [1, 2, 3, 0]
+    packets = []
+    for o, entries in routing.items():
+        for g, (first, last, source) in enumerate(entries):
+            packets.append(routing_packet(o, g, first, last, source))
+    for k in range(BLOCK_SLOTS):
+        packets.append(schedule_packet(k, permutation))
+    last = configure(case, packets)
+    assert last < frame_start(0) - 40
+    s.packet_ending(0, commit_packet(), frame_start(0) - 20)
+    s.finish(length)
+    expect_status(case, s.origin, 0, 1, 0)
+    expect_status(case, s.origin, 2, 1, 0)
+    expect_switch(case, s.origin, [0, 1, 2], Tables().write(packets))
+    case.info["routing"] = "; ".join(f"output {o} {entries}" for o, entries in routing.items())
+    return case
+
+
+def matched(elt, band, sign):
+    """Full-scale input blocks m-3 to m that drive sub-band `band` of block m furthest towards `sign`."""
+    response = np.zeros(4 * BLOCK_SLOTS)
+    for t in range(len(response)):
+        impulse = np.zeros(len(response))
+        impulse[t] = 1.0
+        response[t] = elt.analysis_float(impulse)[3, band]
+    return np.where(sign * response >= 0, 2047, -2048)
+
+
+def fullscale():
+    case = Case("fullscale", "full-scale input through odd-shift groups, sub-band saturation and negation", 14)
+    s = case.stimulus
+    s.reset()
+    length = 2300
+    count = length // 2
+    elt = load_module(ROOT / "model" / "elt.py", "elt")
+    routing = {0: (1, 30, 0), 1: (0, 30, 1), 2: (3, 31, 0), 3: (0, 28, 3)}
+    bands = [4, 11, 18, 25]
+
+    # Blocks 4 to 19 saturate the group's source band in odd blocks 7, 11, 15 and 19, mostly below -32767
+    first_slot = slot_of(sample_slot_from(INGRESS_LAG))
+    inputs = []
+    for b in range(BEAMS):
+        x = tone(first_slot + count, bands[b] + 0.05, 2600, 0.4 * b) + tone(first_slot + count, (bands[b] + 9) % 32, 700)
+        for block, sign in ((7, -1), (11, 1), (15, -1), (19, -1)):
+            x[BLOCK_SLOTS * (block - 3):BLOCK_SLOTS * (block + 1)] = matched(elt, bands[b], sign)
+        x[BLOCK_SLOTS * 21:BLOCK_SLOTS * 23] = case.rng.choice([-2048, 2047], size=2 * BLOCK_SLOTS)
+        values = clip(x[first_slot:])
+        inputs.append(values)
+        s.source(b, 0, values)
+
+    packets = [routing_packet(o, 0, *entry) for o, entry in routing.items()]
+    configure(case, packets)
+    s.packet_ending(1, commit_packet(), frame_start(0) - 20)
+    s.finish(length)
+    expect_status(case, s.origin, 0, 1, 0)
+    expect_switch(case, s.origin, [0, 1, 2], Tables().write(packets))
+
+    # The case is only useful if a sub-band sample below -32767 meets a negation
+    def check(expected, detail):
+        report = []
+        for o, entry in routing.items():
+            x = np.zeros(first_slot + count + BLOCK_SLOTS, dtype=np.int64)
+            x[first_slot:first_slot + count] = inputs[o]
+            blocks = x[:len(x) // BLOCK_SLOTS * BLOCK_SLOTS].reshape(-1, BLOCK_SLOTS)
+            raw = elt.core_d_array(elt.fold_array(*elt.history(blocks, 4)))
+            route = resolve([entry] + [(31, 0, 0)] * 7, [o] * BLOCK_SLOTS)
+            shown = [m for m in range(len(raw)) if egress_cycle(BLOCK_SLOTS * (m + 13)) < length]
+            hits = [m for m in shown[1::2] for cell in route if cell is not None and cell[2] and raw[m, cell[1]] < -32767]
+            if not hits:
+                raise AssertionError(f"output {o}: no saturated negative sub-band sample is negated")
+            report.append(f"output {o}: negated samples below -32767 in blocks {sorted(set(hits))}")
+        return "; ".join(report)
+    case.checks.append(check)
+    return case
+
+
+def packets():
+    case = Case("packets", "good, bad, non-permutation, truncated and rejected packets, several beams at once, "
+                           "control overflow, underrun and overrun", 15)
+    s = case.stimulus
+
+    # good packets on all beams at once
+    s.reset()
+    length = 1600
+    for b in range(BEAMS):
+        s.source(b, 0, broadband(case, length // 2))
+    tables = Tables()
+    # Packets completing together apply in beam order, so beam 3's group stands
+    for b, entry in enumerate([(0, 31, 2), (0, 31, 4), (0, 31, 6), (2, 31, 0)]):
+        words = routing_packet(2, 0, *entry)
+        tables.write([words])
+        s.packet_ending(b, words, 101)
+    same_cycle = [routing_packet(1, 0, 4, 31, 0), schedule_packet(5, [1, 0, 2, 3]), schedule_packet(6, [1, 0, 2, 3])]
+    s.packet_ending(0, commit_packet(), 151)
+    for b, words in zip((3, 1, 2), same_cycle):
+        s.packet_ending(b, words, 151)
+    expect_status(case, s.origin, 0, 1, 0)
+    expect_switch(case, s.origin, [0], tables.write(same_cycle))
+    later = [routing_packet(3, 1, 5, 9, 30), routing_packet(0, 0, 0, 30, 1)]
+    s.packet_ending(2, later[0], 401)
+    s.packet_ending(1, later[1], 601)
+    s.packet_ending(3, commit_packet(), frame_start(1) - 2)
+    s.finish(length)
+    expect_status(case, s.origin, 1, 2, 0)
+    expect_switch(case, s.origin, [1], tables.copy().write(later))
+
+    # bad check word beside good packets completing in the same cycle
+    s.reset()
+    length = 1000
+    for b in range(BEAMS):
+        s.source(b, 0, broadband(case, length // 2))
+    good = [routing_packet(0, 0, 0, 31, 3), schedule_packet(9, [3, 2, 1, 0])]
+    s.packet_ending(0, good[0], 101)
+    s.packet_ending(1, routing_packet(1, 0, 0, 31, 5, corrupt=0x10), 101)
+    s.packet_ending(2, good[1], 101)
+    s.packet_ending(3, commit_packet(), 201)
+    s.finish(length)
+    expect_status(case, s.origin, 0, 1, BAD_PACKET)
+    expect_switch(case, s.origin, [0], Tables().write(good))
+
+    # entry that is not a permutation, and unused bits set
+    s.reset()
+    length = 360
+    s.packet_ending(2, schedule_packet(7, [0, 0, 2, 3]), 101)
+    words = schedule_packet(8, [1, 0, 2, 3])
+    words[1] |= 0x200
+    s.packet_ending(1, with_check(words[:2]), 151)
+    s.packet_ending(3, commit_packet(), 201)
+    s.finish(length)
+    expect_status(case, s.origin, 0, 1, BAD_PACKET)
+
+    # The parser rejects an undefined opcode at its header, so the next header starts a new packet
+    s.reset()
+    length = 360
+    s.packet(0, 95, [0x800 | 5 << 8])
+    s.packet_ending(0, commit_packet(), 107)
+    s.packet(2, 131, [0x800])
+    s.finish(length)
+    expect_status(case, s.origin, 0, 1, BAD_PACKET)
+
+    # header before the packet is complete
+    s.reset()
+    length = 360
+    words = routing_packet(0, 1, 3, 5, 3)
+    s.packet(1, 81, words[:2])
+    s.packet_ending(1, schedule_packet(4, [0, 1, 3, 2]), 101)
+    s.packet_ending(2, commit_packet(), 151)
+    s.finish(length)
+    expect_status(case, s.origin, 0, 1, TRUNCATED)
+
+    # payload word with no packet open
+    s.reset()
+    length = 360
+    s.packet(3, 61, [0x123])
+    s.packet_ending(3, commit_packet(), 101)
+    s.finish(length)
+    expect_status(case, s.origin, 0, 1, TRUNCATED)
+
+    # table and commit packets while a commit is pending
+    s.reset()
+    length = 360
+    s.packet_ending(0, commit_packet(), 201)
+    s.packet_ending(1, routing_packet(1, 0, 0, 31, 7), 251)
+    s.packet_ending(2, commit_packet(), 281)
+    s.finish(length)
+    expect_status(case, s.origin, 0, 1, COMMIT_PENDING)
+
+    # Schedule headers on consecutive cycles overflow the queue, and each one that gets through truncates
+    # the packet before it, so the outcome does not depend on which words are dropped
+    s.reset()
+    length = 360
+    for i in range(12):
+        s.put(i, 1, control(0x900 | i))
+    s.source(1, 40, broadband(case, 170))
+    s.source(0, 0, broadband(case, 75))
+    values = broadband(case, 200)
+    s.source(2, 0, values[:100])
+    for i in range(6):
+        s.put(200 + i, 2, sample(values[100 + i]))
+    s.source(2, 206, values[106:])
+    s.source(3, 0, broadband(case, 180))
+    s.finish(length)
+    expect_status(case, s.origin, 0, 0, [UNDERRUN | TRUNCATED, CONTROL_OVERFLOW | TRUNCATED,
+                                         OVERRUN | TRUNCATED, TRUNCATED])
+    return case
+
+
+def commit():
+    case = Case("commit", "commits just before, on and just after a read-side frame start, a rejected table packet "
+                          "while a commit is pending, and banks exchanged inside one group", 16)
+    s = case.stimulus
+    s.reset()
+    length = 2100
+    for b in range(BEAMS):
+        s.source(b, 0, broadband(case, length // 2, 600))
+
+    # first table set, committed two cycles before frame start 0
+    packets = [routing_packet(1, 0, 2, 31, 0), routing_packet(2, 0, 0, 30, 1),
+               routing_packet(3, 0, 0, 15, 16), routing_packet(3, 1, 16, 31, 0)]
+    configure(case, packets)
+    s.packet_ending(1, commit_packet(), frame_start(0) - 2)
+    expect_status(case, s.origin, 0, 1, 0)
+    first = Tables().write(packets)
+    expect_switch(case, s.origin, [0, 1], first)
+
+    # outputs 0 and 1 exchange banks at positions 16 to 31, committed on frame start 1
+    start = status_egress(0) + 11
+    packets = [schedule_packet(k, [1, 0, 2, 3]) for k in range(16, 32)]
+    configure(case, packets, start=start)
+    expect_switch(case, s.origin, [2, 3], first.copy().write(packets))
+    s.packet_ending(2, commit_packet(), frame_start(1))
+    s.packet_ending(3, routing_packet(0, 0, 0, 31, 3), frame_start(1) + 68)
+    expect_status(case, s.origin, 1, 1, 0)
+    expect_status(case, s.origin, 2, 2, COMMIT_PENDING)
+
+    # commit alone two cycles after frame start 2
+    s.packet_ending(0, commit_packet(), frame_start(2) + 2)
+    s.finish(length)
+    expect_status(case, s.origin, 3, 3, COMMIT_PENDING)
+    return case
+
+
+def phases():
+    case = Case("phases", "sources on both phases relative to reset release, first sample in cycle 0, "
+                          "words during reset ignored", 17)
+    s = case.stimulus
+
+    # first release: a start and a cadence of its own on every beam
+    s.reset(4)
+    case.noise_in_reset()
+    length = 900
+    count = length // 2 - 4
+    starts = [0, 1, 2, 3]
+    first_values = [1500, -1700, 1300, -1100]
+    signals = []
+    for b in range(BEAMS):
+        values = broadband(case, count, 600)
+        values[0] = first_values[b]
+        signals.append(values)
+    for b in range(3):
+        s.source(b, starts[b], signals[b])
+        expect_reconstruction(case, s.origin, b, starts[b], signals[b], 8)
+
+    # Beam 3 sends pairs on adjacent cycles at the average slot rate
+    for i, value in enumerate(signals[3]):
+        s.put(3 + 4 * (i // 2) + i % 2, 3, sample(value))
+    s.finish(length)
+    expect_status(case, s.origin, 0, 0, 0)
+
+    # second release an odd number of cycles later, so every source changes phase
+    s.reset(4)
+    case.noise_in_reset()
+    length = 900
+    s.finish(length)
+    values = [broadband(case, length, 600) for _ in range(BEAMS)]
+    s.continue_sources(values, first_values)
+    expect_status(case, s.origin, 0, 0, 0)
+    return case
+
+
+def reset():
+    case = Case("reset", "reset in mid-traffic against a model restarted from zero, clean first status, "
+                         "one-cycle reset pulse and samples in the first cycle after reset", 18)
+    case.restart = True
+    s = case.stimulus
+
+    # traffic with a routing change and a bad packet
+    s.reset()
+    length = 1250
+    for b in range(BEAMS):
+        s.source(b, b % 2, broadband(case, length // 2 - 1, 600))
+    packets = [routing_packet(0, 0, 3, 31, 0), routing_packet(0, 1, 0, 2, 29), schedule_packet(12, [3, 2, 1, 0])]
+    configure(case, packets, beams=(0, 2))
+    s.packet_ending(1, commit_packet(), 201)
+    s.packet_ending(2, routing_packet(1, 0, 0, 31, 1, corrupt=1), 401)
+    s.finish(length)
+    expect_status(case, s.origin, 0, 1, 0)
+    expect_status(case, s.origin, 1, 1, BAD_PACKET)
+    expect_switch(case, s.origin, [0, 1], Tables().write(packets))
+
+    # reset for two cycles while every source keeps its cadence
+    s.reset(2)
+    length = 900
+    s.finish(length)
+    values = [broadband(case, length, 600) for _ in range(BEAMS)]
+    s.continue_sources(values, [-1700, 1700, -1600, 1600])
+    expect_status(case, s.origin, 0, 0, 0)
+    expect_switch(case, s.origin, [0], Tables())
+
+    # one-cycle pulse, then samples from the first cycle after reset
+    s.reset(1)
+    case.noise_in_reset()
+    length = 850
+    for b in range(BEAMS):
+        values = broadband(case, length // 2 - 1, 600)
+        values[0] = [1900, -1900, 1200, -1300][b]
+        s.source(b, b % 2, values)
+        expect_reconstruction(case, s.origin, b, b % 2, values, 8)
+    s.finish(length)
+    expect_status(case, s.origin, 0, 0, 0)
+    return case
+
+
+SCENARIOS = [workload, straight, groups, fullscale, packets, commit, phases, reset]
+
+
+def restarted(model, lines, assertions):
+    """Expected words with a fresh model run from each reset assertion on."""
+    expected = list(model.run(lines, MULTIPLIERS))
+    whole = list(expected)
+    for start in assertions[1:]:
+        again = model.run(lines[start:], MULTIPLIERS)
+        for i in range(2, len(again)):
+            expected[start + i] = int(again[i])
+        differ = sum(1 for i in range(start + 2, len(lines)) if int(whole[i]) != int(expected[i]))
+        if differ:
+            raise AssertionError(f"model run through the reset at line {start} differs from a restarted one "
+                                 f"in {differ} cycles")
+    return expected
+
+
+def build(scenario, model, directory):
+    case = scenario()
+    lines = case.stimulus.encode()
+    detail = model.run_detailed(lines, MULTIPLIERS)
+    if case.restart:
+        expected = restarted(model, lines, case.stimulus.assertions)
+    else:
+        expected = [int(word) for word in detail.expected]
+    for check in case.checks:
+        print(f"  {case.name}: {check(expected, detail)}")
+    info = {
+        "generated": "by tests/gen_cases.py with model/channelizer.py; do not edit",
+        "case": case.name,
+        "description": case.description,
+        "multipliers": MULTIPLIERS,
+        "seed": case.seed,
+        "cycles": len(lines),
+        "releases": " ".join(str(origin - RELEASE_LAG) for origin in case.stimulus.origins),
+    }
+    info.update(case.info)
+    model.write_case(str(directory / case.name), lines, expected, info)
+    print(f"wrote {directory / case.name}: {len(lines)} cycles")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="write the testbench cases from the reference model")
+    parser.add_argument("names", nargs="*", help="cases to write (default: all)")
+    parser.add_argument("--model", default=str(ROOT / "model" / "channelizer.py"), help="reference model")
+    parser.add_argument("--out", default=str(CASES), help="case folder")
+    args = parser.parse_args()
+
+    model = load_module(args.model, "channelizer_model")
+    directory = pathlib.Path(args.out)
+    names = {scenario.__name__: scenario for scenario in SCENARIOS}
+    unknown = [name for name in args.names if name not in names]
+    if unknown:
+        parser.error(f"unknown case {', '.join(unknown)}")
+    chosen = [names[name] for name in args.names] if args.names else SCENARIOS
+    for scenario in chosen:
+        build(scenario, model, directory)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
