@@ -1,0 +1,31 @@
+# Channelizer top level: sign-off configuration
+include = "signoff/channelizer.limits.toml"
+design = "designs/channelizer.json"
+patience = 4
+
+[files]
+synth = "build/channelizer/synth/synth.v"
+def = "build/channelizer/final/final.def"
+gds = "build/channelizer/final/final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "beam_port"
+lef = "build/beam_port/views/beam_port.lef"
+gds = "build/beam_port/final/final.gds"
+lib = { slow = "build/beam_port/views/beam_port_slow.lib", typical = "build/beam_port/views/beam_port_typ.lib", fast = "build/beam_port/views/beam_port_fast.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/channelizer.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/channelizer.sdc"]
+
+[power]
+workload = "test=workload"
+from_ns = "steady_from_ns"
+to_ns = "steady_to_ns"
