@@ -414,7 +414,7 @@ Corner cases
 
 These rules settle what the sections above leave open.
 
-- ``rst_n`` must be held low for at least two rising edges of ``clk``. The egress port shows its normal
+- ``rst_n`` must be held low across at least one rising edge of ``clk``. The egress port shows its normal
   word in the cycle at whose end ``rst_n`` is first sampled low, and all zero from the next cycle until
   the first word of the next run (cycle 2).
 - Idle words are all zero: ``valid``, ``control`` and data. This holds for egress control slots without a

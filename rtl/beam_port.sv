@@ -46,7 +46,7 @@ module beam_port #(
   logic        control_overflow_flag;
 
   logic        rx_strobe;
-  logic        unused_rx_frame;
+  logic        rx_frame;
   logic [15:0] rx_data;
   logic        status_strobe;
   logic [11:0] status_word;
@@ -212,6 +212,7 @@ module beam_port #(
     .tx_data               (tx_data),
     .tx_frame              (tx_frame),
     .rx_strobe             (rx_strobe),
+    .rx_frame              (rx_frame),
     .rx_data               (rx_data),
     .analysis_a_enable     (analysis_a_enable),
     .analysis_a_write      (analysis_a_write),
@@ -281,7 +282,7 @@ module beam_port #(
     .subband_in_frame  (subband_in_frame),
     .subband_in_data   (subband_in_data),
     .rx_strobe         (rx_strobe),
-    .rx_frame          (unused_rx_frame),
+    .rx_frame          (rx_frame),
     .rx_data           (rx_data),
     .status_strobe     (status_strobe),
     .status_word       (status_word)

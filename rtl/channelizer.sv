@@ -664,18 +664,25 @@ module channelizer (
     test_mode || scan_en || $past(test_mode || scan_en) || (reset_match === $past(partition_reset_n))
   );
 
+  // Arm the bus checks once every cycle they look back on follows the spine's release
+  // A disable condition takes the current value of reset_match, which at the release edge no longer masks the
+  // samples from before the reset that $past still returns.
   for (genvar b = 0; b < 4; b++) begin : gen_bus_checks
     // Check that each partition sends samples after the spine's sample slots and control words after its
     // control slots, which holds only when both levels left reset on the same edge
     upstream_slot_alignment: assert property (
       @(posedge clk) disable iff (reset_match !== 1'b1)
-      !partition_upstream[b][18] || ($past(sample_slot) == !partition_upstream[b][17])
+      $past(reset_match, 1) !== 1'b1 || $past(reset_match, 2) !== 1'b1 || $past(reset_match, 3) !== 1'b1
+      || $past(reset_match, 4) !== 1'b1
+      || !partition_upstream[b][18] || ($past(sample_slot) == !partition_upstream[b][17])
     );
 
     // Check the upstream latency: partition output register, receive register, write staging, bank write
     upstream_latency: assert property (
       @(posedge clk) disable iff (reset_match !== 1'b1)
-      !$past(partition_upstream[b][18] && !partition_upstream[b][17], 2)
+      $past(reset_match, 1) !== 1'b1 || $past(reset_match, 2) !== 1'b1 || $past(reset_match, 3) !== 1'b1
+      || $past(reset_match, 4) !== 1'b1
+      || !$past(partition_upstream[b][18] && !partition_upstream[b][17], 2)
       || (bank_write_enable[b]
           && (bank_write_data[b][15:0] == $past(partition_upstream[b][15:0], 2))
           && (bank_write_address[b] == {$past({page, block} - 4'd3, 3), $past(position[4:1], 3)})
@@ -684,14 +691,18 @@ module channelizer (
 
     upstream_write_source: assert property (
       @(posedge clk) disable iff (reset_match !== 1'b1)
-      !bank_write_enable[b] || $past(partition_upstream[b][18] && !partition_upstream[b][17], 2)
+      $past(reset_match, 1) !== 1'b1 || $past(reset_match, 2) !== 1'b1 || $past(reset_match, 3) !== 1'b1
+      || $past(reset_match, 4) !== 1'b1
+      || !bank_write_enable[b] || $past(partition_upstream[b][18] && !partition_upstream[b][17], 2)
     );
 
     // Check the downstream latency: bank read, read data register, crossbar register, launch register,
     // partition input register
     downstream_latency: assert property (
       @(posedge clk) disable iff (reset_match !== 1'b1)
-      !$past(bank_read_enable[b], 4) || (partition_downstream[b][18] && !partition_downstream[b][17])
+      $past(reset_match, 1) !== 1'b1 || $past(reset_match, 2) !== 1'b1 || $past(reset_match, 3) !== 1'b1
+      || $past(reset_match, 4) !== 1'b1
+      || !$past(bank_read_enable[b], 4) || (partition_downstream[b][18] && !partition_downstream[b][17])
     );
 
     // Check that no downstream sample is -32768
@@ -704,7 +715,9 @@ module channelizer (
     for (genvar s = 0; s < 4; s++) begin : gen_source
       downstream_data: assert property (
         @(posedge clk) disable iff (reset_match !== 1'b1)
-        !($past(bank_read_enable[s], 4) && ($past(sample_bank[b], 2) == 2'(s)))
+        $past(reset_match, 1) !== 1'b1 || $past(reset_match, 2) !== 1'b1 || $past(reset_match, 3) !== 1'b1
+        || $past(reset_match, 4) !== 1'b1
+        || !($past(bank_read_enable[s], 4) && ($past(sample_bank[b], 2) == 2'(s)))
         || (partition_downstream[b][15:0] == switched_sample($past(bank_read_data[s], 3), $past(sample_half[b], 2),
             $past(sample_negate[b], 2), $past(sample_zero[b], 2)))
       );

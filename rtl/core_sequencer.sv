@@ -30,6 +30,7 @@ module core_sequencer #(
   output logic [15:0] tx_data,
   output logic        tx_frame,
   input  logic        rx_strobe,
+  input  logic        rx_frame,
   input  logic [15:0] rx_data,
   output logic        analysis_a_enable,
   output logic        analysis_a_write,
@@ -62,6 +63,8 @@ module core_sequencer #(
   // at 0x80-0xbf ({block[1:0], word}).
   localparam logic [2:0] REORDER_BASE = 3'b100;
   localparam logic [1:0] INPUT_BASE = 2'b10;
+  localparam logic [2:0] FRAME_SEND_BLOCK = 3'd3;
+  localparam logic [2:0] FRAME_RECEIVE_BLOCK = 3'd5;
 
   typedef enum logic [1:0] {
     PAIR_EMPTY,
@@ -203,7 +206,9 @@ module core_sequencer #(
   assign analysis_b_write_mask = 32'd0;
 
   // Register read data at the macros
-  // Reorder and state words are held by gated registers until the next read of their port.
+  // Reorder and state words are held by gated registers until the next read of their port. Their gates are
+  // open during reset, because a simulator that starts registers at zero or at random gives a shut gate's
+  // registers no event that applies the reset.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       reorder_capture <= 1'b0;
@@ -223,14 +228,14 @@ module core_sequencer #(
 
   clock_gate u_reorder_gate (
     .clk      (clk),
-    .enable   (reorder_capture),
+    .enable   (reorder_capture || !rst_n),
     .scan_en  (scan_en),
     .gated_clk(reorder_clock)
   );
 
   clock_gate u_state_gate (
     .clk      (clk),
-    .enable   (state_capture),
+    .enable   (state_capture || !rst_n),
     .scan_en  (scan_en),
     .gated_clk(state_clock)
   );
@@ -253,18 +258,19 @@ module core_sequencer #(
 
   // Send sub-band samples
   // The register is loaded in each sample slot for the next one. Block 0 sends zeros, because its words would
-  // come from a transform before reset, and its first sample starts frame 0.
+  // come from a transform before reset. Frames count sub-band blocks, and sub-band block m goes out in slot
+  // block m + 3, so the frame flag marks position 0 of slot blocks 3, 11, 19 and so on.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tx_data <= 16'd0;
-      tx_frame <= 1'b1;
+      tx_frame <= 1'b0;
     end else if (sample_slot) begin
       if (blocks_seen != 2'd2 && position != 5'd31) begin
         tx_data <= 16'd0;
       end else begin
         tx_data <= position[0] ? reorder_word[15:0] : reorder_word[31:16];
       end
-      tx_frame <= position == 5'd31 && block == 3'd7;
+      tx_frame <= position == 5'd31 && block == FRAME_SEND_BLOCK - 3'd1;
     end
   end
 
@@ -494,6 +500,14 @@ module core_sequencer #(
   input_pair_written: assert property (
     @(posedge clk)
     !(rx_slot_delay[4] === 1'b1 && rx_position[0] === 1'b1 && rx_pending === 1'b1 && rx_write === 1'b0)
+  );
+
+  // Check the downstream frame flag against the local slot count
+  // Sub-band block m comes back in slot block m + 5, so frames start at position 0 of slot block 5 mod 8.
+  downstream_frame_alignment: assert property (
+    @(posedge clk)
+    !(rx_slot_delay[4] === 1'b1 && rx_strobe === 1'b1
+      && rx_frame !== (rx_position == 5'd0 && rx_block == FRAME_RECEIVE_BLOCK))
   );
 
 endmodule

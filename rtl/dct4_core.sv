@@ -501,6 +501,8 @@ module dct4_core #(
 
   // Store folded input
   // The window announces a pair write one cycle ahead of its data, so the pair's clock gate opens on a register.
+  // Every gate of the core is also open during reset, because a simulator that starts registers at zero or at
+  // random gives a shut gate's registers no event that applies the reset.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fold_enable <= 8'd0;
@@ -514,7 +516,7 @@ module dct4_core #(
   for (genvar pair = 0; pair < 8; pair++) begin : g_fold
     clock_gate u_gate (
       .clk      (clk),
-      .enable   (fold_enable[pair]),
+      .enable   (fold_enable[pair] || !rst_n),
       .scan_en  (scan_en),
       .gated_clk(fold_clock[pair])
     );
@@ -772,7 +774,7 @@ module dct4_core #(
 
     clock_gate u_gate (
       .clk      (clk),
-      .enable   (lane_load[lane]),
+      .enable   (lane_load[lane] || !rst_n),
       .scan_en  (scan_en),
       .gated_clk(load_clock)
     );
@@ -897,14 +899,14 @@ module dct4_core #(
 
     clock_gate u_analysis_gate (
       .clk      (clk),
-      .enable   (analysis_enable[entry]),
+      .enable   (analysis_enable[entry] || !rst_n),
       .scan_en  (scan_en),
       .gated_clk(analysis_clock[entry])
     );
 
     clock_gate u_synthesis_gate (
       .clk      (clk),
-      .enable   (synthesis_enable[entry]),
+      .enable   (synthesis_enable[entry] || !rst_n),
       .scan_en  (scan_en),
       .gated_clk(synthesis_clock[entry])
     );

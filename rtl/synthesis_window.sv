@@ -268,12 +268,15 @@ module synthesis_window #(
     low_next[{~low_band, 2'b10} +: 2] = {low_imag[1] ^ low_imag[0], low_imag[0]};
   end
 
+  // Keep the low bits in gated rings
+  // Every gate of the window is open during reset, because a simulator that starts registers at zero or at
+  // random gives a shut gate's registers no event that applies the reset.
   for (genvar bank = 0; bank < 5; bank++) begin : g_ring
     logic [63:0] bits;
 
     clock_gate u_gate (
       .clk      (clk),
-      .enable   (low_write && low_ring == 3'(bank)),
+      .enable   ((low_write && low_ring == 3'(bank)) || !rst_n),
       .scan_en  (scan_en),
       .gated_clk(low_clock[bank])
     );
@@ -511,7 +514,7 @@ module synthesis_window #(
 
       clock_gate u_gate (
         .clk      (clk),
-        .enable   (bank_enable[bank][pair]),
+        .enable   (bank_enable[bank][pair] || !rst_n),
         .scan_en  (scan_en),
         .gated_clk(bank_clock[bank][pair])
       );

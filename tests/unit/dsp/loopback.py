@@ -64,7 +64,8 @@ def check(path):
     expected_sent = np.zeros(slots, dtype=np.int64)
     for m in range(blocks - 3):
         expected_sent[BLOCK * (m + 3): BLOCK * (m + 4)] = s[m]
-    expected_frame = np.array([1 if slot % (8 * BLOCK) == 0 else 0 for slot in range(slots)])
+    # Frames count sub-band blocks: block m, a multiple of 8, starts a frame and goes out in slot block m + 3
+    expected_frame = np.array([1 if slot % (8 * BLOCK) == 3 * BLOCK else 0 for slot in range(slots)])
 
     # The straight-through switch returns block m as q_m; egress slot S carries y[S - 384]
     y = elt.synthesis_array(s[: blocks - 3])

@@ -52,6 +52,9 @@ write_lists() {
   printf '%s\n' "+define+FUNCTIONAL" "$cell_models/sg13g2_udp.v" "$cell_models/sg13g2_stdcell.v" \
     "$sram_models/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" "$sram_models/RM_IHPSG13_2P_256x32_c2_bm_bist.v" \
     $partition_sources "$here/tb_beam_port.sv" > "$build/lists/partition.f"
+  for bench in test_mode forwarding; do
+    sed "s#^$here/tb_beam_port.sv\$#$here/tb_$bench.sv#" "$build/lists/partition.f" > "$build/lists/$bench.f"
+  done
 }
 
 # Write the core vectors from the reference model and the loopback stimulus
@@ -81,6 +84,13 @@ core_run() {
   core_log=$build/logs/$1.log
   simulate "$core_log" "$2" "MULTIPLIERS=$3" "COUNT=$vector_count" "+vectors=$4"
   [ $? -eq 0 ] && grep -q "tb: PASS" "$core_log"
+}
+
+# Partition control run: RUN LIST MULTIPLIERS; passes when the run exits 0 and prints its PASS line
+unit_run() {
+  unit_log=$build/logs/$1.log
+  simulate "$unit_log" "$2" "MULTIPLIERS=$3"
+  [ $? -eq 0 ] && grep -q "tb: PASS" "$unit_log"
 }
 
 # Loopback run: RUN LIST MULTIPLIERS [NAME=VALUE ...]; the model then compares the slots of the log
@@ -128,6 +138,13 @@ run_sim() {
     expect "loopback_reset_m$m" "expected$" loop_run "loopback_reset_m$m" "$build/lists/partition.f" "$m" \
       "FIRST_BLOCKS=23"
   done
+  # Reset, test mode and scan enable at the partition's pins; control and status words through the partition
+  for m in 8 5; do
+    expect "test_mode_m$m" "clock gates" unit_run "test_mode_m$m" "$build/lists/test_mode.f" "$m"
+  done
+  for m in 8 4; do
+    expect "forwarding_m$m" "words checked" unit_run "forwarding_m$m" "$build/lists/forwarding.f" "$m"
+  done
 }
 
 # Expect a mutated copy of one RTL file to fail a run: NAME FILE SED_EXPRESSION RUNNER LIST MULTIPLIERS [ARGS]
@@ -174,7 +191,7 @@ run_mutants() {
   fi
   good=$build/logs/loopback_m8.slots
   if [ -f "$good" ]; then
-    for column in 3 5; do
+    for column in 3 4 5; do
       awk -v c=$column 'NR == 1000 { $c = $c + 1 } { print }' "$good" > "$build/mutants/bad_$column.slots"
       if python3 "$here/loopback.py" check "$build/mutants/bad_$column.slots" > "$build/logs/bad_$column.log" 2>&1; then
         fail "loopback check accepted a wrong value in column $column"
@@ -209,6 +226,39 @@ run_mutants() {
     "FIRST_BLOCKS=23"
   expect_mutant_caught egress_mask synthesis_window.sv \
     "s/sent_blocks < 4'd11 : sent_blocks != 4'd12/1'b0 : 1'b0/" loop_run "$partition" 8
+
+  # Frame flags: the upstream flag one block early, and a receive check that expects the flag elsewhere
+  expect_mutant_caught frame_slot_block_0 core_sequencer.sv \
+    "s/localparam logic \[2:0\] FRAME_SEND_BLOCK = 3'd3;/localparam logic [2:0] FRAME_SEND_BLOCK = 3'd0;/" \
+    loop_run "$partition" 8
+  expect_mutant_caught frame_receive_block core_sequencer.sv \
+    "s/localparam logic \[2:0\] FRAME_RECEIVE_BLOCK = 3'd5;/localparam logic [2:0] FRAME_RECEIVE_BLOCK = 3'd3;/" \
+    loop_run "$partition" 8
+  if grep -q "downstream_frame_alignment" "$build/logs/mutant_frame_receive_block.log"; then
+    pass "assertion downstream_frame_alignment fires on that mutant"
+  else
+    fail "assertion downstream_frame_alignment silent on that mutant (see $build/logs/mutant_frame_receive_block.log)"
+  fi
+
+  # Reset selection, clock gates during reset, and the forwarding of control and status words
+  expect_mutant_caught reset_no_test_bypass beam_port.sv \
+    "s/assign local_rst_n = scan_en || (test_mode ? rst_n : rst_pin_q);/assign local_rst_n = scan_en || rst_pin_q;/" \
+    unit_run "$build/lists/test_mode.f" 8
+  expect_mutant_caught reset_no_scan_hold beam_port.sv \
+    "s/assign local_rst_n = scan_en || (test_mode ? rst_n : rst_pin_q);/assign local_rst_n = test_mode ? rst_n : rst_pin_q;/" \
+    unit_run "$build/lists/test_mode.f" 8
+  expect_mutant_caught reset_pin_bypassed beam_port.sv \
+    "s/assign local_rst_n = scan_en || (test_mode ? rst_n : rst_pin_q);/assign local_rst_n = scan_en || rst_n;/" \
+    unit_run "$build/lists/test_mode.f" 8
+  expect_mutant_caught gate_shut_in_reset synthesis_window.sv \
+    "s/.enable   (bank_enable\[bank\]\[pair\] || !rst_n),/.enable   (bank_enable[bank][pair]),/" \
+    unit_run "$build/lists/test_mode.f" 8
+  expect_mutant_caught status_flag_dropped egress.sv \
+    "s/beam_out_data\[10\] <= status_held\[10\] || overrun_flag;/beam_out_data[10] <= status_held[10];/" \
+    unit_run "$build/lists/forwarding.f" 8
+  expect_mutant_caught control_word_late ingress.sv \
+    "s/assign control_ready = queue_count != 3'd0;/assign control_ready = queue_count > 3'd1;/" \
+    unit_run "$build/lists/forwarding.f" 4
 
   # Port plans: with no control-slot writes the reorder staging overflows and the assertion fires
   expect_mutant_caught reorder_no_write core_sequencer.sv \
@@ -323,7 +373,7 @@ verilate_bench() {
   code=$?
   if [ $code -ne 0 ]; then
     fail "Verilator $name (exit $code, see $log)"
-  elif [ "$kind" = core ] && grep -q "tb: PASS" "$log"; then
+  elif [ "$kind" = pass ] && grep -q "tb: PASS" "$log"; then
     pass "Verilator $name"
   elif [ "$kind" = loop ] && grep -q "tb: LOGGED" "$log" \
       && python3 "$here/loopback.py" check "$build/logs/verilator_$name.slots" >> "$log" 2>&1; then
@@ -337,13 +387,15 @@ run_verilator() {
   echo "== testbenches in Verilator, seed $seed"
   [ -f "$vectors" ] && [ -f "$stimulus" ] || write_inputs
   for m in 8 4; do
-    verilate_bench "core_m$m" "$build/lists/core.f" core "-GMULTIPLIERS=$m" "-GCOUNT=$vector_count" \
+    verilate_bench "core_m$m" "$build/lists/core.f" pass "-GMULTIPLIERS=$m" "-GCOUNT=$vector_count" \
       "+vectors=$vectors"
     verilate_bench "loopback_m$m" "$build/lists/partition.f" loop "-GMULTIPLIERS=$m" "-GBLOCKS=$loop_blocks" \
       "+stimulus=$stimulus" "+log=$build/logs/verilator_loopback_m$m.slots"
   done
   verilate_bench "loopback_reset_m8" "$build/lists/partition.f" loop "-GMULTIPLIERS=8" "-GBLOCKS=$loop_blocks" \
     "-GFIRST_BLOCKS=23" "+stimulus=$stimulus" "+log=$build/logs/verilator_loopback_reset_m8.slots"
+  verilate_bench "test_mode_m8" "$build/lists/test_mode.f" pass "-GMULTIPLIERS=8"
+  verilate_bench "forwarding_m8" "$build/lists/forwarding.f" pass "-GMULTIPLIERS=8"
 }
 
 write_lists

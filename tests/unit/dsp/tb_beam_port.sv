@@ -111,7 +111,8 @@ module tb;
 
   // Feed the sub-band output back as a straight-through switch would
   // Position k of block m, sent in slot 32(m+3)+k, is in the input register in the cycle of slot 32(m+5)+k
-  // plus five, so it is presented one cycle before that. Slots before 64 return zero samples.
+  // plus five, so it is presented one cycle before that. Slots before 64 return zero samples. The frame flag
+  // marks block m a multiple of 8, so it comes back in slots 160 + 256 j.
   always @(posedge clk) begin
     int target;
     subband_in_valid <= 1'b0;
@@ -122,7 +123,7 @@ module tb;
       for (int s = (slot > 8 ? slot - 8 : 0); s < slot + 2 && s < SLOTS + 128; s++) begin
         if (s < slot && slot_cycle[s] + 4 == cycle + 1) begin
           subband_in_valid <= 1'b1;
-          subband_in_frame <= (s % 256) == 0;
+          subband_in_frame <= (s % 256) == 160;
           subband_in_data <= (s >= 64 && s - 64 < SLOTS) ? 16'(sent[s - 64]) : 16'd0;
         end
       end
