@@ -1,6 +1,7 @@
 # nevis-dtp channelizer
 
 include flow/flow.mk
+include scripts/checks.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 8
@@ -37,7 +38,7 @@ early-synth: beam_port-synth channelizer-synth
 	$(SIGNOFF) run signoff/channelizer.toml -j $(SIGNOFF_JOBS) --early $(BUILD)/channelizer/synth/synth.v --out $(BUILD)/signoff/channelizer.early_synth
 
 # What CI runs on every landing
-ci: model mutants flow-ci early-synth equiv-place
+ci: model check-reset-x mutants flow-ci early-synth equiv-place
 
 # The README's test command
 test: ci

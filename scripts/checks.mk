@@ -1,0 +1,25 @@
+# Project checks: four-state reset and scan shift
+
+BUILD ?= build
+TCLSH ?= tclsh
+SCAN_STAGE ?= final
+
+# Four-state reset check of the RTL top
+check-reset-x:
+	CHECKS_BUILD=$(BUILD)/checks $(TCLSH) scripts/check_reset_x.tcl
+
+# Scan shift through every chain of each level's stitched netlist
+# These read what the flow has written and build nothing, so run them after the flow.
+scan-shift-beam_port:
+	CHECKS_BUILD=$(BUILD)/checks $(TCLSH) scripts/scan_shift.tcl beam_port \
+	    $(BUILD)/beam_port/$(SCAN_STAGE)/$(SCAN_STAGE).v
+
+scan-shift-channelizer:
+	CHECKS_BUILD=$(BUILD)/checks $(TCLSH) scripts/scan_shift.tcl channelizer \
+	    $(BUILD)/channelizer/$(SCAN_STAGE)/$(SCAN_STAGE).v $(BUILD)/beam_port/views/beam_port.v
+
+scan-shift: scan-shift-beam_port scan-shift-channelizer
+
+checks: check-reset-x scan-shift
+
+.PHONY: check-reset-x scan-shift-beam_port scan-shift-channelizer scan-shift checks
