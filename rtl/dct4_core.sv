@@ -26,6 +26,7 @@ module dct4_core #(
 
   localparam int LANES = MULTIPLIERS;
   localparam bit EVEN_LANES = (LANES % 2) == 0;
+  localparam bit WIDE_LANES = LANES == 8;
 
   localparam logic [1:0] KIND_PRE = 2'd0;
   localparam logic [1:0] KIND_SPAN8 = 2'd1;
@@ -329,8 +330,8 @@ module dct4_core #(
   logic [15:0] synthesis_lane_hit;
   logic [15:0] analysis_enable;
   logic [15:0] synthesis_enable;
-  logic [15:0] analysis_take_sum;
-  logic [15:0] synthesis_take_sum;
+  logic [11:0] analysis_take_sum;
+  logic [11:0] synthesis_take_sum;
   logic [15:0] analysis_clock;
   logic [15:0] synthesis_clock;
   logic        upper_from_even;
@@ -358,10 +359,6 @@ module dct4_core #(
   tag_t        even_tag;
   tag_t        odd_tag;
 
-  logic [LANES-1:0] even_hit;
-  logic [LANES-1:0] odd_hit;
-  logic [LANES-1:0] lane_load;
-  logic [LANES-1:0] lane_from_odd;
 
   tag_t        even_pipe [6];
   tag_t        odd_pipe [6];
@@ -725,133 +722,224 @@ module dct4_core #(
     end
   end
 
-  // Select loading lanes one cycle ahead
-  // With an even lane count a lane only ever takes slots of its own parity, so half of the selects are constant.
-  always_comb begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      even_hit[lane] = even_read.valid && even_read_lane == 3'(lane) && (!EVEN_LANES || lane % 2 == 0);
-      odd_hit[lane] = odd_read.valid && odd_read_lane == 3'(lane) && (!EVEN_LANES || lane % 2 == 1);
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      lane_load <= '0;
-      lane_from_odd <= '0;
-    end else begin
-      lane_load <= even_hit | odd_hit;
-      lane_from_odd <= odd_hit;
-    end
-  end
-
   // Multiply in lanes
-  // A lane takes four cycles per complex product: re*C, im*S, re*S, im*C through a two-stage multiplier, adding
-  // the rounding constant with the first product of each half. The data operand has 19 bits, because the
-  // differences of the span-8 and span-4 butterflies reach 171,198 before their twiddle.
-  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
-    logic               load_clock;
-    logic signed [18:0] operand_real;
-    logic signed [18:0] operand_imag;
-    logic signed [17:0] twiddle_cos;
-    logic signed [17:0] twiddle_sin;
-    logic               span;
-    logic [1:0]         phase;
-    logic [1:0]         phase_product;
-    logic [1:0]         phase_sum;
-    logic               span_product;
-    logic               span_sum;
-    logic signed [18:0] factor;
-    logic signed [17:0] coefficient;
-    logic signed [35:0] product_first;
-    logic signed [35:0] product_second;
-    logic signed [35:0] accumulator;
-    logic signed [35:0] rounding;
-    logic signed [35:0] imag_sum;
-    logic [18:0]        real_hold;
-    logic [37:0]        operand_in;
-    logic [35:0]        twiddle_in;
-    logic               span_in;
+  // A phased lane takes four cycles per complex product: re*C, im*S, re*S, im*C through a two-stage multiplier,
+  // adding the rounding constant with the first product of each half. With eight lanes each bus takes one job
+  // per cycle, so its four lanes hold one product each of the same job and share its operand registers. The data
+  // operand has 19 bits, because the differences of the span-8 and span-4 butterflies reach 171,198 before their
+  // twiddle.
+  logic signed [18:0] lane_factor [LANES];
+  logic signed [17:0] lane_coefficient [LANES];
+  logic signed [35:0] lane_product [LANES];
 
-    clock_gate u_gate (
-      .clk      (clk),
-      .enable   (lane_load[lane] || !rst_n),
-      .scan_en  (scan_en),
-      .gated_clk(load_clock)
-    );
+  if (WIDE_LANES) begin : g_bus
+    for (genvar bus = 0; bus < 2; bus++) begin : g_side
+      logic               load;
+      logic               load_clock;
+      logic signed [18:0] operand_real;
+      logic signed [18:0] operand_imag;
+      logic signed [17:0] twiddle_cos;
+      logic signed [17:0] twiddle_sin;
+      logic [37:0]        operand_in;
+      logic [35:0]        twiddle_in;
+      logic               span;
+      logic signed [35:0] rounding;
+      logic signed [35:0] real_sum;
+      logic signed [35:0] imag_sum;
+      logic [37:0]        result_pipe [3];
+      logic [33:0]        unused_sum_bits;
 
-    // With an even lane count the bus of a lane is fixed by its parity
-    logic from_odd;
-    assign from_odd = EVEN_LANES ? lane % 2 == 1 : lane_from_odd[lane];
-    assign operand_in = from_odd ? odd_operand : even_operand;
-    assign twiddle_in = from_odd ? odd_twiddle : even_twiddle;
-    assign span_in = from_odd ? butterfly(odd_load.kind) : butterfly(even_load.kind);
+      assign load = bus == 0 ? even_load.valid : odd_load.valid;
+      assign operand_in = bus == 0 ? even_operand : odd_operand;
+      assign twiddle_in = bus == 0 ? even_twiddle : odd_twiddle;
+      assign span = bus == 0 ? even_pipe[2].span : odd_pipe[2].span;
 
-    always_ff @(posedge load_clock or negedge rst_n) begin
-      if (!rst_n) begin
-        operand_real <= 19'sd0;
-        operand_imag <= 19'sd0;
-        twiddle_cos <= 18'sd0;
-        twiddle_sin <= 18'sd0;
-        span <= 1'b0;
-      end else begin
-        operand_real <= operand_in[37:19];
-        operand_imag <= operand_in[18:0];
-        twiddle_cos <= twiddle_in[35:18];
-        twiddle_sin <= twiddle_in[17:0];
-        span <= span_in;
+      clock_gate u_gate (
+        .clk      (clk),
+        .enable   (load || !rst_n),
+        .scan_en  (scan_en),
+        .gated_clk(load_clock)
+      );
+
+      always_ff @(posedge load_clock or negedge rst_n) begin
+        if (!rst_n) begin
+          operand_real <= 19'sd0;
+          operand_imag <= 19'sd0;
+          twiddle_cos <= 18'sd0;
+          twiddle_sin <= 18'sd0;
+        end else begin
+          operand_real <= operand_in[37:19];
+          operand_imag <= operand_in[18:0];
+          twiddle_cos <= twiddle_in[35:18];
+          twiddle_sin <= twiddle_in[17:0];
+        end
+      end
+
+
+      // Sum the four products of a job two cycles after the multipliers
+      assign rounding = span ? 36'sd65536 : 36'sd32768;
+      assign real_sum = lane_product[bus] - lane_product[bus + 2] + rounding;
+      assign imag_sum = lane_product[bus + 4] + lane_product[bus + 6] + rounding;
+
+      // Delay the result to the sixth cycle after the load, as the phased lanes deliver it
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          for (int stage = 0; stage < 3; stage++) begin
+            result_pipe[stage] <= 38'd0;
+          end
+        end else begin
+          result_pipe[0] <= {real_sum[34:16], imag_sum[34:16]};
+          result_pipe[1] <= result_pipe[0];
+          result_pipe[2] <= result_pipe[1];
+        end
+      end
+
+      assign unused_sum_bits = {real_sum[35], real_sum[15:0], imag_sum[35], imag_sum[15:0]};
+
+      // Give each lane of the bus one product: re*C, im*S, re*S, im*C in lane order
+      for (genvar lane = bus; lane < LANES; lane += 2) begin : g_role
+        assign lane_factor[lane] = (lane / 2) % 2 == 1 ? operand_imag : operand_real;
+        assign lane_coefficient[lane] = (lane == bus + 2 || lane == bus + 4) ? twiddle_sin : twiddle_cos;
+        assign lane_real[lane] = result_pipe[2][37:19];
+        assign lane_imag[lane] = result_pipe[2][18:0];
       end
     end
+  end
 
-    assign factor = phase[0] ? operand_imag : operand_real;
-    assign coefficient = (phase[0] ^ phase[1]) ? twiddle_sin : twiddle_cos;
-    assign rounding = span_sum ? 36'sd65536 : 36'sd32768;
-    assign imag_sum = accumulator + product_second;
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    logic signed [35:0] product_first;
+    logic signed [35:0] product_second;
+
+    if (!WIDE_LANES) begin : g_phase
+      logic               load_clock;
+      logic signed [18:0] operand_real;
+      logic signed [18:0] operand_imag;
+      logic signed [17:0] twiddle_cos;
+      logic signed [17:0] twiddle_sin;
+      logic               span;
+      logic [1:0]         phase;
+      logic [1:0]         phase_product;
+      logic [1:0]         phase_sum;
+      logic               span_product;
+      logic               span_sum;
+      logic signed [35:0] accumulator;
+      logic signed [35:0] rounding;
+      logic signed [35:0] imag_sum;
+      logic [18:0]        real_hold;
+      logic [37:0]        operand_in;
+      logic [35:0]        twiddle_in;
+      logic               span_in;
+      logic               from_odd;
+      logic               even_hit;
+      logic               odd_hit;
+      logic               load;
+      logic               load_from_odd;
+
+      // Select the loading lane one cycle ahead
+      // With an even lane count a lane only ever takes slots of its own parity, so half of the selects are
+      // constant.
+      assign even_hit = even_read.valid && even_read_lane == 3'(lane) && (!EVEN_LANES || lane % 2 == 0);
+      assign odd_hit = odd_read.valid && odd_read_lane == 3'(lane) && (!EVEN_LANES || lane % 2 == 1);
+
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          load <= 1'b0;
+          load_from_odd <= 1'b0;
+        end else begin
+          load <= even_hit || odd_hit;
+          load_from_odd <= odd_hit;
+        end
+      end
+
+      clock_gate u_gate (
+        .clk      (clk),
+        .enable   (load || !rst_n),
+        .scan_en  (scan_en),
+        .gated_clk(load_clock)
+      );
+
+      // With an even lane count the bus of a lane is fixed by its parity
+      assign from_odd = EVEN_LANES ? lane % 2 == 1 : load_from_odd;
+      assign operand_in = from_odd ? odd_operand : even_operand;
+      assign twiddle_in = from_odd ? odd_twiddle : even_twiddle;
+      assign span_in = from_odd ? butterfly(odd_load.kind) : butterfly(even_load.kind);
+
+      always_ff @(posedge load_clock or negedge rst_n) begin
+        if (!rst_n) begin
+          operand_real <= 19'sd0;
+          operand_imag <= 19'sd0;
+          twiddle_cos <= 18'sd0;
+          twiddle_sin <= 18'sd0;
+          span <= 1'b0;
+        end else begin
+          operand_real <= operand_in[37:19];
+          operand_imag <= operand_in[18:0];
+          twiddle_cos <= twiddle_in[35:18];
+          twiddle_sin <= twiddle_in[17:0];
+          span <= span_in;
+        end
+      end
+
+      assign lane_factor[lane] = phase[0] ? operand_imag : operand_real;
+      assign lane_coefficient[lane] = (phase[0] ^ phase[1]) ? twiddle_sin : twiddle_cos;
+      assign rounding = span_sum ? 36'sd65536 : 36'sd32768;
+      assign imag_sum = accumulator + lane_product[lane];
+
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          phase <= 2'd0;
+          phase_product <= 2'd0;
+          phase_sum <= 2'd0;
+          span_product <= 1'b0;
+          span_sum <= 1'b0;
+          accumulator <= 36'sd0;
+          real_hold <= 19'd0;
+        end else begin
+          phase <= load ? 2'd0 : phase + 2'd1;
+          phase_product <= phase;
+          phase_sum <= phase_product;
+          span_product <= span;
+          span_sum <= span_product;
+          case (phase_sum)
+            2'd0: accumulator <= lane_product[lane] + rounding;
+            2'd1: accumulator <= accumulator - lane_product[lane];
+            2'd2: begin
+              accumulator <= lane_product[lane] + rounding;
+              real_hold <= accumulator[34:16];
+            end
+            default: accumulator <= imag_sum;
+          endcase
+        end
+      end
+
+      assign lane_real[lane] = real_hold;
+      assign lane_imag[lane] = imag_sum[34:16];
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        phase <= 2'd0;
-        phase_product <= 2'd0;
-        phase_sum <= 2'd0;
-        span_product <= 1'b0;
-        span_sum <= 1'b0;
         product_first <= 36'sd0;
         product_second <= 36'sd0;
-        accumulator <= 36'sd0;
-        real_hold <= 19'd0;
       end else begin
-        phase <= lane_load[lane] ? 2'd0 : phase + 2'd1;
-        phase_product <= phase;
-        phase_sum <= phase_product;
-        span_product <= span;
-        span_sum <= span_product;
-        product_first <= 36'(factor * coefficient);
+        product_first <= 36'(lane_factor[lane] * lane_coefficient[lane]);
         product_second <= product_first;
-        case (phase_sum)
-          2'd0: accumulator <= product_second + rounding;
-          2'd1: accumulator <= accumulator - product_second;
-          2'd2: begin
-            accumulator <= product_second + rounding;
-            real_hold <= accumulator[34:16];
-          end
-          default: accumulator <= imag_sum;
-        endcase
       end
     end
 
-    assign lane_real[lane] = real_hold;
-    assign lane_imag[lane] = imag_sum[34:16];
+    assign lane_product[lane] = product_second;
   end
 
   // Collect lane results
-  // A job that starts in cycle t has its real part in real_hold and its imaginary sum on imag_sum in cycle t+5.
+  // A job that starts in cycle t has its real and imaginary parts on lane_real and lane_imag in cycle t+5. Every
+  // lane of a wide bus shows the result of its bus.
   always_comb begin
     even_result = 38'd0;
     odd_result = 38'd0;
     for (int lane = 0; lane < LANES; lane++) begin
-      if (even_pipe[5].lane == 3'(lane) && (!EVEN_LANES || lane % 2 == 0)) begin
+      if ((WIDE_LANES || even_pipe[5].lane == 3'(lane)) && (!EVEN_LANES || lane % 2 == 0)) begin
         even_result = {lane_real[lane], lane_imag[lane]};
       end
-      if (odd_pipe[5].lane == 3'(lane) && (!EVEN_LANES || lane % 2 == 1)) begin
+      if ((WIDE_LANES || odd_pipe[5].lane == 3'(lane)) && (!EVEN_LANES || lane % 2 == 1)) begin
         odd_result = {lane_real[lane], lane_imag[lane]};
       end
     end
@@ -878,14 +966,14 @@ module dct4_core #(
     if (!rst_n) begin
       analysis_enable <= 16'd0;
       synthesis_enable <= 16'd0;
-      analysis_take_sum <= 16'd0;
-      synthesis_take_sum <= 16'd0;
+      analysis_take_sum <= 12'd0;
+      synthesis_take_sum <= 12'd0;
       upper_from_even <= 1'b0;
     end else begin
       analysis_enable <= analysis_sum_hit | analysis_lane_hit;
       synthesis_enable <= synthesis_sum_hit | synthesis_lane_hit;
-      analysis_take_sum <= analysis_sum_hit;
-      synthesis_take_sum <= synthesis_sum_hit;
+      analysis_take_sum <= analysis_sum_hit[11:0];
+      synthesis_take_sum <= synthesis_sum_hit[11:0];
       upper_from_even <= even_pipe[4].valid && !even_pipe[4].synthesis;
     end
   end
@@ -911,12 +999,18 @@ module dct4_core #(
       .gated_clk(synthesis_clock[entry])
     );
 
+    // Select write data
+    // Entries 12 to 15 are never the upper entry of a butterfly, so they take lane results only.
     if (entry < 8) begin : g_upper
       assign analysis_data = analysis_take_sum[entry] ? analysis_sum : analysis_upper_data;
-    end else begin : g_lower
+      assign synthesis_data = synthesis_take_sum[entry] ? synthesis_sum : even_rounded;
+    end else if (entry < 12) begin : g_lower
       assign analysis_data = analysis_take_sum[entry] ? analysis_sum : odd_rounded;
+      assign synthesis_data = synthesis_take_sum[entry] ? synthesis_sum : even_rounded;
+    end else begin : g_result
+      assign analysis_data = odd_rounded;
+      assign synthesis_data = even_rounded;
     end
-    assign synthesis_data = synthesis_take_sum[entry] ? synthesis_sum : even_rounded;
 
     logic [35:0] analysis_value;
     logic [35:0] synthesis_value;
