@@ -264,8 +264,14 @@ module synthesis_window #(
   // Insert u[2k] and u[31-2k]; the low bits of -x follow from those of x alone
   always_comb begin
     low_next = ring_bank(low_bits, low_ring);
-    low_next[{low_band, 2'b00} +: 2] = low_real;
-    low_next[{~low_band, 2'b10} +: 2] = {low_imag[1] ^ low_imag[0], low_imag[0]};
+    for (int band = 0; band < 16; band++) begin
+      if (low_band == 4'(band)) begin
+        low_next[4 * band +: 2] = low_real;
+      end
+      if (~low_band == 4'(band)) begin
+        low_next[4 * band + 2 +: 2] = {low_imag[1] ^ low_imag[0], low_imag[0]};
+      end
+    end
   end
 
   // Keep the low bits in gated rings
