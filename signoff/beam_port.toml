@@ -50,3 +50,10 @@ name = ["thru_beam_in_east*", "thru_subband_in_east*", "thru_beam_out_east*", "t
 modes = ["shift"]
 input_ns = [0.0, 36.28]
 output_ns = [0.0, 36.28]
+
+# Scan chains are stitched by the layout flow after global placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flip-flops are swapped to scan flip-flops after the floorplan and stitched by location after global placement; the RTL declares the scan ports, ties scan_out low and leaves scan_in unread"
