@@ -21,6 +21,14 @@ set_dont_use -unless_named sg13g2_slgcp_1
 set_register_policy keep
 set_keep_registers
 
+# Let the product registers of the multiplier pipelines move
+# Only the listed registers may be retimed, so that every other register keeps its name for the checks. The
+# local reset follows rst_n through the pin register, hence two edges of reset.
+set retimed [setting SYNTH_RETIME none]
+if {$retimed ne "none"} {
+    set_retiming -reset {rst_n 0 scan_en 0 test_mode 0} -reset_edges 2 {*}$retimed
+}
+
 # Keep instantiated clock gates and the wrappers' macro
 set_design_rules -same_polarity -keep_cells -keep_macros
 
