@@ -185,6 +185,32 @@ multiplier cycles per block at any count and is 75% busy. The window butterflies
 sized for the full rate. Each direction takes 128 products per block, which needs at least two multipliers
 in each direction at 64 clocks per block.
 
+Size
+~~~~
+
+The first synthesis of each level was counted against the estimates. The figures below are from the flow's
+synthesis step (``make beam_port-synth channelizer-synth``, slow corner, registers kept by name) and its
+final stage, on the commit named in ``runs/runs.csv``.
+
+================== =========== ================= ============= =================
+level              estimate    synthesized       registers     placed and routed
+================== =========== ================= ============= =================
+``beam_port``      18,000      40,894            6,155         46,850
+``channelizer``    12,000      11,973            2,604         17,509
+subsystem          84,000                                      204,909
+================== =========== ================= ============= =================
+
+The top meets its estimate. The partition is more than twice its estimate, and the subsystem follows it.
+The eight 19x18 multipliers of the core and the four 18x16 multipliers of the windows alone take about
+11,000 cells, and the core's two register working sets, its operand network and the output reorder and
+pairing registers take most of the rest. A first revision of the core shared the operand registers of the
+four lanes of each bus and removed constant write selects, which took the partition from 47,079 to 39,725
+cells with the same function.
+
+``MULTIPLIERS`` stays at 8. At 4 the partition synthesizes to 36,340 cells, nearer the estimate, but the beam
+rate halves to 34.375 Msps, and the requirement of one sample per two clocks per beam, which the locked
+throughput goal of 500 samples per 1,000 clocks measures, holds only at 8.
+
 Memories
 --------
 

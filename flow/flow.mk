@@ -1,4 +1,4 @@
-# Implementation flow through global placement
+# Implementation flow, synthesis to GDS
 
 FLOW_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
 include $(FLOW_DIR)/../tools/tools.mk
@@ -34,7 +34,9 @@ define hash_inputs
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: inputs of $(@D) changed"; fi
 endef
 
-FLOW_LIBRARY := $(wildcard $(FLOW_DIR)/lib/*.tcl) $(FLOW_DIR)/../tools/tools.mk $(wildcard $(FLOW_DIR)/../tools/hooks/*.tcl)
+# Each stage hashes the shared library and its own script, so an edit restarts the flow at that stage
+FLOW_LIBRARY := $(FLOW_DIR)/lib/common.tcl $(FLOW_DIR)/lib/checks.tcl $(FLOW_DIR)/../tools/tools.mk \
+    $(wildcard $(FLOW_DIR)/../tools/hooks/*.tcl)
 FLOW_FORCE:
 .PHONY: FLOW_FORCE
 
@@ -46,43 +48,73 @@ define draw_stage
 	$(call run_viewer,$(FLOW_DIR)/lib/image.tcl,$(@D)/$(2).log)
 endef
 
+# Registers that synthesis may retime, none at present
+# Retiming the multiplier pipelines renamed 509 registers, and rebuilt the local reset's select so that rst_n
+# reached every asynchronous reset in functional mode (a 0.94 ns miss after layout). Timing repair closes the
+# products without it.
+beam_port_RETIME :=
+channelizer_RETIME :=
+
 # Stage rules of one block
-# block_stages: block, sources, constraints, black boxes, views of hardened blocks
+# block_stages: block, sources, constraints, black boxes, views of hardened blocks, their GDS, their LEF
 define block_stages
 $(1)_B := $(BUILD)/$(1)
 $(1)_SETTINGS := $(FLOW_DIR)/$(1)/setup.tcl
 
 $$($(1)_B)/synth/inputs.sha: $(2) $(3) $(FLOW_DIR)/../tools/synth.tcl $(FLOW_DIR)/../tools/tools.mk FLOW_FORCE
-	$$(call hash_inputs,$(2) $(3) $(FLOW_DIR)/../tools/synth.tcl $(FLOW_DIR)/../tools/tools.mk,$(1) $(4) $$(SYNTH_DONT_USE))
+	$$(call hash_inputs,$(2) $(3) $(FLOW_DIR)/../tools/synth.tcl $(FLOW_DIR)/../tools/tools.mk,$(1) $(4) $$(SYNTH_DONT_USE) $$($(1)_RETIME))
 
 $$($(1)_B)/synth/synth.v: $$($(1)_B)/synth/inputs.sha
 	@echo "flow: $(1) synthesis"
-	$$(call run_synth,$(1),$$@,$(2),$(3),$(4),$$(SYNTH_LIBS),$$(SYNTH_LEFS))
+	$$(call run_synth,$(1),$$@,$(2),$(3),$(4),$$(SYNTH_LIBS),$$(SYNTH_LEFS),$$(or $$($(1)_RETIME),none))
 
-$$($(1)_B)/floorplan/inputs.sha: $$($(1)_B)/synth/synth.v $$($(1)_SETTINGS) $(FLOW_DIR)/$(1)/floorplan.tcl $(3) $(FLOW_LIBRARY) $(5) FLOW_FORCE
+$$($(1)_B)/floorplan/inputs.sha: $$($(1)_B)/synth/synth.v $$($(1)_SETTINGS) $(FLOW_DIR)/$(1)/floorplan.tcl $(3) $(FLOW_LIBRARY) $(FLOW_DIR)/lib/run_floorplan.tcl $(5) FLOW_FORCE
 	$$(call hash_inputs,$$(filter-out FLOW_FORCE,$$^),$(FLOW_STRICT))
 
 $$($(1)_B)/floorplan/floorplan.odb: $$($(1)_B)/floorplan/inputs.sha
 	FLOW_BLOCK=$(1) FLOW_BUILD=$$($(1)_B) FLOW_NETLIST=$$($(1)_B)/synth/synth.v \
 	$$(call run_pnr,$(FLOW_DIR)/lib/run_floorplan.tcl,$$(@D)/floorplan.log)
 
-$$($(1)_B)/scan/inputs.sha: $$($(1)_B)/floorplan/floorplan.odb $$($(1)_SETTINGS) $(FLOW_LIBRARY) FLOW_FORCE
+$$($(1)_B)/scan/inputs.sha: $$($(1)_B)/floorplan/floorplan.odb $$($(1)_SETTINGS) $(FLOW_LIBRARY) $(FLOW_DIR)/lib/run_scan.tcl $(FLOW_DIR)/lib/scan.tcl FLOW_FORCE
 	$$(call hash_inputs,$$(filter-out FLOW_FORCE,$$^),$(FLOW_STRICT))
 
 $$($(1)_B)/scan/scan.odb: $$($(1)_B)/scan/inputs.sha
 	FLOW_BLOCK=$(1) FLOW_BUILD=$$($(1)_B) $$(call run_pnr,$(FLOW_DIR)/lib/run_scan.tcl,$$(@D)/scan.log)
 
-$$($(1)_B)/power/inputs.sha: $$($(1)_B)/scan/scan.odb $$($(1)_SETTINGS) $(FLOW_DIR)/$(1)/power.tcl $(FLOW_LIBRARY) FLOW_FORCE
+$$($(1)_B)/power/inputs.sha: $$($(1)_B)/scan/scan.odb $$($(1)_SETTINGS) $(FLOW_DIR)/$(1)/power.tcl $(FLOW_LIBRARY) $(FLOW_DIR)/lib/run_power.tcl FLOW_FORCE
 	$$(call hash_inputs,$$(filter-out FLOW_FORCE,$$^),$(FLOW_STRICT))
 
 $$($(1)_B)/power/power.odb: $$($(1)_B)/power/inputs.sha
 	FLOW_BLOCK=$(1) FLOW_BUILD=$$($(1)_B) $$(call run_pnr,$(FLOW_DIR)/lib/run_power.tcl,$$(@D)/power.log)
 
-$$($(1)_B)/place/inputs.sha: $$($(1)_B)/power/power.odb $$($(1)_SETTINGS) $(FLOW_LIBRARY) $(5) FLOW_FORCE
+$$($(1)_B)/place/inputs.sha: $$($(1)_B)/power/power.odb $$($(1)_SETTINGS) $(FLOW_LIBRARY) $(FLOW_DIR)/lib/run_place.tcl $(FLOW_DIR)/lib/scan.tcl $(5) FLOW_FORCE
 	$$(call hash_inputs,$$(filter-out FLOW_FORCE,$$^),$(FLOW_STRICT))
 
 $$($(1)_B)/place/place.odb: $$($(1)_B)/place/inputs.sha
 	FLOW_BLOCK=$(1) FLOW_BUILD=$$($(1)_B) $$(call run_pnr,$(FLOW_DIR)/lib/run_place.tcl,$$(@D)/place.log)
+
+$$($(1)_B)/cts/inputs.sha: $$($(1)_B)/place/place.odb $$($(1)_SETTINGS) $(FLOW_LIBRARY) $(FLOW_DIR)/lib/run_cts.tcl $(FLOW_DIR)/lib/clock.tcl FLOW_FORCE
+	$$(call hash_inputs,$$(filter-out FLOW_FORCE,$$^),$(FLOW_STRICT))
+
+$$($(1)_B)/cts/cts.odb: $$($(1)_B)/cts/inputs.sha
+	FLOW_BLOCK=$(1) FLOW_BUILD=$$($(1)_B) $$(call run_pnr,$(FLOW_DIR)/lib/run_cts.tcl,$$(@D)/cts.log)
+
+$$($(1)_B)/route/inputs.sha: $$($(1)_B)/cts/cts.odb $$($(1)_SETTINGS) $(FLOW_LIBRARY) $(FLOW_DIR)/lib/run_route.tcl $(FLOW_DIR)/lib/diodes.tcl FLOW_FORCE
+	$$(call hash_inputs,$$(filter-out FLOW_FORCE,$$^),$(FLOW_STRICT))
+
+$$($(1)_B)/route/route.odb: $$($(1)_B)/route/inputs.sha
+	FLOW_BLOCK=$(1) FLOW_BUILD=$$($(1)_B) $$(call run_pnr,$(FLOW_DIR)/lib/run_route.tcl,$$(@D)/route.log)
+
+$$($(1)_B)/final/inputs.sha: $$($(1)_B)/route/route.odb $$($(1)_SETTINGS) $(FLOW_LIBRARY) $(FLOW_DIR)/lib/run_final.tcl FLOW_FORCE
+	$$(call hash_inputs,$$(filter-out FLOW_FORCE,$$^),$(FLOW_STRICT))
+
+$$($(1)_B)/final/final.odb: $$($(1)_B)/final/inputs.sha
+	FLOW_BLOCK=$(1) FLOW_BUILD=$$($(1)_B) $$(call run_pnr,$(FLOW_DIR)/lib/run_final.tcl,$$(@D)/final.log)
+
+$$($(1)_B)/final/final.gds: $$($(1)_B)/final/final.odb $(FLOW_DIR)/lib/gds.py $(6)
+	FLOW_DESIGN=$(1) FLOW_DEF=$$($(1)_B)/final/final.def FLOW_GDS=$$@ \
+	FLOW_LEFS='$$(GDS_LEFS) $(7)' FLOW_CELL_GDS='$$(GDS_CELLS) $(6)' \
+	$$(call run_gds,$(FLOW_DIR)/lib/gds.py,$$(@D)/gds.log)
 
 $$($(1)_B)/images/floorplan.png: $$($(1)_B)/floorplan/floorplan.odb $(FLOW_DIR)/lib/image.tcl
 	$$(call draw_stage,$(1),floorplan)
@@ -93,51 +125,88 @@ $$($(1)_B)/images/power.png: $$($(1)_B)/power/power.odb $(FLOW_DIR)/lib/image.tc
 $$($(1)_B)/images/place.png: $$($(1)_B)/place/place.odb $(FLOW_DIR)/lib/image.tcl
 	$$(call draw_stage,$(1),place)
 
+$$($(1)_B)/images/cts.png: $$($(1)_B)/cts/cts.odb $(FLOW_DIR)/lib/image.tcl
+	$$(call draw_stage,$(1),cts)
+
+$$($(1)_B)/images/final.png: $$($(1)_B)/final/final.odb $(FLOW_DIR)/lib/image.tcl
+	$$(call draw_stage,$(1),final)
+
 $$($(1)_B)/place/check_floorplan.rpt: $$($(1)_B)/place/place.odb scripts/check_floorplan.tcl $$($(1)_SETTINGS) \
     $(FLOW_DIR)/lib/common.tcl
 	FLOW_BLOCK=$(1) FLOW_BUILD=$$($(1)_B) FLOW_REPORT=$$@.new \
 	$$(call run_viewer,scripts/check_floorplan.tcl,$$($(1)_B)/place/check_floorplan.log)
 	mv $$@.new $$@
 
+# Figures of every stage, the overflow and router violations left, and each corner's final slack
+$$($(1)_B)/report.txt: $$($(1)_B)/final/final.odb
+	{ for file in place/summary cts/summary_tree cts/summary route/summary_global route/summary_repaired \
+	    final/summary; do tr '\n' ' ' < $$($(1)_B)/$$$$file.txt; echo; done; \
+	  echo "global route overflow: $$$$(grep GRT-9038 $$($(1)_B)/route/route.log | tail -1 | sed 's/.*Overflow: //')"; \
+	  echo "router violations: $$$$(grep DRT-0199 $$($(1)_B)/route/route.log | tail -1 | sed 's/.*= //')"; \
+	  echo "final check markers: $$$$(grep -c . $$($(1)_B)/final/drc.rpt || true)"; \
+	  grep 'flow: \(slow\|typ\|fast\):' $$($(1)_B)/final/final.log; } > $$@
+	cat $$@
+
 $(1)-synth: $$($(1)_B)/synth/synth.v
 $(1)-floorplan: $$($(1)_B)/floorplan/floorplan.odb
 $(1)-scan: $$($(1)_B)/scan/scan.odb
 $(1)-power: $$($(1)_B)/power/power.odb
 $(1)-place: $$($(1)_B)/place/place.odb
-$(1)-images: $$(foreach stage,floorplan power place,$$($(1)_B)/images/$$(stage).png)
+$(1)-cts: $$($(1)_B)/cts/cts.odb
+$(1)-route: $$($(1)_B)/route/route.odb
+$(1)-final: $$($(1)_B)/final/final.odb $$($(1)_B)/final/final.gds $$($(1)_B)/report.txt
+$(1)-images: $$(foreach stage,floorplan power place cts final,$$($(1)_B)/images/$$(stage).png)
 $(1)-check: $$($(1)_B)/place/check_floorplan.rpt
 $(1)-early: $$($(1)_B)/place/place.odb
 	signoff run signoff/$(1).toml --early $$($(1)_B)/place/place.def
 $(1)-clean:
 	rm -rf $$($(1)_B)/synth $$($(1)_B)/floorplan $$($(1)_B)/scan $$($(1)_B)/power $$($(1)_B)/place \
-	    $$($(1)_B)/images $$($(1)_B)/abstract
-.PHONY: $(1)-synth $(1)-floorplan $(1)-scan $(1)-power $(1)-place $(1)-images $(1)-check $(1)-early $(1)-clean
+	    $$($(1)_B)/cts $$($(1)_B)/route $$($(1)_B)/final $$($(1)_B)/images $$($(1)_B)/views
+.PHONY: $(1)-synth $(1)-floorplan $(1)-scan $(1)-power $(1)-place $(1)-cts $(1)-route $(1)-final $(1)-images \
+    $(1)-check $(1)-early $(1)-clean
 endef
 
-# Partition abstract for the top: LEF and one timing view a corner, each corner in a session of its own
-BEAM_PORT_VIEWS := $(BUILD)/beam_port/abstract/beam_port.lef $(BUILD)/beam_port/abstract/beam_port_slow.lib \
-    $(BUILD)/beam_port/abstract/beam_port_typ.lib $(BUILD)/beam_port/abstract/beam_port_fast.lib
+# Partition views for the top: LEF and one timing view a corner, each corner in a session of its own
+BEAM_PORT_VIEWS := $(BUILD)/beam_port/views/beam_port.lef $(BUILD)/beam_port/views/beam_port_slow.lib \
+    $(BUILD)/beam_port/views/beam_port_typ.lib $(BUILD)/beam_port/views/beam_port_fast.lib
 
-$(BUILD)/beam_port/abstract/beam_port.lef: $(BUILD)/beam_port/place/place.odb $(FLOW_DIR)/lib/run_abstract.tcl
+$(BUILD)/beam_port/views/beam_port.lef: $(BUILD)/beam_port/final/final.odb $(FLOW_DIR)/lib/run_views.tcl
 	@mkdir -p $(@D)
 	FLOW_BLOCK=beam_port FLOW_BUILD=$(BUILD)/beam_port FLOW_VIEW=lef \
-	$(call run_pnr,$(FLOW_DIR)/lib/run_abstract.tcl,$(@D)/lef.log)
+	$(call run_pnr,$(FLOW_DIR)/lib/run_views.tcl,$(@D)/lef.log)
 
-$(BUILD)/beam_port/abstract/beam_port_%.lib: $(BUILD)/beam_port/place/place.odb $(FLOW_DIR)/lib/run_abstract.tcl
+$(BUILD)/beam_port/views/beam_port_%.lib: $(BUILD)/beam_port/final/final.odb $(FLOW_DIR)/lib/run_views.tcl \
+    constraints/beam_port.sdc
 	@mkdir -p $(@D)
 	FLOW_BLOCK=beam_port FLOW_BUILD=$(BUILD)/beam_port FLOW_VIEW=$* \
-	$(call run_pnr,$(FLOW_DIR)/lib/run_abstract.tcl,$(@D)/$*.log)
+	$(call run_pnr,$(FLOW_DIR)/lib/run_views.tcl,$(@D)/$*.log)
 
-beam_port-abstract: $(BEAM_PORT_VIEWS)
-.PHONY: beam_port-abstract
+# Routed netlist and constraints as written by the final stage
+$(BUILD)/beam_port/views/beam_port.v: $(BUILD)/beam_port/final/final.odb
+	@mkdir -p $(@D)
+	cp $(BUILD)/beam_port/final/final.v $@
+
+$(BUILD)/beam_port/views/beam_port.sdc: $(BUILD)/beam_port/final/final.odb
+	@mkdir -p $(@D)
+	cp $(BUILD)/beam_port/final/final.sdc $@
+
+# Hand-off of the partition: views, GDS, netlist and constraints
+beam_port-abstract beam_port-views: $(BEAM_PORT_VIEWS) $(BUILD)/beam_port/final/final.gds \
+    $(BUILD)/beam_port/views/beam_port.v $(BUILD)/beam_port/views/beam_port.sdc
+.PHONY: beam_port-abstract beam_port-views
+
+# Layouts merged into the GDS
+GDS_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_DIR)/lef/$(SRAM).lef
+GDS_CELLS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAM_DIR)/gds/$(SRAM).gds
 
 $(eval $(call block_stages,beam_port,$(RTL_FILES),constraints/beam_port.sdc,none,))
-$(eval $(call block_stages,channelizer,$(RTL_FILES),constraints/channelizer.sdc,beam_port,$(BEAM_PORT_VIEWS)))
+$(eval $(call block_stages,channelizer,$(RTL_FILES),constraints/channelizer.sdc,beam_port,$(BEAM_PORT_VIEWS),$(BUILD)/beam_port/final/final.gds,$(BUILD)/beam_port/views/beam_port.lef))
 
 # Both levels, and the checks that CI runs on the partition
 flow-place: beam_port-place channelizer-place
+flow-final: beam_port-final beam_port-views channelizer-final
 flow-check: beam_port-check channelizer-check
 flow-images: beam_port-images channelizer-images
 flow-ci:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) FLOW_STRICT=1 beam_port-place beam_port-check beam_port-early
-.PHONY: flow-place flow-check flow-images flow-ci
+.PHONY: flow-place flow-final flow-check flow-images flow-ci

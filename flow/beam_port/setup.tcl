@@ -64,3 +64,29 @@ set power(macro_strap_pitch) 20.0
 
 # Placement
 set place(density) 0.62
+
+# Clock tree
+# IHP's Liberty limits every net to a fanout of 8, the clock too, so no leaf cluster may hold more.
+# The tree builder places its own repeaters on long branches. A distance between buffers of 160 um, or a
+# cluster diameter of 60 um, made a tree of 23 levels and 3.2 ns, whose derates cost the pin paths 0.3 ns.
+set cts(cluster_size) 8
+set cts(max_fanout) 8
+set cts(max_skew) 0.15
+set cts(buffers) {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts(root_buffer) sg13g2_buf_16
+set cts(macro_masters) [list $sram]
+set cts(macro_clock_pins) {A_CLK B_CLK}
+set cts(setup_margin) 0.05
+# Hold into the SRAMs needs 0.1 ns at the fast corner; the same margin is kept everywhere.
+set cts(hold_margin) 0.1
+
+# Routing
+set route(adjustments) {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set route(congestion_iterations) 100
+set route(setup_margin) 0.0
+set route(hold_margin) 0.05
+set route(diode) sg13g2_antennanp
+set route(antenna_margin) 30
+set route(fill_cells) {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set route(bottom_layer) Metal2
+set route(top_layer) Metal5

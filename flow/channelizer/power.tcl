@@ -9,47 +9,78 @@ add_global_connection -net VSS -pin_pattern {^VSS!$}
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Find the strip and the channels between the partitions
+# Find the strip, the channel between the columns and the spine
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set boxes [lmap {name column tier orient} $floorplan(partitions) { [$block findInst $name] getBBox }]
 set west_edge [tcl::mathfunc::min {*}[lmap box $boxes { $box xMin }]]
 set east_edge [tcl::mathfunc::max {*}[lmap box $boxes { $box xMax }]]
-set xs [lsort -integer -unique [lmap box $boxes { $box xMax }]]
-set ys [lsort -integer -unique [lmap box $boxes { $box yMax }]]
-set west_right [lindex $xs 0]
-set east_left [tcl::mathfunc::min {*}[lmap box $boxes { expr {[$box xMin] > $west_edge ? [$box xMin] : [continue]} }]]
-set south_top [lindex $ys 0]
-set north_bottom [tcl::mathfunc::min {*}[lmap box $boxes { expr {[$box yMin] > [$core yMin] ? [$box yMin] : [continue]} }]]
+set west_right [tcl::mathfunc::min {*}[lmap box $boxes { $box xMax }]]
+set east_left [tcl::mathfunc::max {*}[lmap box $boxes { $box xMin }]]
 set strip_right [tcl::mathfunc::max {*}[lmap row [$block getRows] {
     expr {[[$row getBBox] xMax] <= $west_edge ? [[$row getBBox] xMax] : [continue]}
 }]]
 
-# Centre a pair of straps in a gap, as an offset from the core's edge
-proc pair_offset {low high origin width spacing} {
-    set middle [expr {[flow::um [expr {($low + $high) / 2}]] - [flow::um $origin]}]
-    expr {round(($middle - $width - $spacing / 2) / 0.005) * 0.005}
+# Run TopMetal2 north to south, so that every strap reaches the north and south edges, where the supply enters
+# The east edge abuts the converter interface and takes no supply.
+[[[ord::get_db] getTech] findLayer $power(top_layer)] setDirection VERTICAL
+
+# Collect the straps as net and west edge in microns
+set width $power(spine_width)
+set straps {}
+
+# Straps over the partitions' TopMetal1 supply pins, one column at a time
+foreach {name column tier orient} $floorplan(partitions) {
+    if {$tier ne "north"} continue
+    set inst [$block findInst $name]
+    set origin [[$inst getBBox] xMin]
+    foreach mterm [[$inst getMaster] getMTerms] {
+        if {[$mterm getSigType] ni {POWER GROUND}} continue
+        foreach mpin [$mterm getMPins] {
+            foreach shape [$mpin getGeometry] {
+                if {[[$shape getTechLayer] getName] ne $power(spine_layer)} continue
+                lappend straps [$mterm getName] [flow::um [expr {$origin + [$shape xMin]}]]
+            }
+        }
+    }
 }
 
-# Lay rails under the rows, TopMetal1 over the spine and channels, and TopMetal2 over everything
-# The partitions' TopMetal1 obstruction trims the TopMetal1 straps to the spine and the channels. The strip,
-# the channel between the columns and the middle channel get a pair of straps each, so their rails are fed.
+# Straps over the spine, alternating from its west side
+set x [expr {[flow::um $east_edge] + $power(spine_offset)}]
+set net VDD
+while {$x + $width <= [flow::um [$core xMax]]} {
+    lappend straps $net $x
+    set net [expr {$net eq "VDD" ? "VSS" : "VDD"}]
+    set x [expr {$x + $power(spine_pitch) / 2}]
+}
+
+# A pair in the tie strip and in the channel between the columns, so that their rails are fed
 set spacing 2.0
+foreach {low high} [list [$core xMin] $strip_right $west_right $east_left] {
+    set middle [flow::um [expr {($low + $high) / 2}]]
+    set x [expr {round(($middle - $width - $spacing / 2) / 0.005) * 0.005}]
+    lappend straps VDD $x VSS [expr {$x + $width + $spacing}]
+}
+
+# Lay rails under the rows and each strap on both top layers
+# The partitions' TopMetal1 obstruction trims the top's TopMetal1 straps to the channels and margins, where
+# they feed the rails; TopMetal2 runs over everything.
 define_pdn_grid -name core -voltage_domains CORE -pins $power(top_layer)
 add_pdn_stripe -grid core -layer Metal1 -width $power(rail_width) -followpins
-add_pdn_stripe -grid core -layer $power(spine_layer) -width $power(spine_width) \
-    -pitch $power(spine_pitch) -offset [expr {[flow::um [expr {$east_edge - [$core xMin]}]] + $power(spine_offset)}]
-foreach {low high} [list [$core xMin] $strip_right $west_right $east_left] {
-    add_pdn_stripe -grid core -layer $power(spine_layer) -width $power(spine_width) -spacing $spacing \
-        -pitch [flow::um [$core dx]] -offset [pair_offset $low $high [$core xMin] $power(spine_width) $spacing]
+set span [flow::um [$core dx]]
+# A strap's offset is that of its centre line.
+foreach {net x} $straps {
+    set offset [expr {$x + $width / 2 - [flow::um [$core xMin]]}]
+    add_pdn_stripe -grid core -layer $power(spine_layer) -width $width -pitch $span -offset $offset \
+        -number_of_straps 1 -nets $net
+    add_pdn_stripe -grid core -layer $power(top_layer) -width $width -pitch $span -offset $offset \
+        -number_of_straps 1 -nets $net -extend_to_boundary
 }
-set top_offset [pair_offset $south_top $north_bottom [$core yMin] $power(top_width) $spacing]
-add_pdn_stripe -grid core -layer $power(top_layer) -width $power(top_width) -spacing $spacing \
-    -pitch $power(top_pitch) -offset [expr {fmod($top_offset, $power(top_pitch))}] -extend_to_boundary
 add_pdn_connect -grid core -layers [list Metal1 $power(spine_layer)]
 add_pdn_connect -grid core -layers [list $power(spine_layer) $power(top_layer)]
+flow::step "power: [expr {[llength $straps] / 2}] straps on $power(spine_layer) and $power(top_layer)"
 
-# Join the partitions' TopMetal1 supply pins to the TopMetal2 straps
+# Join the partitions' TopMetal1 supply pins to the TopMetal2 straps above them
 define_pdn_grid -name partitions -macro -cells beam_port -grid_over_boundary -voltage_domains CORE
 add_pdn_connect -grid partitions -layers [list $power(spine_layer) $power(top_layer)]
 
@@ -61,3 +92,23 @@ add_pdn_connect -grid banks -layers [list Metal4 $power(macro_layer)]
 add_pdn_connect -grid banks -layers [list $power(macro_layer) $power(spine_layer)]
 
 pdngen
+
+# Keep the supply pins on TopMetal2 alone
+# The grid builder also makes pins of the TopMetal1 straps' ends under the TopMetal2 pins.
+set dropped 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND}} continue
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            if {[[$box getTechLayer] getName] ne $power(top_layer)} {
+                odb::dbBox_destroy $box
+                incr dropped
+            }
+        }
+        if {![llength [$bpin getBoxes]]} { odb::dbBPin_destroy $bpin }
+    }
+}
+flow::step "power: $dropped supply pin shapes off $power(top_layer) removed"
+
+# Put TopMetal2 back to its own direction for the rest of the flow
+[[[ord::get_db] getTech] findLayer $power(top_layer)] setDirection HORIZONTAL

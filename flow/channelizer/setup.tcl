@@ -3,7 +3,7 @@
 # Design
 set sram_dir $::env(SRAM_DIR)
 set sram RM_IHPSG13_2P_256x32_c2_bm_bist
-set views [file join $::flow::build .. beam_port abstract]
+set views [file join $::flow::build .. beam_port views]
 set design(top) channelizer
 set design(sdc) [file join $::flow::root constraints channelizer.sdc]
 set design(macro_lefs) [list $sram_dir/lef/$sram.lef $views/beam_port.lef]
@@ -86,3 +86,32 @@ set power(macro_strap_pitch) 20.0
 
 # Placement
 set place(density) 0.55
+# Output registers that also start a scan segment would otherwise drive their port and the next scan input.
+set place(port_buffers) -outputs
+set place(port_buffer) sg13g2_buf_4
+
+# Clock tree
+# The partitions' clock pins are sinks with the insertion delay of their views, so the tree builder balances
+# them against the spine's registers. The banks' clock pins are hung on the register tree afterwards.
+set cts(cluster_size) 8
+set cts(max_fanout) 8
+set cts(max_skew) 0.15
+set cts(buffers) {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts(root_buffer) sg13g2_buf_16
+set cts(macro_masters) [list $sram]
+set cts(macro_clock_pins) {A_CLK B_CLK}
+set cts(setup_margin) 0.05
+set cts(hold_margin) 0.1
+
+# Routing
+set route(adjustments) {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set route(congestion_iterations) 100
+set route(setup_margin) 0.0
+set route(hold_margin) 0.05
+set route(diode) sg13g2_antennanp
+set route(antenna_margin) 30
+set route(fill_cells) {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set route(bottom_layer) Metal2
+set route(top_layer) Metal5
+# The partitions' views carry no antenna values, so every net across their edges gets a diode at each end.
+set route(partition_diodes) beam_port

@@ -167,11 +167,12 @@ proc flow::ceil_to {value pitch} {
     expr {ceil($value / $pitch - 1e-9) * $pitch}
 }
 
-# Sum the area of cells and macros
+# Sum the area of cells and macros, without fill and diodes
 proc flow::instance_area {} {
     set area 0
     foreach inst [[ord::get_db_block] getInsts] {
         set master [$inst getMaster]
+        if {[$master getType] in {CORE_SPACER CORE_ANTENNACELL}} continue
         set area [expr {$area + [flow::um [$master getWidth]] * [flow::um [$master getHeight]]}]
     }
     return $area
@@ -192,24 +193,62 @@ proc flow::cell_counts {} {
     list cells $cells registers $registers macros $macros
 }
 
-# Report slow-corner timing and the size of the design
-proc flow::report_stage {stage} {
+# Report setup at the slow corner, hold at the fast one, and the size of the design
+proc flow::report_stage {stage {tag ""}} {
     set folder [file join $::flow::build $stage]
+    set suffix [expr {$tag eq "" ? "" : "_$tag"}]
     report_checks -path_delay max -corner slow -group_path_count 20 -fields {slew capacitance fanout} \
-        -digits 3 > $folder/setup_slow.rpt
-    report_checks -path_delay min -corner fast -group_path_count 10 -digits 3 > $folder/hold_fast.rpt
-    report_check_types -max_slew -max_capacitance -max_fanout -violators > $folder/limits.rpt
+        -digits 3 > $folder/setup_slow$suffix.rpt
+    report_checks -path_delay min -corner fast -group_path_count 10 -digits 3 > $folder/hold_fast$suffix.rpt
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $folder/limits$suffix.rpt
     set wns [worst_slack -max -corner slow]
     set tns [total_negative_slack -max -corner slow]
+    set hold [worst_slack -min -corner fast]
+    set hold_tns [total_negative_slack -min -corner fast]
     set core [[ord::get_db_block] getCoreArea]
     set core_area [expr {[flow::um [$core dx]] * [flow::um [$core dy]]}]
-    set summary [dict create stage $stage {*}[flow::cell_counts] \
+    set summary [dict create stage $stage$suffix {*}[flow::cell_counts] \
         wns_slow_ns [format %.3f [expr {min($wns, 0.0)}]] worst_slack_slow_ns [format %.3f $wns] \
         tns_slow_ns [format %.3f $tns] \
+        hold_wns_fast_ns [format %.3f [expr {min($hold, 0.0)}]] worst_hold_fast_ns [format %.3f $hold] \
+        hold_tns_fast_ns [format %.3f $hold_tns] \
         core_um2 [format %.0f $core_area] \
         utilization_pct [format %.1f [expr {100.0 * [flow::instance_area] / $core_area}]]]
-    set channel [open $folder/summary.txt w]
+    set channel [open $folder/summary$suffix.txt w]
     dict for {key value} $summary { puts $channel "$key $value" }
     close $channel
     flow::step "summary: $summary"
+}
+
+# Move every register that a port reads or writes directly to the port's pin
+# The pins' budget is 1.0 ns, and the placer pulls a register with a wide fan-out, such as the reset's, towards
+# its loads.
+proc flow::pin_registers {} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set moved 0
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+        set registers {}
+        foreach iterm [$net getITerms] {
+            set master [[$iterm getInst] getMaster]
+            if {[$master isBlock] || ![string match sg13g2_*df* [$master getName]]} continue
+            set pin [[$iterm getMTerm] getName]
+            if {($pin eq "D" && [$bterm getIoType] eq "INPUT") || ($pin eq "Q" && [$bterm getIoType] eq "OUTPUT")} {
+                lappend registers [$iterm getInst]
+            }
+        }
+        if {[llength $registers] != 1} continue
+        set inst [lindex $registers 0]
+        if {[$inst isFixed]} continue
+        set box [[lindex [$bterm getBPins] 0] getBBox]
+        set width [[$inst getMaster] getWidth]
+        set height [[$inst getMaster] getHeight]
+        set x [expr {max([$core xMin], min([$core xMax] - $width, ([$box xMin] + [$box xMax]) / 2 - $width / 2))}]
+        set y [expr {max([$core yMin], min([$core yMax] - $height, ([$box yMin] + [$box yMax]) / 2 - $height / 2))}]
+        $inst setLocation $x $y
+        incr moved
+    }
+    flow::step "moved $moved port registers to their pins"
 }

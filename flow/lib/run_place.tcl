@@ -12,6 +12,14 @@ set ::flow::placement_options [list -density $place(density)]
 flow::hook placement
 global_placement -timing_driven {*}$::flow::placement_options
 
+# Move the registers at the ports to their pins
+flow::pin_registers
+
+# Put a buffer on the ports that the block's settings name, so that no port meets logic directly
+if {[info exists place(port_buffers)]} {
+    buffer_ports {*}$place(port_buffers) -buffer_cell $place(port_buffer)
+}
+
 # Stitch the chains by the placement
 if {[info exists scan(plan)]} {
     scan::stitch_levels $scan(plan) $scan(band) sg13g2_buf_2 $scan(latch) clk

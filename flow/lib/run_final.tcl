@@ -1,0 +1,37 @@
+# Final stage: extraction, sign-off style reports and the hand-off files
+
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] checks.tcl]
+flow::begin final
+
+# Open the clocked layout, port delays on the built tree
+set ::clock_tree_built 1
+flow::open_stage route {slow fast typ}
+set_propagated_clock [all_clocks]
+
+# Extract the routed wires and time with them
+set ::flow::extract_options [list -ext_model_file [file join $::flow::platform IHP_rcx_patterns.rules]]
+flow::hook extract
+extract_parasitics {*}$::flow::extract_options
+write_spef [flow::path final final.spef]
+read_spef [flow::path final final.spef]
+
+# Mend the last misses on the routed layout
+flow::hook eco
+
+# Report each corner
+foreach corner {slow typ fast} {
+    report_checks -path_delay max -corner $corner -group_path_count 10 -digits 3 > [flow::path final setup_$corner.rpt]
+    report_checks -path_delay min -corner $corner -group_path_count 10 -digits 3 > [flow::path final hold_$corner.rpt]
+    flow::step [format "%s: setup %.3f ns, hold %.3f ns" $corner [worst_slack -max -corner $corner] \
+        [worst_slack -min -corner $corner]]
+}
+report_clock_skew -digits 3 > [flow::path final skew.rpt]
+check_antennas -report_file [flow::path final antenna.rpt]
+flow::hook checked
+flow::check_supplies
+flow::report_stage final
+
+# Write the hand-off files
+write_sdc [flow::path final final.sdc]
+flow::save_stage final

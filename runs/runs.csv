@@ -1,0 +1,13 @@
+run,level,stage,wns_ns,tns_ns,hold_wns_ns,overflow_tracks,drc,area_um2,cells
+001,beam_port,synth,-1.009,-267.484,,,,911485,47079
+002,beam_port,final,-0.265,-0.345,0.000,10,0,,55555
+003,beam_port,final,-0.050,-0.053,0.000,,0,1138333,55839
+004,beam_port,cts-trials,,,,,,,
+005,beam_port,final,0.000,0.000,0.000,5,0,1112023,54214
+006,channelizer,power-failed,,,,,,,
+007,channelizer,final,0.000,0.000,0.000,13,0,7814425,17522
+008,channelizer,final,0.000,0.000,0.000,8,0,7814425,17532
+009,beam_port,final,-0.943,-4662.475,0.000,,0,,47463
+010,beam_port,final,0.000,0.000,0.000,5,0,996842,46850
+011,channelizer,final,0.000,0.000,0.000,2,0,7113066,17290
+012,channelizer,final,0.000,0.000,0.000,1,0,7121708,17509
