@@ -78,7 +78,7 @@ module channelizer_tb;
   bit running;
   bit rst_seen;
   longint origin;
-  longint assert_cycle;
+  longint unchecked_until = -1;
   bit control_seen;
   longint next_frame;
   longint next_status;
@@ -179,9 +179,9 @@ module channelizer_tb;
     $readmemh({case_dir, "/stimulus.hex"}, stimulus);
     $readmemh({case_dir, "/expected.hex"}, expected);
 
-    // Count lines by the sentinel in the unused top bits
+    // Count lines by the sentinel in the unused top bit
     cycles = 0;
-    while (cycles < DEPTH && stimulus[cycles][59:57] == 3'b000) cycles++;
+    while (cycles < DEPTH && stimulus[cycles][59] == 1'b0) cycles++;
     value = 0;
     while (value < DEPTH && expected[value][59:56] == 4'b0000) value++;
     if (cycles == 0 || cycles >= DEPTH) fail_setup($sformatf("stimulus has %0d lines", cycles));
@@ -189,20 +189,40 @@ module channelizer_tb;
     if (info_cycles != cycles) fail_setup($sformatf("info.txt gives cycles=%0d, files have %0d", info_cycles, cycles));
     if (throughput_from >= 0 && (throughput_to <= throughput_from + 100 || throughput_to > cycles))
       fail_setup($sformatf("throughput window %0d to %0d is unusable", throughput_from, throughput_to));
+    check_modes();
     $display("loaded %0d cycles", cycles);
+  endtask
+
+  // Hold the stimulus to the mode rules that the segment timing relies on
+  // test_mode may change only in reset or shift, and every shift must end in a reset, because the design's
+  // state after a shift is whatever the scan chains held.
+  task automatic check_modes();
+    bit shifted = 1'b0;
+    for (int i = 0; i < cycles; i++) begin
+      if (i > 0 && stimulus[i][58] != stimulus[i - 1][58] && stimulus[i][56] && !stimulus[i][57])
+        fail_setup($sformatf("line %0d: test_mode changes outside reset and shift", i));
+      if (stimulus[i][57]) shifted = 1'b1;
+      else if (!stimulus[i][56]) shifted = 1'b0;
+      else if (shifted) begin
+        fail_setup($sformatf("line %0d: rst_n rises after a shift without a reset", i));
+        shifted = 1'b0;
+      end
+    end
   endtask
 
   // report helpers
   task automatic rule_failure(longint cycle, int beam, string message);
     rule_failures++;
     if (rule_failures <= REPORT_LIMIT)
-      $display("RULE cycle %0d (cycle %0d after release) beam %0d: %s", cycle, cycle - origin, beam, message);
+      $display("RULE cycle %0d (cycle %0d after release) beam %0d: %s", cycle, running ? cycle - origin : -1,
+               beam, message);
   endtask
 
   // start a segment at a reset release
-  task automatic start_segment(longint cycle);
+  // In test mode the resets follow rst_n directly, so the first normal edge ends the release cycle.
+  task automatic start_segment(longint cycle, bit test);
     running = 1'b1;
-    origin = cycle + RELEASE_LAG;
+    origin = cycle + (test ? 0 : RELEASE_LAG);
     control_seen = 1'b0;
     next_frame = 0;
     next_status = status_egress(0);
@@ -218,21 +238,29 @@ module channelizer_tb;
     logic [59:0] line = stimulus[cycle];
     longint c;
     rst_n = line[56];
+    scan_en = line[57];
+    test_mode = line[58];
     for (int b = 0; b < BEAMS; b++) begin
       ingress_valid[b] = line[14 * b + 13];
       ingress_control[b] = line[14 * b + 12];
       ingress_data[12 * b +: 12] = line[14 * b +: 12];
     end
 
+    // Leave the egress unchecked in shift and in the cycle after it, which shows what the chains held
+    if (line[57]) begin
+      unchecked_until = cycle + 1;
+      running = 1'b0;
+      rst_seen = 1'b1;
+      return;
+    end
     if (!line[56]) begin
-      if (running || !rst_seen) assert_cycle = cycle;
       running = 1'b0;
       rst_seen = 1'b1;
       return;
     end
     if (!running) begin
       if (!rst_seen) return;
-      start_segment(cycle);
+      start_segment(cycle, line[58]);
     end
 
     c = cycle - origin;
@@ -264,7 +292,7 @@ module channelizer_tb;
     for (int b = 0; b < BEAMS; b++) begin
       want = expected[cycle][14 * b +: 14];
       got = {egress_valid[b], egress_control[b], egress_data[12 * b +: 12]};
-      if (want[13] ? (got !== want) : (got[13] !== 1'b0)) begin
+      if (got !== want) begin
         mismatches++;
         beam_mismatches[b]++;
         if (mismatches <= REPORT_LIMIT)
@@ -295,7 +323,9 @@ module channelizer_tb;
 
     for (int b = 0; b < BEAMS; b++) begin
       case (kind)
-        IDLE: if (egress_valid[b] !== 1'b0) rule_failure(cycle, b, "word where the egress must be idle");
+        IDLE: if ({egress_valid[b], egress_control[b], egress_data[12 * b +: 12]} !== 14'd0)
+          rule_failure(cycle, b, $sformatf("word %h where the egress must be idle",
+                                           {egress_valid[b], egress_control[b], egress_data[12 * b +: 12]}));
         SAMPLE: if (egress_valid[b] !== 1'b1 || egress_control[b] !== 1'b0)
           rule_failure(cycle, b, $sformatf("no sample in the egress slot of slot %0d", slot));
         STATUS: if (egress_valid[b] !== 1'b1 || egress_control[b] !== 1'b1)
@@ -358,9 +388,7 @@ module channelizer_tb;
   // run every cycle of the case
   task automatic run_case();
     for (longint cycle = 0; cycle < cycles; cycle++) begin
-      // Skip the cycle after a reset asserts, because the register at each partition pin
-      // may clear the egress one edge later than the top's own registers
-      if (rst_seen && cycle > assert_cycle + 1) begin
+      if (rst_seen && cycle > unchecked_until) begin
         compare(cycle);
         check_rules(cycle);
       end

@@ -153,28 +153,53 @@ def tone(count, band, amplitude, phase=0.0):
 
 
 class Stimulus:
-    """Ingress words per cycle with rst_n, addressed in cycles after the latest release."""
+    """Ingress words per cycle with rst_n, scan_en and test_mode, addressed in cycles after the latest release."""
 
     def __init__(self):
         self.rst = []
+        self.scan = []
+        self.test = []
         self.words = []
         self.origin = None
         self.assertions = []
         self.origins = []
+        self.test_releases = []
+        self.shifts = []
+        self.test_mode = 0
+
+    def append(self, rst, scan=0):
+        self.rst.append(rst)
+        self.scan.append(scan)
+        self.test.append(self.test_mode)
+        self.words.append([None] * BEAMS)
 
     def grow(self, length):
         while len(self.words) < length:
-            self.rst.append(1)
-            self.words.append([None] * BEAMS)
+            self.append(1)
 
-    def reset(self, low=4):
+    def reset(self, low=4, test_mode=None):
+        """Hold rst_n low for `low` lines; a change of test_mode takes effect from the second of them."""
         self.assertions.append(len(self.words))
-        for _ in range(low):
-            self.rst.append(0)
-            self.words.append([None] * BEAMS)
-        self.origin = len(self.words) + RELEASE_LAG
+        for i in range(low):
+            if i == 1 and test_mode is not None:
+                self.test_mode = int(test_mode)
+            self.append(0)
+        if self.test_mode:
+            # The model releases three lines early, so its cycle 0 falls on the release line as in test mode
+            assert low >= 4, "a reset in test mode must be at least four lines long"
+            self.origin = len(self.words)
+            self.test_releases.append(self.origin)
+        else:
+            self.origin = len(self.words) + RELEASE_LAG
         self.origins.append(self.origin)
         return self.origin
+
+    def shift(self, pattern):
+        """Scan shift lines, one (rst_n, test_mode) pair each; a reset must follow."""
+        self.shifts.append(len(self.words))
+        for rst, test in pattern:
+            self.test_mode = int(test)
+            self.append(rst, scan=1)
 
     def line(self, cycle):
         return self.origin + cycle
@@ -217,8 +242,8 @@ class Stimulus:
         self.grow(self.line(cycle))
 
     def segment_end(self, origin):
-        later = [a for a in self.assertions if a > origin]
-        return later[0] if later else len(self.words)
+        later = [a for a in self.assertions + self.shifts if a > origin]
+        return min(later) if later else len(self.words)
 
     def continue_sources(self, values, forced):
         """Keep every source's cadence of the previous segment through the latest reset to the end."""
@@ -235,11 +260,19 @@ class Stimulus:
 
     def encode(self):
         lines = []
-        for rst, words in zip(self.rst, self.words):
-            line = rst << 56
+        for rst, scan, test, words in zip(self.rst, self.scan, self.test, self.words):
+            line = test << 58 | scan << 57 | rst << 56
             for b, word in enumerate(words):
                 line |= (word or 0) << (14 * b)
             lines.append(line)
+        return lines
+
+    def model_lines(self):
+        """Lines for the reference model, which knows functional resets only."""
+        lines = [line & ~(3 << 57) for line in self.encode()]
+        for release in self.test_releases:
+            for index in range(release - RELEASE_LAG, release):
+                lines[index] |= 1 << 56
         return lines
 
 
@@ -336,6 +369,19 @@ class Tables:
             elif opcode == 2:
                 self.routing[words[0] >> 3 & 3][words[0] & 7] = (words[1] >> 5 & 0x1F, words[1] & 0x1F, words[2] & 0x1F)
         return self
+
+
+def expect_outcomes(case, origin, counts):
+    """Number of packets of each outcome in the model, so that no packet meets a check it was not meant for."""
+    def check(expected, detail):
+        epoch = next(e for e in detail.epochs if e.start_tick == origin)
+        found = {}
+        for record in epoch.packets:
+            found[record["outcome"]] = found.get(record["outcome"], 0) + 1
+        if found != counts:
+            raise AssertionError(f"packet outcomes {found}, intended {counts}")
+        return "packet outcomes " + ", ".join(f"{count} {outcome}" for outcome, count in sorted(found.items()))
+    case.checks.append(check)
 
 
 def expect_switch(case, origin, frames, tables):
@@ -518,7 +564,8 @@ def fullscale():
 
 def packets():
     case = Case("packets", "good, bad, non-permutation, truncated and rejected packets, several beams at once, "
-                           "control overflow, underrun and overrun", 15)
+                           "control overflow, underrun and overrun, every table entry from every beam, each unused "
+                           "bit on every beam", 15)
     s = case.stimulus
 
     # good packets on all beams at once
@@ -624,6 +671,8 @@ def packets():
     s.finish(length)
     expect_status(case, s.origin, 0, 0, [UNDERRUN | TRUNCATED, CONTROL_OVERFLOW | TRUNCATED,
                                          OVERRUN | TRUNCATED, TRUNCATED])
+
+    table_rounds(case)
     return case
 
 
@@ -702,7 +751,8 @@ def phases():
 
 def reset():
     case = Case("reset", "reset in mid-traffic against a model restarted from zero, clean first status, "
-                         "one-cycle reset pulse and samples in the first cycle after reset", 18)
+                         "one-cycle reset pulse and samples in the first cycle after reset, resets while a status "
+                         "word is on its way, scan shift followed by a functional reset, a run in test mode", 18)
     case.restart = True
     s = case.stimulus
 
@@ -740,7 +790,178 @@ def reset():
         expect_reconstruction(case, s.origin, b, b % 2, values, 8)
     s.finish(length)
     expect_status(case, s.origin, 0, 0, 0)
+
+    # Reset while the first status word, flagged by a bad packet, is in the spine, in the partition and at
+    # the egress, then late in a block
+    launch = next_control(frame_start(0))
+    for low, end in ((1, launch + 1), (2, launch + 6), (1, status_egress(0)), (2, 871)):
+        s.reset(low)
+        for b in range(BEAMS):
+            s.source(b, b % 2, broadband(case, end // 2, 600))
+        s.packet_ending(2 * (low - 1), routing_packet(3, 0, 0, 31, 2, corrupt=4), 101)
+        s.finish(end)
+        if end >= status_egress(0):
+            expect_status(case, s.origin, 0, 0, BAD_PACKET)
+    s.reset(1)
+    length = 420
+    for b in range(BEAMS):
+        s.source(b, 1 - b % 2, broadband(case, length // 2 - 1, 600))
+    s.finish(length)
+    expect_status(case, s.origin, 0, 0, 0)
+
+    mode_changes(case)
     return case
+
+
+def mode_changes(case):
+    """Scan shift and test mode between functional runs."""
+    s = case.stimulus
+
+    # functional traffic with a routing change
+    s.reset()
+    length = 1000
+    for b in range(BEAMS):
+        s.source(b, b % 2, broadband(case, length // 2 - 1, 600))
+    packets = [routing_packet(2, 0, 0, 31, 3), schedule_packet(20, [1, 0, 3, 2])]
+    configure(case, packets, beams=(0, 2))
+    s.packet_ending(1, commit_packet(), 201)
+    s.finish(length)
+    expect_status(case, s.origin, 0, 1, 0)
+    expect_switch(case, s.origin, [0], Tables().write(packets))
+
+    # Shift with rst_n high, then low in test mode, and a functional reset after it
+    s.shift([(1, 0)] * 6 + [(1, 1)] * 4 + [(0, 1)] * 6 + [(0, 0)] * 4 + [(1, 0)] * 4)
+    s.reset()
+    length = 900
+    for b in range(BEAMS):
+        values = broadband(case, length // 2 - 1, 600)
+        values[0] = [1600, -1500, 1400, -1300][b]
+        s.source(b, b % 2, values)
+        expect_reconstruction(case, s.origin, b, b % 2, values, 8)
+    s.finish(length)
+    expect_status(case, s.origin, 0, 0, 0)
+    expect_switch(case, s.origin, [0], Tables())
+
+    # test mode from the second reset line on, released directly
+    s.reset(6, test_mode=True)
+    length = 900
+    for b in range(BEAMS):
+        values = broadband(case, length // 2 - 1, 600)
+        values[0] = [-1800, 1700, -1600, 1500][b]
+        s.source(b, 1 - b % 2, values)
+        if b != 1:
+            expect_reconstruction(case, s.origin, b, 1 - b % 2, values, 8)
+    packets = [routing_packet(1, 0, 1, 30, 2), routing_packet(1, 1, 0, 0, 0)]
+    configure(case, packets, beams=(1, 3))
+    s.packet_ending(0, commit_packet(), 221)
+    s.finish(length)
+    expect_status(case, s.origin, 0, 1, 0)
+    expect_switch(case, s.origin, [0], Tables().write(packets))
+
+    # Shift in test mode with rst_n falling in it, and leave test mode before the shift ends
+    # A direct reset while the design runs in test mode trips the spine's bus assertions, whose disable
+    # follows the functional reset path only, so the run returns to functional resets inside the shift.
+    s.shift([(1, 1)] * 8 + [(0, 1)] * 4 + [(0, 0)] * 4)
+    s.reset(5)
+    length = 420
+    for b in range(BEAMS):
+        s.source(b, b % 2, broadband(case, length // 2 - 1, 600))
+    s.finish(length)
+    expect_status(case, s.origin, 0, 0, 0)
+
+
+def with_unused(packet, word, bit):
+    """A packet with one unused payload bit set and a check word that matches it."""
+    words = list(packet[:-1])
+    words[word] |= 1 << bit
+    return with_check(words)
+
+
+SCHEDULE_UNUSED = [(0, 5), (0, 6), (0, 7), (1, 8), (1, 9), (1, 10)]
+ROUTING_UNUSED = [(0, 5), (0, 6), (0, 7), (1, 10), (2, 5), (2, 6), (2, 7), (2, 8), (2, 9), (2, 10)]
+COMMIT_UNUSED = [(0, bit) for bit in range(8)]
+
+
+def table_rounds(case):
+    """Four rounds in which every beam writes every table entry once, each committed for one frame."""
+    s = case.stimulus
+    s.reset()
+    length = 2840
+    for b in range(BEAMS):
+        s.source(b, 0, broadband(case, length // 2, 600))
+
+    # Beam b always writes permutation b and takes run (b + r) mod 4 of the schedule and output (b + r) mod 4 of
+    # the routing table in round r, so a missed or misdirected write shows as a bank or source change
+    permutations = [[(o + b) % BEAMS for o in range(BEAMS)] for b in range(BEAMS)]
+    others = [[1, 0, 3, 2], [2, 3, 1, 0], [3, 2, 0, 1], [0, 2, 1, 3]]
+    table_variants = [("schedule", word, bit) for word, bit in SCHEDULE_UNUSED]
+    table_variants += [("routing", word, bit) for word, bit in ROUTING_UNUSED]
+    table_variants = [table_variants[i] for i in (0, 6, 1, 7, 2, 8, 3, 9, 4, 10, 5, 11, 12, 13, 14, 15)]
+    sources = []
+    for r in range(4):
+        rows = []
+        for g in range(8):
+            while True:
+                row = [int(v) for v in case.rng.choice(29, size=BEAMS, replace=False)]
+                if r == 0 or all(row[o] != sources[r - 1][g][o] for o in range(BEAMS)):
+                    break
+            rows.append(row)
+        sources.append(rows)
+
+    # Each round starts once the status word shows the previous commit, as a controller must wait for it
+    intended = Tables()
+    for r in range(4):
+        start = 1 if r == 0 else status_egress(r - 1) + 11
+        words = {b: [] for b in range(BEAMS)}
+        for b in range(BEAMS):
+            run = (b + r) % 4
+            output = (b + r) % 4
+
+            # A bad commit that got through would hold every table packet of the round back
+            for j in range(2):
+                words[b].append(with_unused(commit_packet(), *COMMIT_UNUSED[2 * ((r + b) % 4) + j]))
+            for k in range(8 * run, 8 * run + 8):
+                words[b].append(schedule_packet(k, permutations[b]))
+            for g in range(8):
+                words[b].append(routing_packet(output, g, 4 * g, 4 * g + 3, sources[r][g][output]))
+            for j in range(4):
+                kind, word, bit = table_variants[4 * ((r + b) % 4) + j]
+                if kind == "schedule":
+                    bad = schedule_packet(8 * run + 2 + 2 * j, others[j])
+                else:
+                    g = 2 * j + 1
+                    bad = routing_packet(output, g, 4 * g, 4 * g + 3, (sources[r][g][output] + 7) % 29)
+                words[b].append(with_unused(bad, word, bit))
+        last = start
+        for b in range(BEAMS):
+            cycle = start
+            for packet in words[b]:
+                cycle = s.packet(b, cycle, packet) + 2
+            last = max(last, cycle)
+            intended.write(words[b][2:18])
+        commit_beam = r % BEAMS
+        commit_end = s.packet(commit_beam, last, commit_packet())
+
+        # Table packets to every entry while the commit is pending, each different from the entry it targets
+        cycle = commit_end + 10
+        end = cycle
+        for b in range(BEAMS):
+            rejected = []
+            for j in range(2):
+                k = 8 * r + 2 * b + j
+                rejected.append(schedule_packet(k, others[(b + j) % 4]))
+                output, g = k // 8, k % 8
+                rejected.append(routing_packet(output, g, 4 * g, 4 * g + 3, (sources[r][g][output] + 13) % 29))
+            position = cycle
+            for packet in rejected:
+                position = s.packet(b, position, packet) + 2
+            end = max(end, position)
+        assert end + 20 < frame_start(r), f"round {r} ends at cycle {end}, frame start {frame_start(r)}"
+        expect_switch(case, s.origin, [r], intended.copy())
+        expect_status(case, s.origin, r, r + 1, BAD_PACKET | COMMIT_PENDING)
+    s.finish(length)
+    expect_outcomes(case, s.origin, {"applied": 4 * (16 * BEAMS + 1), "bad packet": 4 * 6 * BEAMS,
+                                     "commit pending": 4 * 4 * BEAMS})
 
 
 SCENARIOS = [workload, straight, groups, fullscale, packets, commit, phases, reset]
@@ -764,9 +985,10 @@ def restarted(model, lines, assertions):
 def build(scenario, model, directory):
     case = scenario()
     lines = case.stimulus.encode()
-    detail = model.run_detailed(lines, MULTIPLIERS)
+    model_lines = case.stimulus.model_lines()
+    detail = model.run_detailed(model_lines, MULTIPLIERS)
     if case.restart:
-        expected = restarted(model, lines, case.stimulus.assertions)
+        expected = restarted(model, model_lines, case.stimulus.assertions)
     else:
         expected = [int(word) for word in detail.expected]
     for check in case.checks:
