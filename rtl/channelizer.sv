@@ -657,31 +657,32 @@ module channelizer (
   // Bus checks
 
   // Check that the spine's reset register releases with the partitions' pin registers
-  // The checks below stay off until that register is known, because both levels take their reset through a
-  // register and hold unknown values until the first edge after power-up.
+  // Every check is off while the rst_n port is low, because both levels take their reset through registers
+  // that hold arbitrary values until the first edge after power-up.
   reset_release_match: assert property (
-    @(posedge clk)
+    @(posedge clk) disable iff (!rst_n)
     test_mode || scan_en || $past(test_mode || scan_en) || (reset_match === $past(partition_reset_n))
   );
 
   // Arm the bus checks once every cycle they look back on follows the spine's release
-  // A disable condition takes the current value of reset_match, which at the release edge no longer masks the
-  // samples from before the reset that $past still returns.
+  // A disable condition takes the current value of the spine's reset, which at the release edge no longer
+  // masks the samples from before the reset that $past still returns. The spine's reset follows rst_n
+  // directly in test mode, so the checks hold there too.
   for (genvar b = 0; b < 4; b++) begin : gen_bus_checks
     // Check that each partition sends samples after the spine's sample slots and control words after its
     // control slots, which holds only when both levels left reset on the same edge
     upstream_slot_alignment: assert property (
-      @(posedge clk) disable iff (reset_match !== 1'b1)
-      $past(reset_match, 1) !== 1'b1 || $past(reset_match, 2) !== 1'b1 || $past(reset_match, 3) !== 1'b1
-      || $past(reset_match, 4) !== 1'b1
+      @(posedge clk) disable iff (!rst_n || scan_en || spine_reset_n !== 1'b1)
+      $past(spine_reset_n, 1) !== 1'b1 || $past(spine_reset_n, 2) !== 1'b1 || $past(spine_reset_n, 3) !== 1'b1
+      || $past(spine_reset_n, 4) !== 1'b1
       || !partition_upstream[b][18] || ($past(sample_slot) == !partition_upstream[b][17])
     );
 
     // Check the upstream latency: partition output register, receive register, write staging, bank write
     upstream_latency: assert property (
-      @(posedge clk) disable iff (reset_match !== 1'b1)
-      $past(reset_match, 1) !== 1'b1 || $past(reset_match, 2) !== 1'b1 || $past(reset_match, 3) !== 1'b1
-      || $past(reset_match, 4) !== 1'b1
+      @(posedge clk) disable iff (!rst_n || scan_en || spine_reset_n !== 1'b1)
+      $past(spine_reset_n, 1) !== 1'b1 || $past(spine_reset_n, 2) !== 1'b1 || $past(spine_reset_n, 3) !== 1'b1
+      || $past(spine_reset_n, 4) !== 1'b1
       || !$past(partition_upstream[b][18] && !partition_upstream[b][17], 2)
       || (bank_write_enable[b]
           && (bank_write_data[b][15:0] == $past(partition_upstream[b][15:0], 2))
@@ -690,33 +691,33 @@ module channelizer (
     );
 
     upstream_write_source: assert property (
-      @(posedge clk) disable iff (reset_match !== 1'b1)
-      $past(reset_match, 1) !== 1'b1 || $past(reset_match, 2) !== 1'b1 || $past(reset_match, 3) !== 1'b1
-      || $past(reset_match, 4) !== 1'b1
+      @(posedge clk) disable iff (!rst_n || scan_en || spine_reset_n !== 1'b1)
+      $past(spine_reset_n, 1) !== 1'b1 || $past(spine_reset_n, 2) !== 1'b1 || $past(spine_reset_n, 3) !== 1'b1
+      || $past(spine_reset_n, 4) !== 1'b1
       || !bank_write_enable[b] || $past(partition_upstream[b][18] && !partition_upstream[b][17], 2)
     );
 
     // Check the downstream latency: bank read, read data register, crossbar register, launch register,
     // partition input register
     downstream_latency: assert property (
-      @(posedge clk) disable iff (reset_match !== 1'b1)
-      $past(reset_match, 1) !== 1'b1 || $past(reset_match, 2) !== 1'b1 || $past(reset_match, 3) !== 1'b1
-      || $past(reset_match, 4) !== 1'b1
+      @(posedge clk) disable iff (!rst_n || scan_en || spine_reset_n !== 1'b1)
+      $past(spine_reset_n, 1) !== 1'b1 || $past(spine_reset_n, 2) !== 1'b1 || $past(spine_reset_n, 3) !== 1'b1
+      || $past(spine_reset_n, 4) !== 1'b1
       || !$past(bank_read_enable[b], 4) || (partition_downstream[b][18] && !partition_downstream[b][17])
     );
 
     // Check that no downstream sample is -32768
     downstream_symmetric: assert property (
-      @(posedge clk) disable iff (reset_match !== 1'b1)
+      @(posedge clk) disable iff (!rst_n || scan_en || spine_reset_n !== 1'b1)
       !(partition_downstream[b][18] && !partition_downstream[b][17]) || (partition_downstream[b][15:0] != 16'h8000)
     );
 
     // Check each output's sample against the word its bank returned
     for (genvar s = 0; s < 4; s++) begin : gen_source
       downstream_data: assert property (
-        @(posedge clk) disable iff (reset_match !== 1'b1)
-        $past(reset_match, 1) !== 1'b1 || $past(reset_match, 2) !== 1'b1 || $past(reset_match, 3) !== 1'b1
-        || $past(reset_match, 4) !== 1'b1
+        @(posedge clk) disable iff (!rst_n || scan_en || spine_reset_n !== 1'b1)
+        $past(spine_reset_n, 1) !== 1'b1 || $past(spine_reset_n, 2) !== 1'b1 || $past(spine_reset_n, 3) !== 1'b1
+        || $past(spine_reset_n, 4) !== 1'b1
         || !($past(bank_read_enable[s], 4) && ($past(sample_bank[b], 2) == 2'(s)))
         || (partition_downstream[b][15:0] == switched_sample($past(bank_read_data[s], 3), $past(sample_half[b], 2),
             $past(sample_negate[b], 2), $past(sample_zero[b], 2)))

@@ -57,3 +57,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flip-flops are swapped to scan flip-flops after the floorplan and stitched by location after global placement; the RTL declares the scan ports, ties scan_out low and leaves scan_in unread"
+
+# The partition counts its own slots, so the downstream frame flag feeds only an RTL assertion
+[[allow]]
+what = "unread_input"
+names = ["subband_in_frame"]
+reason = "every unit derives block and frame positions from its own slot generator, which leaves reset with the spine's; the downstream frame flag is part of the stream format and only an RTL assertion checks its alignment"

@@ -1,3 +1,5 @@
 `verilator_config
 lint_off -file "*/libs.ref/*"
 lint_off -rule SPECIFYIGN
+// The bus checks look back on the spine's reset with $past, which the linter counts as a synchronous use
+lint_off -rule SYNCASYNCNET -file "*/rtl/channelizer.sv" -match "*spine_reset_n*"
