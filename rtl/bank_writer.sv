@@ -9,7 +9,6 @@ module bank_writer (
   input  logic        page,
   input  logic        subband_valid,
   input  logic        subband_control,
-  input  logic        subband_frame,
   input  logic [15:0] subband_data,
   output logic        write_enable,
   output logic [7:0]  write_address,
@@ -24,13 +23,11 @@ module bank_writer (
 
   logic        receive_valid;
   logic        receive_control;
-  logic        receive_frame;
   logic [15:0] receive_data;
   logic        receive_sample;
 
   logic [3:0]  slot_block;
   logic [4:0]  slot_position;
-  logic        frame_expected;
 
   logic [15:0] staging_data;
   logic [1:0]  staging_half;
@@ -40,12 +37,10 @@ module bank_writer (
     if (!reset_n) begin
       receive_valid <= 1'b0;
       receive_control <= 1'b0;
-      receive_frame <= 1'b0;
       receive_data <= 16'd0;
     end else begin
       receive_valid <= subband_valid;
       receive_control <= subband_control;
-      receive_frame <= subband_frame;
       receive_data <= subband_data;
     end
   end
@@ -87,13 +82,5 @@ module bank_writer (
   // Pass control words to the packet parser
   assign control_valid = receive_valid && receive_control;
   assign control_word = receive_data[11:0];
-
-  // Check the frame marker against the spine's own timebase
-  assign frame_expected = (slot_position == 5'd0) && (slot_block[2:0] == 3'd0);
-
-  upstream_frame_alignment: assert property (
-    @(posedge clk)
-    (receive_sample !== 1'b1) || (receive_frame == frame_expected)
-  );
 
 endmodule

@@ -315,7 +315,6 @@ module channelizer (
     .page           (page),
     .subband_valid  (spine_upstream[0][18]),
     .subband_control(spine_upstream[0][17]),
-    .subband_frame  (spine_upstream[0][16]),
     .subband_data   (spine_upstream[0][15:0]),
     .write_enable   (bank_write_enable[0]),
     .write_address  (bank_write_address[0]),
@@ -334,7 +333,6 @@ module channelizer (
     .page           (page),
     .subband_valid  (spine_upstream[1][18]),
     .subband_control(spine_upstream[1][17]),
-    .subband_frame  (spine_upstream[1][16]),
     .subband_data   (spine_upstream[1][15:0]),
     .write_enable   (bank_write_enable[1]),
     .write_address  (bank_write_address[1]),
@@ -353,7 +351,6 @@ module channelizer (
     .page           (page),
     .subband_valid  (spine_upstream[2][18]),
     .subband_control(spine_upstream[2][17]),
-    .subband_frame  (spine_upstream[2][16]),
     .subband_data   (spine_upstream[2][15:0]),
     .write_enable   (bank_write_enable[2]),
     .write_address  (bank_write_address[2]),
@@ -372,7 +369,6 @@ module channelizer (
     .page           (page),
     .subband_valid  (spine_upstream[3][18]),
     .subband_control(spine_upstream[3][17]),
-    .subband_frame  (spine_upstream[3][16]),
     .subband_data   (spine_upstream[3][15:0]),
     .write_enable   (bank_write_enable[3]),
     .write_address  (bank_write_address[3]),
@@ -676,6 +672,14 @@ module channelizer (
       $past(spine_reset_n, 1) !== 1'b1 || $past(spine_reset_n, 2) !== 1'b1 || $past(spine_reset_n, 3) !== 1'b1
       || $past(spine_reset_n, 4) !== 1'b1
       || !partition_upstream[b][18] || ($past(sample_slot) == !partition_upstream[b][17])
+    );
+
+    // Check that the upstream frame bit marks sub-band block 0, which travels in slot block 3
+    upstream_frame_alignment: assert property (
+      @(posedge clk) disable iff (!rst_n || scan_en || spine_reset_n !== 1'b1)
+      $past(spine_reset_n, 1) !== 1'b1 || $past(spine_reset_n, 2) !== 1'b1
+      || !(partition_upstream[b][18] && !partition_upstream[b][17])
+      || (partition_upstream[b][16] == $past(position == 5'd0 && block == 3'd3))
     );
 
     // Check the upstream latency: partition output register, receive register, write staging, bank write
