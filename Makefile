@@ -2,6 +2,7 @@
 
 include flow/flow.mk
 include scripts/checks.mk
+include scripts/timing.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 8
