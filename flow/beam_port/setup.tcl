@@ -65,6 +65,11 @@ set power(macro_strap_pitch) 20.0
 # Placement
 set place(density) 0.62
 
+# Buffer the west end of every feedthrough
+# The east end already has a buffer, so the 1.2 mm between them stays inside the 2.5 ns through budget and
+# the west neighbour's port sees one buffer pin, as the 10 fF port load assumes.
+set place(end_buffers) {thru_*_west* sg13g2_buf_4}
+
 # Clock tree
 # IHP's Liberty limits every net to a fanout of 8, the clock too, so no leaf cluster may hold more.
 # The tree builder places its own repeaters on long branches. A distance between buffers of 160 um, or a

@@ -252,3 +252,28 @@ proc flow::pin_registers {} {
     }
     flow::step "moved $moved port registers to their pins"
 }
+
+# Put a buffer at the pin of each port that matches the pattern
+# A feedthrough otherwise leaves its long wire on the pin, where the neighbouring partition's port sees it.
+proc flow::buffer_port_ends {pattern cell} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set master [[ord::get_db] findMaster $cell]
+    set width [$master getWidth]
+    set height [$master getHeight]
+    set units [$block getDbUnitsPerMicron]
+    set added 0
+    foreach bterm [$block getBTerms] {
+        if {![string match $pattern [$bterm getName]]} continue
+        set net [$bterm getNet]
+        if {$net eq "NULL"} continue
+        set box [[lindex [$bterm getBPins] 0] getBBox]
+        set x [expr {max([$core xMin], min([$core xMax] - $width, ([$box xMin] + [$box xMax]) / 2 - $width / 2))}]
+        set y [expr {max([$core yMin], min([$core yMax] - $height, ([$box yMin] + [$box yMax]) / 2 - $height / 2))}]
+        set location [list [expr {double($x) / $units}] [expr {double($y) / $units}]]
+        set name end_[string map {[ _ ] {}} [$bterm getName]]
+        insert_buffer -net [$net getName] -buffer_cell $cell -location $location -buffer_name $name -net_name $name
+        incr added
+    }
+    flow::step "put $added buffers at the pins of $pattern"
+}

@@ -20,6 +20,13 @@ if {[info exists place(port_buffers)]} {
     buffer_ports {*}$place(port_buffers) -buffer_cell $place(port_buffer)
 }
 
+# Put a buffer at the far end of each feedthrough that the block's settings name
+if {[info exists place(end_buffers)]} {
+    foreach {pattern cell} $place(end_buffers) {
+        flow::buffer_port_ends $pattern $cell
+    }
+}
+
 # Stitch the chains by the placement
 if {[info exists scan(plan)]} {
     scan::stitch_levels $scan(plan) $scan(band) sg13g2_buf_2 $scan(latch) clk
