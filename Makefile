@@ -30,8 +30,8 @@ bench:
 	$(SIGNOFF) run signoff/beam_port.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(BUILD)/signoff/beam_port.bench
 
 mutants:
-	$(SIGNOFF) run signoff/channelizer.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out $(BUILD)/signoff/channelizer.mutants
-	$(SIGNOFF) run signoff/beam_port.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out $(BUILD)/signoff/beam_port.mutants
+	$(SIGNOFF) run signoff/channelizer.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/channelizer.mutants
+	$(SIGNOFF) run signoff/beam_port.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/beam_port.mutants
 
 # Constraints of each level on its synthesized netlist
 early-synth: beam_port-synth channelizer-synth

@@ -36,3 +36,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flip-flops are swapped to scan flip-flops after the floorplan and stitched by location after global placement; the RTL declares the scan ports, ties scan_out low and leaves scan_in unread"
+
+# The top's die is 9.3 mm2: its deck run takes the main rules, as at a release, and each partition's own
+# run takes the extra rules too
+[decks]
+extra_rules = false
