@@ -2,6 +2,7 @@
 
 FLOW_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
 include $(FLOW_DIR)/../tools/tools.mk
+include $(FLOW_DIR)/../tools/equiv.mk
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
@@ -210,3 +211,17 @@ flow-images: beam_port-images channelizer-images
 flow-ci:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) FLOW_STRICT=1 beam_port-place beam_port-check beam_port-early
 .PHONY: flow-place flow-final flow-check flow-images flow-ci
+
+# Equivalence of the placed partition with its source, scan held off
+# The layout is not rebuilt here, so CI proves the netlist that flow-ci placed. Synthesis must have read the
+# current sources, from which the reference is written.
+EQUIV_PLACE_NETLIST ?= $(BUILD)/beam_port/place/place.v
+EQUIV_PLACE_DIR ?= $(BUILD)/equiv/place
+EQUIV_PLACE_SYNTH := $(BUILD)/beam_port/synth
+
+equiv-place:
+	@test -f $(EQUIV_PLACE_SYNTH)/inputs.sha || { echo "equiv: beam_port is not synthesized"; exit 1; }
+	@changed=$$(sha256sum $(RTL_FILES) | sed 's/  .*\//  /' | grep -vxFf $(EQUIV_PLACE_SYNTH)/inputs.sha); \
+	if [ -n "$$changed" ]; then echo "equiv: sources changed since synthesis:"; echo "$$changed"; exit 1; fi
+	$(call run_equiv,beam_port,$(RTL_FILES),$(EQUIV_PLACE_NETLIST),$(EQUIV_PLACE_SYNTH)/stages,$(EQUIV_PLACE_DIR),clk,scan_en=0,scan_out,$(SYNTH_LIBS))
+.PHONY: equiv-place
