@@ -1,0 +1,17 @@
+name,figure,value
+beam_port,bench_beam_samples_per_kcycle,500
+beam_port,bench_cycles,3207
+beam_port,bench_steady_from_ns,8051
+beam_port,bench_steady_to_ns,22596
+beam_port,cell_area_um2,807595
+beam_port,core_area_um2,1.5848e+06
+beam_port,die_area_um2,1.60458e+06
+beam_port,excepted_endpoints,0
+beam_port,exceptions,1
+beam_port,hold_slack_ns,0.08092
+beam_port,period_ns,7.2727
+beam_port,power_mw,69.2274
+beam_port,setup_slack_ns,0.056547
+beam_port,synth_cells,40892
+beam_port,timed_endpoints,31247
+beam_port,wire_length_um,2.22113e+06
