@@ -41,3 +41,9 @@ reason = "flip-flops are swapped to scan flip-flops after the floorplan and stit
 # run takes the extra rules too
 [decks]
 extra_rules = false
+
+# Lockup latches where a top scan chain enters a partition chain
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "each top chain passes through two partition chains; a negative-level lockup latch (sg13g2_dllrq_1, reset tied high) holds the bit for half a cycle where the chain changes level, so skew between the levels cannot cause a hold race in shift"
