@@ -484,28 +484,33 @@ module core_sequencer #(
   assign synthesis_a_write_mask = 32'hffff_ffff;
 
   // Check the port plans
-  // The comparisons are case equalities, so the unknown values before the first reset never match.
+  // The comparisons are case equalities, so the unknown values before the first reset never match. The checks
+  // are off in shift and for two cycles after it, because a scan-inserted neighbour shifts arbitrary words in.
   reorder_staged_drained: assert property (
-    @(posedge clk)
+    @(posedge clk) disable iff (scan_en || rst_n !== 1'b1)
+    $past(scan_en, 1) || $past(scan_en, 2) ||
     !(analysis_valid === 1'b1 && analysis_staged === 1'b1 && reorder_write === 1'b0
       && analysis_state[analysis_pair] === PAIR_HALF)
   );
 
   state_staged_drained: assert property (
-    @(posedge clk)
+    @(posedge clk) disable iff (scan_en || rst_n !== 1'b1)
+    $past(scan_en, 1) || $past(scan_en, 2) ||
     !(synthesis_valid === 1'b1 && synthesis_staged === 1'b1 && input_read === 1'b1
       && synthesis_state[synthesis_pair] === PAIR_HALF)
   );
 
   input_pair_written: assert property (
-    @(posedge clk)
+    @(posedge clk) disable iff (scan_en || rst_n !== 1'b1)
+    $past(scan_en, 1) || $past(scan_en, 2) ||
     !(rx_slot_delay[4] === 1'b1 && rx_position[0] === 1'b1 && rx_pending === 1'b1 && rx_write === 1'b0)
   );
 
   // Check the downstream frame flag against the local slot count
   // Sub-band block m comes back in slot block m + 5, so frames start at position 0 of slot block 5 mod 8.
   downstream_frame_alignment: assert property (
-    @(posedge clk)
+    @(posedge clk) disable iff (scan_en || rst_n !== 1'b1)
+    $past(scan_en, 1) || $past(scan_en, 2) ||
     !(rx_slot_delay[4] === 1'b1 && rx_strobe === 1'b1
       && rx_frame !== (rx_position == 5'd0 && rx_block == FRAME_RECEIVE_BLOCK))
   );

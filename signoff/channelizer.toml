@@ -47,3 +47,10 @@ extra_rules = false
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "each top chain passes through two partition chains; a negative-level lockup latch (sg13g2_dllrq_1, reset tied high) holds the bit for half a cycle where the chain changes level, so skew between the levels cannot cause a hold race in shift"
+
+# The subsystem's reset input is asynchronous
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "rst_n is an asynchronous, active-low input; u_reset_sync asserts at once and releases through two stages, and its output feeds only the partitions' pin registers and the spine's matching register"
