@@ -32,10 +32,10 @@ to_ns = "steady_to_ns"
 
 # Scan chains are stitched by the layout flow after global placement
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_beam_*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "flip-flops are swapped to scan flip-flops after the floorplan and stitched by location after global placement; the RTL declares the scan ports, ties scan_out low and leaves scan_in unread"
+reason = "flip-flops are swapped to scan flip-flops after the floorplan and stitched by location after global placement; the RTL declares the scan ports, ties scan_out low and leaves scan_in unread, and at the top ties the partitions' scan inputs, which the layout joins to the lockup latches of the top chains"
 
 # The top's die is 9.3 mm2: its deck run takes the main rules, as at a release, and each partition's own
 # run takes the extra rules too
