@@ -15,3 +15,20 @@ beam_port,setup_slack_ns,0.056547
 beam_port,synth_cells,40892
 beam_port,timed_endpoints,31247
 beam_port,wire_length_um,2.22113e+06
+channelizer,bench_beam_samples_per_kcycle,500
+channelizer,bench_cycles,3207
+channelizer,bench_steady_from_ns,8051
+channelizer,bench_steady_to_ns,22596
+channelizer,cell_area_um2,315791
+channelizer,core_area_um2,8.64285e+06
+channelizer,die_area_um2,8.68811e+06
+channelizer,excepted_endpoints,32
+channelizer,exceptions,3
+channelizer,hold_slack_ns,0.022826
+channelizer,max_delays_ns,46.8327
+channelizer,period_ns,7.2727
+channelizer,power_mw,313.49
+channelizer,setup_slack_ns,0.831406
+channelizer,synth_cells,11965
+channelizer,timed_endpoints,13937
+channelizer,wire_length_um,1.3221e+06
