@@ -13,3 +13,5 @@ run,level,stage,wns_ns,tns_ns,hold_wns_ns,overflow_tracks,drc,area_um2,cells
 012,channelizer,final,0.000,0.000,0.000,1,0,7121708,17509
 013,beam_port,final,0.000,0.000,0.000,5,0,,47047
 014,channelizer,final,0.000,0.000,0.000,3,0,,17274
+015,beam_port,final,0.000,0.000,0.000,4,0,,47256
+016,channelizer,final,0.000,0.000,0.000,1,0,,17462

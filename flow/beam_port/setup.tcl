@@ -81,14 +81,17 @@ set cts(buffers) {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts(root_buffer) sg13g2_buf_16
 set cts(macro_masters) [list $sram]
 set cts(macro_clock_pins) {A_CLK B_CLK}
-set cts(setup_margin) 0.05
+# Repair setup with 0.3 ns in hand
+# In context the clock input is driven by the top's tree, and the gated branches of the transform core then
+# launch up to 0.27 ns after the ungated ones capture; the partition's own constraints cannot see this.
+set cts(setup_margin) 0.3
 # Hold into the SRAMs needs 0.1 ns at the fast corner; the same margin is kept everywhere.
 set cts(hold_margin) 0.1
 
 # Routing
 set route(adjustments) {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set route(congestion_iterations) 100
-set route(setup_margin) 0.0
+set route(setup_margin) 0.25
 set route(hold_margin) 0.05
 set route(diode) sg13g2_antennanp
 set route(antenna_margin) 30
