@@ -40,3 +40,9 @@ name = "clk"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.22]
+
+# Outline at RTL freeze: a square core at 52% starting utilization, 1,259 um on a side, in a 1,267 um die
+[[goal]]
+figure = "die_area_um2"
+min = 1570000
+max = 1640000

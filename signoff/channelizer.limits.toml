@@ -65,3 +65,10 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_beam_samples_per_kcycle"
 min = 500
+
+# Outline at RTL freeze: four 1,267 um partitions in a 2x2 grid with channels of at most 20 um, and the
+# spine that holds a 703 um bank, in a die of about 3,395 um by 2,559 um
+[[goal]]
+figure = "die_area_um2"
+min = 8500000
+max = 8870000
