@@ -225,3 +225,5 @@ equiv-place:
 	if [ -n "$$changed" ]; then echo "equiv: sources changed since synthesis:"; echo "$$changed"; exit 1; fi
 	$(call run_equiv,beam_port,$(RTL_FILES),$(EQUIV_PLACE_NETLIST),$(EQUIV_PLACE_SYNTH)/stages,$(EQUIV_PLACE_DIR),clk,scan_en=0,scan_out,$(SYNTH_LIBS))
 .PHONY: equiv-place
+
+include $(FLOW_DIR)/views.mk
