@@ -548,7 +548,7 @@ def main():
     ]
     for title, order in groups:
         heading = f"``{title}``" if " " not in title else title.capitalize()
-        lines += [heading, "~" * len(heading), ""]
+        lines += [heading, "^" * len(heading), ""]
         rows = []
         for pin_name in order:
             spot = spots[pin_name]
@@ -562,7 +562,7 @@ def main():
         lines += table(header, rows) + [""]
 
     # Supply pins
-    lines += ["Supply", "~~~~~~", ""]
+    lines += ["Supply", "^^^^^^", ""]
     rows = []
     for name in supplies:
         shapes = pins[name]["shapes"]
@@ -580,7 +580,7 @@ def main():
               ""]
 
     # Mirroring
-    lines += ["Mirroring", "~~~~~~~~~", ""]
+    lines += ["Mirroring", "^^^^^^^^^", ""]
     order_text = {}
     for instance in instances:
         seen = []
