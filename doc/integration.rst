@@ -1,20 +1,22 @@
 Channelizer integration
 =======================
 
-The channelizer is delivered as one hard block, ``channelizer``, that serves the four antenna beams of the
-payload processor. It takes four 12-bit real IF beams, splits them into 32 sub-bands, routes groups of
-sub-bands between beams as configured, and returns four rebuilt beams. All of its signal pins lie on the east
-edge, which abuts the converter-interface block. It runs on one clock at 137.5 MHz and has one
-asynchronous reset.
+The channelizer is delivered as one hard block, ``channelizer``, in IHP SG13G2. It takes four 12-bit real IF
+beams, splits each into 32 sub-bands, moves groups of sub-bands between beams as configured, and returns
+four rebuilt beams. It runs on one clock at 137.5 MHz and has one asynchronous reset. All of its signal pins
+lie on its east edge, which abuts the converter-interface block, and its supply enters on TopMetal2 at its
+north and south edges.
 
-The behaviour at the ports is specified in the Channelizer interface document, and the design, floorplan and
-clocking in the Channelizer design document.
+Inside, four instances of the hardened partition ``beam_port`` stand in a 2x2 grid west of a spine that holds
+the sub-band switch. The behaviour at the ports is specified in the Channelizer interface document, and the
+design, floorplan and clocking in the Channelizer design document. The README states whether the current
+layout is signed off.
 
 Instantiation
 -------------
 
-The top has no parameters. Connect it as follows, with beam b in bit b of the valid and control vectors
-and in bits 12b+11 to 12b of the data vectors.
+The top has no parameters. Connect it as follows, with beam b in bit b of the valid and control vectors and
+in bits 12b+11 to 12b of the data vectors.
 
 .. code-block:: systemverilog
 
@@ -36,136 +38,311 @@ and in bits 12b+11 to 12b of the data vectors.
 The widths and directions are in the Channelizer interface document, section Top ``channelizer``. In
 functional use, tie ``scan_en`` and ``test_mode`` low.
 
-Clock and reset
----------------
-
-``clk`` runs at 137.5 MHz in functional mode and at 25 MHz in scan shift. The block has one clock domain and
-builds its own balanced tree from the clock pin. The insertion delay for each corner is in the Liberty view.
-
-``rst_n`` is asynchronous and active low. You can assert it at any time, but the clock must run while it is
-low, because the reset reaches the registers through clocked stages. Hold ``rst_n`` low for at least two
-rising edges of ``clk``. The egress outputs are defined only after that.
-
-The release is synchronized inside the block. If the synchronizer first samples ``rst_n`` high at edge n,
-all registers first load normally at edge n + 3, and the cycle that ends at edge n + 3 is cycle 0. A word that
-your source presents in cycle 0 is the first one accepted, and words presented during reset are ignored.
-Because ``rst_n`` is asynchronous, n is uncertain by one edge, so your source must not rely on the exact
-cycle. The Channelizer interface document, section Clock, reset and timebase, gives the full rule.
-
-After each reset the block behaves as if started from zero state, whatever the SRAMs held. The routing is
-straight through, the configuration number is 0 and the error flags are clear. Each egress stream carries
-zero samples for the first 384 sample slots (768 clocks), and then the rebuilt beam.
-
-Ingress sources
----------------
-
-Your source may present a word on any beam in any cycle, without regard to the internal timebase. It must
-keep these two limits:
-
-- On average, no more than one sample every second clock, which is the sample-slot rate of the block.
-- No more than one control word in any two consecutive cycles, whether or not samples are sent as well.
-
-A source that is clocked by ``clk`` and sends one sample every second cycle meets the first limit at either
-phase. A sample that arrives while the elastic buffer is full is dropped and sets the overrun flag. Once the
-first sample after reset has arrived, a sample slot that finds no sample carries zero and sets the underrun
-flag. A control word that finds the forwarding queue full is dropped and sets the control-overflow flag.
-These flags are reported per beam in the status word.
-
-Configuration
--------------
-
-The schedule and routing tables are loaded with configuration packets, which are sequences of ingress
-control words (``valid`` and ``control`` both high) on any beam. A header word has bit 11 set and the opcode
-in bits 10:8. The last word of each packet is a check word, whose bits 10:0 are the inverted XOR of bits
-10:0 of the earlier words. The packet formats are defined in the Channelizer interface document, section
-Configuration packets. The examples below follow them.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 46 54
-
-   * - packet
-     - words
-   * - schedule entry for position 5, output o from bank o
-     - ``0x905``, ``0x0E4``, ``0x61E``
-   * - routing group 0 of output 1, destinations 0 to 31 from source 0
-     - ``0xA08``, ``0x01F``, ``0x000``, ``0x5E8``
-   * - commit
-     - ``0xB00``, ``0x4FF``
-
-To change the configuration:
-
-1. Send one table packet for each schedule entry or routing group that changes. Each complete, valid packet
-   writes one entry of the shadow tables.
-2. Send a commit packet. The shadow tables become active at the next frame boundary of the read side, and
-   the configuration number increments by one (modulo 64).
-3. Watch the status words on any egress stream until bits 5:0 show the new configuration number. The status
-   word of the first frame that uses the new tables carries it.
-4. Only then send further table packets. A packet that completes while a commit is pending is rejected and
-   sets the commit-pending flag.
-
-A status word is the one egress control word of each frame (one frame is 512 clocks). Bits 6 to 8 flag bad,
-truncated and rejected packets on any beam. The flags are sticky until reset, so your controller must
-compare them with their previous values to notice a new error. Packets that complete on several beams in the
-same cycle are applied in beam order, so one controller should own the configuration.
-
 East-edge abutment
 ------------------
 
-The converter-interface block abuts the east edge of the subsystem, and all signal pins, ``clk`` included,
-lie on that edge. The pin positions are given in the LEF view.
+The converter-interface block abuts the east edge of the subsystem with no channel between them. The signal
+pins are 0.84 um apart and alternate between Metal3 and Metal5, starting on Metal3 at the north end of each
+group. They form three groups, from north to south.
 
-The port budgets in functional mode are given against the mean clock arrival at the port registers of the
-subsystem. Balance the clock of your launching and capturing registers to that arrival, which the Liberty
-view gives for each corner.
+.. list-table::
+   :header-rows: 1
+   :widths: 18 54 28
 
-============================================ ====================================================
-ports                                        budget in ``func``
-============================================ ====================================================
-``ingress_valid``, ``ingress_control``,      3.3 ns from the clock edge to the pin for your side
-``ingress_data``
-``egress_valid``, ``egress_control``,        2.9 ns from the pin to your capturing register,
-``egress_data``                              including its setup
-all inputs                                   hold closed for zero outside delay
-all outputs                                  hold closed for zero outside delay
-``scan_in``, ``scan_out``                    10 ns each way in ``shift``
-============================================ ====================================================
+   * - group
+     - pins, north to south
+     - place
+   * - north streams
+     - ``ingress_valid[0]``, ``ingress_control[0]``, ``ingress_data[11:0]``, ``egress_valid[0]``,
+       ``egress_control[0]``, ``egress_data[11:0]``, then the same for beam 1 (data bits 23 to 12)
+     - centred on the east-edge pin band of the north partitions
+   * - clock, reset and test
+     - ``clk``, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - centred on the east edge
+   * - south streams
+     - beam 3 (data bits 47 to 36), then beam 2 (data bits 35 to 24), each in the order of the north group
+     - centred on the east-edge pin band of the south partitions
 
-The subsystem is timed with ``sg13g2_buf_2`` driving each input and 10 fF on each output. The top uses
-Metal1 to Metal5 for signals and TopMetal1 and TopMetal2 for power, so the LEF view blocks all layers up to
-TopMetal2 over the block apart from the pins. Connect the chip supply to both ends of each TopMetal2 strap
-at the boundary of the block. The static IR drop budget of 3% per rail assumes ideal sources at those
-points, so the drop of the chip grid up to them is outside it.
+Data buses run from their highest bit to their lowest. The exact positions are in the subsystem's LEF view.
+Each ingress pin is registered in ``u_ingress_station``, each egress pin is driven from ``u_egress_station``,
+and every output port has a ``sg13g2_buf_4``.
+
+I/O timing
+----------
+
+The port budgets in functional mode count from the mean clock arrival at the subsystem's registers. Balance
+the clock of your launching and capturing registers to that arrival. The subsystem's Liberty views give every
+port's arcs against the ``clk`` pin at each corner, with its clock tree included. The setup uncertainty of
+0.22 ns is taken once, inside the subsystem's share.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 52
+
+   * - ports
+     - mode
+     - budget
+   * - ``ingress_valid``, ``ingress_control``, ``ingress_data``
+     - func
+     - at most 3.3 ns from the clock edge to the pin on your side. The subsystem keeps
+       7.2727 - 0.22 - 3.3 = 3.7527 ns from the pin to its station.
+   * - ``egress_valid``, ``egress_control``, ``egress_data``
+     - func
+     - at most 2.9 ns from the pin to your capturing register, its setup included. The subsystem keeps
+       7.2727 - 0.22 - 2.9 = 4.1527 ns from its station to the pin.
+   * - ``rst_n``
+     - func
+     - at most 3.3 ns to the pin, and the path from the pin into the synchronizer is held to
+       7.2727 - 0.22 = 7.0527 ns whatever the clock. It has no hold check.
+   * - ``scan_in``, ``scan_en``, ``test_mode``, ``scan_out``
+     - shift
+     - 10 ns each way at 40 ns
+   * - all inputs and outputs
+     - both
+     - minimum delays of zero outside: an input may change from the mean clock arrival on, and your
+       capturing register may need no hold time beyond that arrival
+
+The subsystem is timed with a ``sg13g2_buf_2`` driving every input and 10 fF on every output. Time the
+interface again with your own drivers and loads if they differ.
+
+Clock and reset
+---------------
+
+``clk`` runs at 137.5 MHz (7.2727 ns) in functional mode and at 25 MHz (40 ns) in scan shift. The subsystem
+has one clock domain. Its tree starts at the ``clk`` pin, balances the spine's registers, its banks and the
+clock pins of the four partitions, and takes each partition's own insertion delay from that partition's
+timing view.
+
+``rst_n`` is asynchronous and active low. You can assert it at any time, but the clock must run while it is
+low, because the reset reaches the registers through clocked stages. Hold it low across at least one
+rising edge of ``clk``. ``u_reset_sync`` asserts at once and releases through two stages. Its output drives the
+``rst_n`` pin of each partition, which registers it once more, and one matching register in the spine, so
+every register of both levels leaves reset on the same edge. If the synchronizer first samples ``rst_n``
+high at edge n, all registers first load normally at edge n + 3, and the cycle that ends at edge n + 3 is
+cycle 0. Because ``rst_n`` is asynchronous, n is uncertain by one edge, so your source must not rely on the
+exact cycle. The Channelizer interface document, section Clock, reset and timebase, gives the full rule.
+
+After a reset the subsystem behaves as if started from zero state, whatever its SRAMs held. Every beam is
+routed straight through, the configuration number is 0 and the error flags are clear. Each egress stream
+carries zero samples for the first 384 sample slots (768 clocks), and then the rebuilt beam. Words presented
+during reset are ignored, and a word presented in cycle 0 is the first accepted.
+
+Ingress sources and configuration
+---------------------------------
+
+Your source may present a word on any beam in any cycle, without regard to the internal timebase, as long as
+it sends on average no more than one sample every second clock and no more than one control word in any two
+consecutive cycles. A sample that finds the elastic buffer full is dropped and sets the overrun flag, a
+sample slot that finds no sample after the first one carries zero and sets the underrun flag, and a control
+word that finds the forwarding queue full is dropped and sets the control-overflow flag. These flags are
+reported per beam in the status word, which is the one egress control word of each frame (512 clocks).
+
+The schedule and routing tables are loaded by configuration packets, which are sequences of ingress control
+words (``valid`` and ``control`` both high) on any beam. A header word has bit 11 set and the opcode in bits
+10:8, and the last word of each packet is a check word whose bits 10:0 are the inverted XOR of bits 10:0 of
+the earlier words. Each complete, valid schedule or routing packet writes one entry of the shadow tables, and
+a commit packet makes them active at the next read-side frame boundary, where the configuration number
+increments by one (modulo 64). Wait until the status word shows the new number before you send further table
+packets, because a packet that completes while a commit is pending is rejected. Bad, truncated and rejected
+packets set sticky flags in bits 6 to 8 of the status word, so compare them with their previous values to see
+a new error, and let one controller own the configuration, because packets that complete on several beams in
+the same cycle are applied in beam order. The formats, opcodes and rejection rules are in the Channelizer
+interface document, section Configuration packets, and the status word in its section Status word.
+
+Supply and power grid
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 24 62
+
+   * - level
+     - layers
+     - use
+   * - partition
+     - Metal1
+     - rails along the rows
+   * - partition
+     - Metal5
+     - straps across the Metal4 supply pins of its two SRAMs
+   * - partition
+     - TopMetal1
+     - straps, which are the partition's supply pins
+   * - top
+     - TopMetal1
+     - straps over the spine, the channels and the tie strip
+   * - top
+     - TopMetal2
+     - straps running north to south over the whole subsystem, with vias to the partitions' TopMetal1
+       pins, which are the subsystem's supply pins
+
+Each level expects the grid of the level above it to land on its own top supply layer. A partition expects
+TopMetal2 straps over its TopMetal1 straps and nothing else of the top over it. The subsystem expects the
+chip's supply at both ends of each TopMetal2 strap, at its north and south edges. The east edge takes no
+supply, because the converter interface abuts it.
+
+Static IR drop is limited to 3% per rail in total, 1.5% within the partition and 1.5% at the top, with ideal
+sources at the ends of the TopMetal2 straps. The drop of the chip's grid up to those points is outside that
+budget.
+
+Keep-outs and layers
+--------------------
+
+Signals use Metal1 to Metal5 at both levels. TopMetal1 and TopMetal2 carry power only. The top routes no
+signal over a partition, and the subsystem's LEF view, like the partition's, blocks every layer that it
+occupies over its whole outline, apart from the pins. Treat the outline as a keep-out for your cells and
+for every routing layer, and connect only at the east-edge pins and at the ends of the TopMetal2 straps.
+
+Inside, the partitions sit in a 2x2 grid with channels of at most 20 um between them, the south pair
+mirrored, and a one-row tie strip along the west boundary holds the ties of the west instances' unused
+feedthrough inputs. The Channelizer design document, section Floorplan, shows the arrangement, and the bus
+plan below gives the routes across it.
+
+Scan and test
+-------------
+
+The subsystem is full scan, with eight chains from ``scan_in[i]`` to ``scan_out[i]``. Each chain runs through
+a segment of the top and then through chain ``i mod 4`` of the east and then the west partition of one half,
+chains 0 to 3 in the north half and 4 to 7 in the south half. A negative-level lockup latch stands where a
+chain enters a partition. The scan shift check (``make scan-shift``) prints the length of each chain.
+
+======= ========= =========== ============= =========================================================
+mode    clock     ``scan_en`` ``test_mode`` behaviour
+======= ========= =========== ============= =========================================================
+func    137.5 MHz 0           0             normal operation
+shift   25 MHz    1           1             chains shift, every reset held inactive, SRAMs disabled
+capture           0           1             functional capture, resets follow ``rst_n`` directly
+======= ========= =========== ============= =========================================================
+
+To apply a pattern:
+
+1. Set ``test_mode`` and ``scan_en`` high, and shift the pattern in on ``scan_in`` at up to 25 MHz while the
+   previous response shifts out on ``scan_out``. No flip-flop is reset while ``scan_en`` is high, even with
+   ``rst_n`` low, and both ports of every SRAM are disabled, so shifting never writes a macro.
+2. Set ``scan_en`` low with ``test_mode`` still high, and give the capture edges.
+3. Set ``scan_en`` high again to shift the response out.
+
+In capture the reset synchronizer and the partitions' reset registers are bypassed, and the resets of both
+levels follow ``rst_n`` directly, so a pattern bit in a reset register cannot clear the other flip-flops.
+Hold ``rst_n`` high in capture unless the pattern is meant to reset the block. The SRAMs are not covered by
+scan, and their BIST inputs are tied off.
+
+Partition budgets and pin order
+-------------------------------
+
+A path that crosses the boundary of a partition has the cycle less the setup uncertainty,
+7.2727 - 0.22 = 7.0527 ns. Every bus pin of the partition is registered at the pin, and so is ``rst_n``, and
+the feedthroughs are buffers only. The partition keeps 1.0 ns between a pin and its register (the pin
+budget) and 2.5 ns through a feedthrough, and the level outside keeps the rest. The shares count from the
+mean clock arrival at each level's registers, and they are met with the 5% late derate applied, so 1.0 ns
+allows about 0.95 ns of nominal delay and 2.5 ns about 2.38 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 22 28
+
+   * - class
+     - pins
+     - partition's share
+     - port delay in the partition constraints
+   * - own input
+     - ``beam_in_*``, ``subband_in_*``
+     - 1.0 ns, pin to register, setup included
+     - input delay 7.0527 - 1.0 = 6.0527 ns
+   * - own output
+     - ``beam_out_*``, ``subband_out_*``
+     - 1.0 ns, register to pin
+     - output delay 6.0527 ns, so the output is at the pin by 1.0 ns
+   * - feedthrough, through path
+     - ``thru_*_in_east`` to ``thru_*_in_west``, ``thru_*_out_west`` to ``thru_*_out_east``
+     - 2.5 ns, pin to pin
+     - 7.0527 - 2.5 - 1.0 = 3.5527 ns at the end that faces the spine, and 1.0 ns, the west neighbour's
+       pin budget, at the end that faces it
+   * - clock pin, transition
+     - ``clk``
+     - input transition at most 0.25 ns at the slow corner
+     - none, the partition is timed from an ideal clock driver
+   * - clock pin, insertion
+     - ``clk``
+     - the partition's own insertion from ``clk`` to the mean of its registers, from its timing view
+     - the arrival at ``clk`` from the top's clock source must lie within 0.15 ns of the spine's mean
+       insertion less the partition's own
+   * - reset
+     - ``rst_n``
+     - 1.0 ns, registered at the pin
+     - input delay 6.0527 ns from the top's synchronizer
+   * - scan
+     - ``scan_in[3:0]``, ``scan_out[3:0]``
+     - 1.0 ns
+     - 6.0527 ns in func, 40 - 0.22 - 1.0 = 38.78 ns in shift
+   * - test
+     - ``scan_en``, ``test_mode``
+     - 1.0 ns
+     - static within each mode and held by case analysis, so the 38.78 ns of shift is the budget that is
+       timed
+
+In shift the feedthrough ends that face the spine have 40 - 0.22 - 2.5 - 1.0 = 36.28 ns. The minimum port
+delays are zero, so each level meets hold on its own against a neighbour of zero delay, and at the fast
+corner no input of a partition may change before its mean clock arrival. Flat timing checks hold across the
+boundary at the fast corner with 50 ps of uncertainty.
+
+The clock-pin insertion budget follows from the clock-levels check, which allows each partition's mean
+register insertion to differ from the spine's by at most 0.15 ns, the skew target of both trees. With the
+partition's own insertion T\ :sub:`p` from its view and the spine's mean insertion T\ :sub:`s`, the top must
+deliver the clock edge at ``clk`` between T\ :sub:`s` - T\ :sub:`p` - 0.15 ns and
+T\ :sub:`s` - T\ :sub:`p` + 0.15 ns, at each corner. The partition constraints set no transition limit at
+``clk``, so the 0.25 ns limit is the budget for the top's clock driver.
+
+A project script measures every class in the four placed contexts on the flat netlist with the extracted
+parasitics of both levels. The measured figures are below.
+
+.. include:: partition_budgets.rst
+
+The pins follow the spine's order on the east edge. Each own bus pin sits one pitch north of the
+feedthrough bit that carries the same bit for the west instance, and each feedthrough's west end sits at the
+height of its east end, so a west instance's pin meets its bit in the east instance one pitch away, on the
+same layer. The table gives each pin in the partition's frame and in each instance.
+
+.. include:: partition_pins.rst
+
+Bus plan
+--------
+
+The routes, layers, stations and latencies of the buses, and their measured lengths and slack, are in the
+Channelizer bus plan document. Every bus crosses from the spine to a partition in one cycle with no station
+on the way, and the sub-band buses take 3 cycles upstream (at most 5) and 4 downstream (at most 6) on all
+four beams.
 
 Hand-off views
 --------------
 
-``make handoff`` builds the views from the routed databases of both levels and writes them to
-``build/handoff/``. The README states whether those databases are signed off.
+``make views`` builds the views of both levels from their routed databases and writes them to
+``build/channelizer/views/`` and ``build/beam_port/views/``. ``make views-check`` lists them and fails on one
+that is missing or empty.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 52 30
+   :widths: 18 46 36
 
    * - view
-     - files
+     - files, for the top
      - contents
    * - GDS
      - ``channelizer.gds``
-     - assembled layout with the partitions and SRAMs merged
+     - the routed layout, partitions and SRAMs merged
    * - LEF
      - ``channelizer.lef``
-     - abstract with the east-edge pins and the supply straps
+     - abstract with the east-edge pins, the supply straps and the blocked layers
    * - Liberty
-     - ``channelizer_slow_1p08V_125C.lib``, ``channelizer_typ_1p20V_25C.lib``,
-       ``channelizer_fast_1p32V_m40C.lib``
-     - timing model for each corner
+     - ``channelizer_slow.lib``, ``channelizer_typ.lib``, ``channelizer_fast.lib``
+     - timing model of the whole subsystem for each corner, made with the partition's view at that corner
    * - netlist
-     - ``channelizer.v``, ``beam_port.v``
+     - ``channelizer.v``, with ``beam_port.v`` from the partition's views
      - final netlists of the top and of the partition
    * - SPEF
-     - ``channelizer_CORNER.spef``, ``beam_port_CORNER.spef``
-     - parasitics for the same three corners, maximum RC at slow and minimum RC at fast
+     - ``channelizer_slow.spef``, ``channelizer_typ.spef``, ``channelizer_fast.spef``
+     - the top's parasitics for each corner. The partition's are in its own views, read once for each
+       instance.
    * - SDC
      - ``channelizer_func.sdc``, ``channelizer_shift.sdc``
      - constraints for each mode
@@ -173,19 +350,29 @@ Hand-off views
 For flat timing of the chip, read both netlists, link ``channelizer`` as the top of the block, and read the
 partition SPEF once for each of the four instances with its instance path.
 
-Test modes
-----------
+What was not checked
+--------------------
 
-The block is full scan, with eight chains from ``scan_in[i]`` to ``scan_out[i]``.
+These items rest on a model or were not analysed. Treat figures that depend on them as estimates.
 
-======= ========= =========== ============= =========================================================
-mode    clock     ``scan_en`` ``test_mode`` behaviour
-======= ========= =========== ============= =========================================================
-func    137.5 MHz 0           0             normal operation
-shift   25 MHz    1           1             chains shift, resets held inactive, SRAMs disabled
-capture tester    0           1             functional capture, resets follow ``rst_n`` directly
-======= ========= =========== ============= =========================================================
-
-In capture, the reset synchronizer and the reset registers of the partitions are bypassed, so a pattern bit
-in a reset register cannot clear the other flip-flops. The SRAMs are not covered by scan, and their BIST
-inputs are tied off. The chain lengths are recorded with the scan insertion run in runs/.
+- The corner SPEFs of the views are scaled copies of one nominal extraction (capacitance times 1.12 at slow
+  and 0.88 at fast, resistance nominal), not extractions of their own. The recorded flat timing and the
+  budget figures were run on the sign-off command's extraction of each corner instead.
+- The typical corner is covered only by the Liberty views, which are abstract models. Flat timing of both
+  levels was run at the slow and fast corners only.
+- The kit's fast SRAM view is characterized at 1.32 V and -55 C, the cells at -40 C.
+- The capture cycle (``scan_en`` low, ``test_mode`` high) is not a timed mode. Only func and shift are
+  timed, so the paths from ``rst_n`` straight to the resets in capture and the capture clock rate are
+  unchecked.
+- The clock-pin budget of the partition (transition and insertion) is not yet part of the budget check. It
+  is listed as not measured until the check reports it. The clock-levels check covers the insertion
+  indirectly through the mean register arrival.
+- The budget check grounds coupling capacitance at each net, and no crosstalk analysis was run at either
+  level.
+- Static IR drop assumes ideal sources at the ends of the TopMetal2 straps and the activity of one workload
+  run of the testbench.
+- The SRAMs are not covered by scan, and their BIST is not brought out.
+- The subsystem's Liberty and LEF views have not been checked against the layout by a timing or abutment run
+  at the chip level.
+- The converter interface's side of the east-edge budgets (3.3 ns in, 2.9 ns out, its driver and load) is
+  assumed by the constraints and not checked against that block.
