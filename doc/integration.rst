@@ -114,8 +114,8 @@ clock pins of the four partitions, and takes each partition's own insertion dela
 timing view.
 
 ``rst_n`` is asynchronous and active low. You can assert it at any time, but the clock must run while it is
-low, because the reset reaches the registers through clocked stages. Hold it low across at least one
-rising edge of ``clk``. ``u_reset_sync`` asserts at once and releases through two stages. Its output drives the
+low, because the reset reaches the registers through clocked stages. In functional mode, hold it low
+across at least one rising edge of ``clk``. ``u_reset_sync`` asserts at once and releases through two stages. Its output drives the
 ``rst_n`` pin of each partition, which registers it once more, and one matching register in the spine, so
 every register of both levels leaves reset on the same edge. If the synchronizer first samples ``rst_n``
 high at edge n, all registers first load normally at edge n + 3, and the cycle that ends at edge n + 3 is
@@ -194,7 +194,7 @@ occupies over its whole outline, apart from the pins. Treat the outline as a kee
 for every routing layer, and connect only at the east-edge pins and at the ends of the TopMetal2 straps.
 
 Inside, the partitions sit in a 2x2 grid with channels of at most 20 um between them, the south pair
-mirrored, and a one-row tie strip along the west boundary holds the ties of the west instances' unused
+mirrored, and a narrow tie strip along the west boundary holds the ties of the west instances' unused
 feedthrough inputs. The Channelizer design document, section Floorplan, shows the arrangement, and the bus
 plan below gives the routes across it.
 
@@ -261,7 +261,7 @@ allows about 0.95 ns of nominal delay and 2.5 ns about 2.38 ns.
    * - clock pin, transition
      - ``clk``
      - input transition at most 0.25 ns at the slow corner
-     - none, the partition is timed from an ideal clock driver
+     - none, the partition constraints set no transition limit at ``clk``
    * - clock pin, insertion
      - ``clk``
      - the partition's own insertion from ``clk`` to the mean of its registers, from its timing view
@@ -290,8 +290,7 @@ The clock-pin insertion budget follows from the clock-levels check, which allows
 register insertion to differ from the spine's by at most 0.15 ns, the skew target of both trees. With the
 partition's own insertion T\ :sub:`p` from its view and the spine's mean insertion T\ :sub:`s`, the top must
 deliver the clock edge at ``clk`` between T\ :sub:`s` - T\ :sub:`p` - 0.15 ns and
-T\ :sub:`s` - T\ :sub:`p` + 0.15 ns, at each corner. The partition constraints set no transition limit at
-``clk``, so the 0.25 ns limit is the budget for the top's clock driver.
+T\ :sub:`s` - T\ :sub:`p` + 0.15 ns, at each corner.
 
 A project script measures every class in the four placed contexts on the flat netlist with the extracted
 parasitics of both levels. The measured figures are below.
