@@ -114,13 +114,14 @@ clock pins of the four partitions, and takes each partition's own insertion dela
 timing view.
 
 ``rst_n`` is asynchronous and active low. You can assert it at any time, but the clock must run while it is
-low, because the reset reaches the registers through clocked stages. In functional mode, hold it low
-across at least one rising edge of ``clk``. ``u_reset_sync`` asserts at once and releases through two stages. Its output drives the
-``rst_n`` pin of each partition, which registers it once more, and one matching register in the spine, so
-every register of both levels leaves reset on the same edge. If the synchronizer first samples ``rst_n``
-high at edge n, all registers first load normally at edge n + 3, and the cycle that ends at edge n + 3 is
-cycle 0. Because ``rst_n`` is asynchronous, n is uncertain by one edge, so your source must not rely on the
-exact cycle. The Channelizer interface document, section Clock, reset and timebase, gives the full rule.
+low, because the reset reaches the registers through clocked stages. In functional mode, hold it low across at
+least one rising edge of ``clk``. ``u_reset_sync`` asserts at once and releases through two stages. Its output
+drives the ``rst_n`` pin of each partition, which registers it once more, and one matching register in the
+spine, so every register of both levels leaves reset on the same edge. If the synchronizer first samples
+``rst_n`` high at edge n, all registers first load normally at edge n + 3, and the cycle that ends at edge
+n + 3 is cycle 0. Because ``rst_n`` is asynchronous, n is uncertain by one edge, so your source must not rely
+on the exact cycle. The Channelizer interface document, section Clock, reset and timebase, gives the full
+rule.
 
 After a reset the subsystem behaves as if started from zero state, whatever its SRAMs held. Every beam is
 routed straight through, the configuration number is 0 and the error flags are clear. Each egress stream
@@ -173,8 +174,8 @@ Supply and power grid
      - straps over the spine, the channels and the tie strip
    * - top
      - TopMetal2
-     - straps running north to south over the whole subsystem, with vias to the partitions' TopMetal1
-       pins, which are the subsystem's supply pins
+     - straps running north to south over the whole subsystem, joined by vias to the partitions'
+       TopMetal1 pins. They are the subsystem's supply pins.
 
 Each level expects the grid of the level above it to land on its own top supply layer. A partition expects
 TopMetal2 straps over its TopMetal1 straps and nothing else of the top over it. The subsystem expects the
@@ -195,8 +196,8 @@ for every routing layer, and connect only at the east-edge pins and at the ends 
 
 Inside, the partitions sit in a 2x2 grid with channels of at most 20 um between them, the south pair
 mirrored, and a narrow tie strip along the west boundary holds the ties of the west instances' unused
-feedthrough inputs. The Channelizer design document, section Floorplan, shows the arrangement, and the bus
-plan below gives the routes across it.
+feedthrough inputs. The Channelizer design document, section Floorplan, shows the arrangement, and the
+Channelizer bus plan document gives the routes across it.
 
 Scan and test
 -------------
