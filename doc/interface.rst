@@ -399,6 +399,13 @@ the spine's from its matching register. While ``scan_en`` is high every reset is
 bypassing the synchronizer and the pin registers, so a pattern bit in a reset register can never clear
 the other flip-flops. While ``scan_en`` is high both ports of every SRAM are disabled.
 
+In capture, a low pulse on ``rst_n`` resets every register of both levels at once, even when no rising edge
+of ``clk`` falls inside it. The cycle in which the pulse ends is cycle 0 of the next run, so its ingress
+words are the first accepted, and the ports then behave as after any other reset. The egress shows its
+normal word in that cycle until the pulse, and all zero from the pulse until cycle 2. The spine's bus
+assertions sample the reset at clock edges, so they report a pulse while sub-band samples are on the
+buses. Check such a pulse at the partition's ports.
+
 SRAM wrapper
 ~~~~~~~~~~~~
 
@@ -414,7 +421,7 @@ Corner cases
 
 These rules settle what the sections above leave open.
 
-- ``rst_n`` must be held low across at least one rising edge of ``clk``. The egress port shows its normal
+- In functional mode ``rst_n`` must be held low across at least one rising edge of ``clk``. The egress port shows its normal
   word in the cycle at whose end ``rst_n`` is first sampled low, and all zero from the next cycle until
   the first word of the next run (cycle 2).
 - Idle words are all zero: ``valid``, ``control`` and data. This holds for egress control slots without a

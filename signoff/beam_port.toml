@@ -63,3 +63,10 @@ reason = "flip-flops are swapped to scan flip-flops after the floorplan and stit
 what = "unread_input"
 names = ["subband_in_frame"]
 reason = "every unit derives block and frame positions from its own slot generator, which leaves reset with the spine's; the downstream frame flag is part of the stream format and only an RTL assertion checks its alignment"
+
+# Reset pulses between two edges in test mode, checked at the partition's ports, where the spine's bus
+# assertions cannot see them
+[[extra_bench]]
+top = "beam_port_pulse_tb"
+files = ["tb/beam_port_pulse_tb.sv"]
+plusargs = ["+test=pulse"]
