@@ -37,14 +37,18 @@ proc flat::folder {args} {
     return $path
 }
 
-# Liberty of the kit for a corner
+# Liberty of a corner
+# Cells come from the layout platform, as in synthesis, the flow and sign-off. The kit's own copy is a later
+# revision whose cells read 3 to 5% slower, and timing the partitions in context with it while they were
+# repaired with the other put a false 0.3 ns between the two analyses.
 # The kit's fast SRAM view is characterized at -55 C, the nearest it has to the cells' -40 C.
 proc flat::liberty_files {corner} {
     set kit [file join [setting PDK_ROOT] ihp-sg13g2 libs.ref]
+    set platform [setting PLATFORM_DIR]
     set cells [dict get {slow sg13g2_stdcell_slow_1p08V_125C fast sg13g2_stdcell_fast_1p32V_m40C} $corner]
     set sram [dict get {slow RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C
         fast RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C} $corner]
-    list [file join $kit sg13g2_stdcell lib $cells.lib] [file join $kit sg13g2_sram lib $sram.lib]
+    list [file join $platform lib $cells.lib] [file join $kit sg13g2_sram lib $sram.lib]
 }
 
 # List the loaded nets that the SPEFs left without parasitics
