@@ -16,6 +16,12 @@ create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 0.22 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 
+# Clock pin budget
+# The top must deliver an edge of at most 0.25 ns at the clock pin. The partition's own tree is timed from a
+# buf_2 driver, and its slack and the offset between gated and free registers stay the same for any edge up to
+# 0.4 ns, so the budget leaves the top room without costing the partition.
+set_max_transition 0.25 [get_ports clk]
+
 # Test controls, low in func and high in shift
 # Case analysis: the partition is timed with scan_en and test_mode fixed in each mode, so the functional
 # resets, the SRAM enables and the scan muxes are timed in the mode that uses them.

@@ -9,6 +9,9 @@ namespace eval budget {
     variable uncertainty 0.22
     variable pin_budget 1.0
     variable thru_budget 2.5
+    # Clock pin: largest edge at the first cell inside, and the window around the spine's mean insertion
+    variable clock_transition 0.25
+    variable clock_window 0.15
 
     variable failures 0
     variable lines {}
@@ -415,6 +418,40 @@ proc budget::check_class {instance mean class direction patterns measure limit} 
     foreach miss [lrange $misses 0 9] { puts "     miss: $miss" }
 }
 
+# Clock pin of a partition: the edge that the top delivers and when it arrives
+# The edge is taken at the first cell inside. The arrival must put the partition's mean register insertion
+# within the window of the spine's, using the partition's own insertion below the pin as placed.
+proc budget::check_clock_pin {instance means} {
+    variable clock_transition
+    variable clock_window
+    set net [get_nets -quiet "$instance/clk"]
+    if {![llength $net]} { error "timing: no net $instance/clk inside the partition" }
+    set slew ""
+    set arrival ""
+    foreach pin [get_pins -of_objects $net] {
+        if {[get_property $pin is_hierarchical] || [get_property $pin direction] ne "input"} continue
+        if {[string match sg13g2_antenna* [get_property [$pin instance] ref_name]]} continue
+        foreach edge {rise fall} {
+            set value [get_property $pin slew_max_$edge]
+            if {$slew eq "" || $value > $slew} { set slew $value }
+        }
+        set early [get_property $pin arrival_min_rise]
+        set late [get_property $pin arrival_max_rise]
+        if {abs($early) > 1e9 || abs($late) > 1e9} { error "timing: $instance/clk has no clock arrival inside" }
+        set time [expr {($early + $late) / 2}]
+        if {$arrival eq "" || $time < $arrival} { set arrival $time }
+    }
+    if {$slew eq "" || $arrival eq ""} { error "timing: $instance/clk reaches no cell inside" }
+    result [expr {$slew <= $clock_transition}] [format "%-10s %-30s %4d pins  %-8s %7.3f <= %.4f" $instance         "clock pin, transition" 1 edge $slew $clock_transition]
+    set inside [expr {[dict get $means $instance] - $arrival}]
+    set centre [expr {[dict get $means spine] - $inside}]
+    set low [expr {$centre - $clock_window}]
+    set high [expr {$centre + $clock_window}]
+    result [expr {$arrival >= $low && $arrival <= $high}] [format \
+        "%-10s %-30s %4d pins  %-8s %7.3f in %.3f to %.3f  (%.3f inside, spine mean %.3f)" $instance \
+        "clock pin, insertion" 1 arrival $arrival $low $high $inside [dict get $means spine]]
+}
+
 # Through delay of every feedthrough bit, pin to pin
 proc budget::check_feedthroughs {instance limit} {
     set worst ""
@@ -704,6 +741,7 @@ proc budget::slow {} {
         check_class $instance $mean "feedthrough east out, required" output \
             {thru_beam_out_east* thru_subband_out_east*} required [expr {$period - $uncertainty - $thru_far_delay}]
         check_feedthroughs $instance $thru_budget
+        check_clock_pin $instance $means
     }
 
     # Clock edges and stations of every bus
@@ -824,6 +862,7 @@ proc budget::fast {} {
             {rst_n scan_en test_mode scan_in* beam_in_* subband_in_*} earliest 0.0
         check_class $instance $mean "feedthrough inputs, earliest" input \
             {thru_beam_in_east* thru_subband_in_east* thru_beam_out_west* thru_subband_out_west*} earliest 0.0
+        check_clock_pin $instance $means
     }
 }
 

@@ -11,6 +11,8 @@ namespace eval clocks {
     # The top's tree takes each partition's insertion delay from its timing view and is built to the same
     # 0.15 ns skew target as the partition's own tree, so a larger offset means the view and the layout differ.
     variable offset_limit 0.15
+    # Largest offset between the mean insertion of a partition's gated and free registers, ns
+    variable gating_limit 0.1
     variable failures 0
     variable lines {}
 }
@@ -92,6 +94,57 @@ proc clocks::pin_arrival {instance} {
     return $found
 }
 
+# Clock pins of a partition's registers behind a clock gate, found forward from each gate through buffers
+proc clocks::gated_pins {instance} {
+    set gated [dict create]
+    foreach cell [get_cells "$instance/*"] {
+        if {![string match sg13g2_*lgcp* [get_property $cell ref_name]]} continue
+        set queue [get_nets -of_objects [get_pins "[get_full_name $cell]/GCLK"]]
+        while {[llength $queue]} {
+            set net [lindex $queue 0]
+            set queue [lrange $queue 1 end]
+            foreach pin [get_pins -of_objects $net] {
+                if {[get_property $pin is_hierarchical] || [get_property $pin direction] ne "input"} continue
+                set load [$pin instance]
+                set master [get_property $load ref_name]
+                if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
+                    lappend queue {*}[get_nets -of_objects [get_pins -of_objects $load -filter "direction == output"]]
+                } else {
+                    dict set gated [get_full_name $pin] 1
+                }
+            }
+        }
+    }
+    return $gated
+}
+
+# Mean insertion of a partition's gated and free registers, and the largest difference between them
+proc clocks::gating_skew {instance} {
+    variable gating_limit
+    set gated [gated_pins $instance]
+    set times [dict create gated {} free {}]
+    foreach pin [all_registers -edge_triggered -clock_pins] {
+        set name [get_full_name $pin]
+        if {![string match "$instance/*" $name]} continue
+        set time [arrival $pin]
+        if {$time eq ""} continue
+        dict lappend times [expr {[dict exists $gated $name] ? "gated" : "free"}] $time
+    }
+    if {![llength [dict get $times gated]] || ![llength [dict get $times free]]} {
+        fail "$instance: no gated or no free registers found"
+        return
+    }
+    lassign [spread [dict get $times gated]] gated_count gated_low gated_mean gated_high
+    lassign [spread [dict get $times free]] free_count free_low free_mean free_high
+    set skew [expr {max($gated_high - $free_low, $free_high - $gated_low)}]
+    say [format "  %-10s gated %5d mean %.3f, free %5d mean %.3f: means %+.3f ns apart, largest skew %.3f ns" \
+        $instance $gated_count $gated_mean $free_count $free_mean [expr {$gated_mean - $free_mean}] $skew]
+    if {abs($gated_mean - $free_mean) > $gating_limit} {
+        fail [format "%s: gated and free means are %.3f ns apart, beyond %.3f ns" $instance \
+            [expr {$gated_mean - $free_mean}] $gating_limit]
+    }
+}
+
 # Report one corner
 proc clocks::report {} {
     variable srams
@@ -135,6 +188,9 @@ proc clocks::report {} {
                 $offset_limit]
         }
     }
+    say ""
+    say "Registers behind the partitions' clock gates against the free ones:"
+    foreach instance $::flat::instances { gating_skew $instance }
     set partition_means [lmap instance $::flat::instances { dict get $means $instance }]
     say [format "  partitions among themselves: %.3f ns" \
         [expr {[tcl::mathfunc::max {*}$partition_means] - [tcl::mathfunc::min {*}$partition_means]}]]
