@@ -15,3 +15,6 @@ run,level,stage,wns_ns,tns_ns,hold_wns_ns,overflow_tracks,drc,area_um2,cells
 014,channelizer,final,0.000,0.000,0.000,3,0,,17274
 015,beam_port,final,0.000,0.000,0.000,4,0,,47256
 016,channelizer,final,0.000,0.000,0.000,1,0,,17462
+017,beam_port,mutants,,,,,,,
+018,beam_port,mutants,,,,,,,
+019,beam_port,mutants,,,,,,,
