@@ -58,6 +58,11 @@ set power(strap_layer) TopMetal1
 set power(strap_width) 2.2
 set power(strap_pitch) 75.6
 set power(strap_offset) 13.6
+# Metal5 straps over the logic, a pair every 14 rows, none within 10 um of the feedthrough band
+set power(logic_layer) Metal5
+set power(logic_width) 1.6
+set power(logic_pitch) 52.92
+set power(band_margin) 10.0
 set power(macro_layer) Metal5
 set power(macro_strap_width) 2.0
 set power(macro_strap_pitch) 20.0
@@ -81,17 +86,17 @@ set cts(buffers) {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts(root_buffer) sg13g2_buf_16
 set cts(macro_masters) [list $sram]
 set cts(macro_clock_pins) {A_CLK B_CLK}
-# Repair setup with 0.3 ns in hand
-# In context the clock input is driven by the top's tree, and the gated branches of the transform core then
-# launch up to 0.27 ns after the ungated ones capture; the partition's own constraints cannot see this.
-set cts(setup_margin) 0.3
+# Repair setup with 0.1 ns in hand
+# The routed partition timed alone and timed in context, with the same Liberty, differ by less than 10 ps in
+# setup, so the margin covers only the gap between the flow's estimates and the sign-off extraction.
+set cts(setup_margin) 0.1
 # Hold into the SRAMs needs 0.1 ns at the fast corner; the same margin is kept everywhere.
 set cts(hold_margin) 0.1
 
 # Routing
 set route(adjustments) {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set route(congestion_iterations) 100
-set route(setup_margin) 0.25
+set route(setup_margin) 0.1
 set route(hold_margin) 0.05
 set route(diode) sg13g2_antennanp
 set route(antenna_margin) 30

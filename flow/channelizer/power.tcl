@@ -25,7 +25,7 @@ set strip_right [tcl::mathfunc::max {*}[lmap row [$block getRows] {
 # The east edge abuts the converter interface and takes no supply.
 [[[ord::get_db] getTech] findLayer $power(top_layer)] setDirection VERTICAL
 
-# Collect the straps as net and west edge in microns
+# Collect the straps as net, west edge in microns and TopMetal2 width
 set width $power(spine_width)
 set straps {}
 
@@ -39,7 +39,7 @@ foreach {name column tier orient} $floorplan(partitions) {
         foreach mpin [$mterm getMPins] {
             foreach shape [$mpin getGeometry] {
                 if {[[$shape getTechLayer] getName] ne $power(spine_layer)} continue
-                lappend straps [$mterm getName] [flow::um [expr {$origin + [$shape xMin]}]]
+                lappend straps [$mterm getName] [flow::um [expr {$origin + [$shape xMin]}]] $power(top_width)
             }
         }
     }
@@ -49,17 +49,18 @@ foreach {name column tier orient} $floorplan(partitions) {
 set x [expr {[flow::um $east_edge] + $power(spine_offset)}]
 set net VDD
 while {$x + $width <= [flow::um [$core xMax]]} {
-    lappend straps $net $x
+    lappend straps $net $x $power(top_width)
     set net [expr {$net eq "VDD" ? "VSS" : "VDD"}]
     set x [expr {$x + $power(spine_pitch) / 2}]
 }
 
 # A pair in the tie strip and in the channel between the columns, so that their rails are fed
+# These carry only the current of their own rows, and the strip is too narrow for wider straps.
 set spacing 2.0
 foreach {low high} [list [$core xMin] $strip_right $west_right $east_left] {
     set middle [flow::um [expr {($low + $high) / 2}]]
     set x [expr {round(($middle - $width - $spacing / 2) / 0.005) * 0.005}]
-    lappend straps VDD $x VSS [expr {$x + $width + $spacing}]
+    lappend straps VDD $x $width VSS [expr {$x + $width + $spacing}] $width
 }
 
 # Lay rails under the rows and each strap on both top layers
@@ -69,16 +70,16 @@ define_pdn_grid -name core -voltage_domains CORE -pins $power(top_layer)
 add_pdn_stripe -grid core -layer Metal1 -width $power(rail_width) -followpins
 set span [flow::um [$core dx]]
 # A strap's offset is that of its centre line.
-foreach {net x} $straps {
+foreach {net x top_width} $straps {
     set offset [expr {$x + $width / 2 - [flow::um [$core xMin]]}]
     add_pdn_stripe -grid core -layer $power(spine_layer) -width $width -pitch $span -offset $offset \
         -number_of_straps 1 -nets $net
-    add_pdn_stripe -grid core -layer $power(top_layer) -width $width -pitch $span -offset $offset \
+    add_pdn_stripe -grid core -layer $power(top_layer) -width $top_width -pitch $span -offset $offset \
         -number_of_straps 1 -nets $net -extend_to_boundary
 }
 add_pdn_connect -grid core -layers [list Metal1 $power(spine_layer)]
 add_pdn_connect -grid core -layers [list $power(spine_layer) $power(top_layer)]
-flow::step "power: [expr {[llength $straps] / 2}] straps on $power(spine_layer) and $power(top_layer)"
+flow::step "power: [expr {[llength $straps] / 3}] straps on $power(spine_layer) and $power(top_layer)"
 
 # Join the partitions' TopMetal1 supply pins to the TopMetal2 straps above them
 define_pdn_grid -name partitions -macro -cells beam_port -grid_over_boundary -voltage_domains CORE

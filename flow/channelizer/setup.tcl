@@ -79,7 +79,6 @@ set power(spine_pitch) 75.6
 set power(spine_offset) 13.6
 set power(top_layer) TopMetal2
 set power(top_width) 4.0
-set power(top_pitch) 60.0
 set power(macro_layer) Metal5
 set power(macro_strap_width) 2.0
 set power(macro_strap_pitch) 20.0
