@@ -3,9 +3,11 @@
 include flow/flow.mk
 include scripts/checks.mk
 include scripts/timing.mk
+include scripts/handoff.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 8
+SIGNOFF_RECORD ?= --record
 PYTHON ?= python3
 LEVELS := beam_port channelizer
 
@@ -44,9 +46,28 @@ ci: model check-reset-x mutants flow-ci early-synth equiv-place
 # The README's test command
 test: ci
 
-# Whole sign-off of both levels from a clean build, partition first
-signoff: flow-final
-	$(SIGNOFF) run signoff/beam_port.toml -j $(SIGNOFF_JOBS)
-	$(SIGNOFF) run signoff/channelizer.toml -j $(SIGNOFF_JOBS)
+# Whole sign-off: both levels to GDS with their views, the sign-off command at each level, partition first,
+# then the project's own checks on what it signed
+# Every step runs whatever an earlier one gave, and the target fails at the end if any step failed.
+SIGNOFF_STEPS := signoff-beam_port signoff-channelizer signoff-sources timing checks
+SIGNOFF_LOG := $(BUILD)/signoff/steps.txt
 
-.PHONY: model cases unit bench mutants early-synth ci test signoff
+signoff: flow-final views
+	@mkdir -p $(dir $(SIGNOFF_LOG)); : > $(SIGNOFF_LOG)
+	@for step in $(SIGNOFF_STEPS); do \
+	    if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) TIMING_SOURCE=signoff $$step; then result=PASS; else result=FAIL; fi; \
+	    echo "$$result $$step" | tee -a $(SIGNOFF_LOG); \
+	done
+	@echo "make signoff:"; cat $(SIGNOFF_LOG)
+	@! grep -q '^FAIL' $(SIGNOFF_LOG)
+
+# One level's whole sign-off; only SIGNOFF PASS counts as passed here
+signoff-%:
+	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) | tee $(BUILD)/signoff/$*.verdict.log
+	tail -1 $(BUILD)/signoff/$*.verdict.log | grep -qx 'SIGNOFF PASS'
+
+# The supply entries given to the top's drop analysis must be the ends of its TopMetal2 straps
+signoff-sources:
+	$(PYTHON) scripts/power_sources.py --check $(BUILD)/channelizer/final/final.def signoff/channelizer.toml
+
+.PHONY: model cases unit bench mutants early-synth ci test signoff signoff-sources
