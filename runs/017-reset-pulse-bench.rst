@@ -26,7 +26,9 @@ The pulse is checked instead at the partition's ports, by the extra bench ``beam
 ``61a2f1a``, ``tb/README.rst``). Its first run after a held reset is the reference, eight more runs each
 start with a pulse at a different cycle of the core's 64-cycle block, and every output bit is compared
 with the reference in 8,249 cycles, which hold 1,817 nonzero egress samples and 17 status words. A copy of
-the core whose whole issue pipeline ``even_pipe`` loses its reset fails it with 411 mismatches.
+the core whose whole issue pipeline ``even_pipe`` loses its reset fails it with 411 mismatches. Built
+with the sign-off's cell models on the flattened synthesis netlist of ``build/signoff/beam_port``, it also
+passes from three random starts and from all ones. The scan-inserted final netlist was not run.
 
 ============================================ ====================== ======================
 figure                                       ``build/signoff/       ``build/signoff/
