@@ -46,8 +46,8 @@ $(BUILD)/$(1)/views/$(1).gds: $(BUILD)/$(1)/final/final.gds
 	cp $$< $$@
 
 $(foreach corner,$(VIEWS_CORNERS),$(BUILD)/$(1)/views/$(1)_$(corner).spef): \
-    $(BUILD)/$(1)/views/$(1)_%.spef: $(BUILD)/$(1)/final/final.spef
-	$$(call scale_spef,$$<,$$(VIEWS_CAP_SCALE_$$*))
+    $(BUILD)/$(1)/views/$(1)_%.spef: $(BUILD)/$(1)/final/final.odb
+	$$(call scale_spef,$(BUILD)/$(1)/final/final.spef,$$(VIEWS_CAP_SCALE_$$*))
 
 $(foreach mode,$(VIEWS_MODES),$(BUILD)/$(1)/views/$(1)_$(mode).sdc): \
     $(BUILD)/$(1)/views/$(1)_%.sdc: $(BUILD)/$(1)/final/final.odb $(FLOW_DIR)/lib/run_views.tcl constraints/$(1).sdc

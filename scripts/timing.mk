@@ -41,17 +41,17 @@ endif
 TIMING_CAP_SCALE_slow := 1.12
 TIMING_CAP_SCALE_fast := 0.88
 
-$(TIMING_BUILD)/spef/channelizer_%.spef: $(BUILD)/channelizer/final/final.spef
+$(TIMING_BUILD)/spef/channelizer_%.spef: $(BUILD)/channelizer/final/final.odb
 	@mkdir -p $(@D)
-	head -40 $< | grep -qx '\*C_UNIT 1 PF'
-	sed '1,40s/^\*C_UNIT 1 PF$$/*C_UNIT $(TIMING_CAP_SCALE_$*) PF/' $< > $@.new
+	head -40 $(BUILD)/channelizer/final/final.spef | grep -qx '\*C_UNIT 1 PF'
+	sed '1,40s/^\*C_UNIT 1 PF$$/*C_UNIT $(TIMING_CAP_SCALE_$*) PF/' $(BUILD)/channelizer/final/final.spef > $@.new
 	head -40 $@.new | grep -qx '\*C_UNIT $(TIMING_CAP_SCALE_$*) PF'
 	mv $@.new $@
 
-$(TIMING_BUILD)/spef/beam_port_%.spef: $(BUILD)/beam_port/final/final.spef
+$(TIMING_BUILD)/spef/beam_port_%.spef: $(BUILD)/beam_port/final/final.odb
 	@mkdir -p $(@D)
-	head -40 $< | grep -qx '\*C_UNIT 1 PF'
-	sed '1,40s/^\*C_UNIT 1 PF$$/*C_UNIT $(TIMING_CAP_SCALE_$*) PF/' $< > $@.new
+	head -40 $(BUILD)/beam_port/final/final.spef | grep -qx '\*C_UNIT 1 PF'
+	sed '1,40s/^\*C_UNIT 1 PF$$/*C_UNIT $(TIMING_CAP_SCALE_$*) PF/' $(BUILD)/beam_port/final/final.spef > $@.new
 	head -40 $@.new | grep -qx '\*C_UNIT $(TIMING_CAP_SCALE_$*) PF'
 	mv $@.new $@
 
