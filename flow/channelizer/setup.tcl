@@ -107,6 +107,10 @@ set route(adjustments) {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set route(congestion_iterations) 100
 set route(setup_margin) 0.0
 set route(hold_margin) 0.05
+# Repair capacitance with 15% in hand
+# Sign-off judges the limits on the maximum RC, 1.12 times the nominal extraction that the flow times with; a
+# partition's scan output into the neighbour's scan input, 1.3 mm west, read 280 fF here and 312 fF there.
+set route(cap_margin) 15
 set route(diode) sg13g2_antennanp
 set route(antenna_margin) 30
 set route(fill_cells) {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

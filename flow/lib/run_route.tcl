@@ -33,7 +33,7 @@ flow::report_stage route global
 
 # Repair limits and timing by the routes, then route the changes
 global_route -start_incremental
-set ::flow::repair_options {}
+set ::flow::repair_options [list -cap_margin [expr {[info exists route(cap_margin)] ? $route(cap_margin) : 0}]]
 flow::hook repair
 repair_design {*}$::flow::repair_options
 set ::flow::repair_options [list -setup_margin $route(setup_margin)]
