@@ -70,4 +70,12 @@ signoff-%:
 signoff-sources:
 	$(PYTHON) scripts/power_sources.py --check $(BUILD)/channelizer/final/final.def signoff/channelizer.toml
 
-.PHONY: model cases unit bench mutants early-synth ci test signoff signoff-sources
+# Pictures of both routed levels for the documents, scaled from the flow's final stage pictures
+doc-images: $(BUILD)/beam_port/images/final.png $(BUILD)/channelizer/images/final.png
+	for picture in beam_port:480 channelizer:800; do \
+	    level=$${picture%:*}; \
+	    IMAGE_SOURCE=$(BUILD)/$$level/images/final.png IMAGE_TARGET=doc/images/$${level}_final.png \
+	    IMAGE_WIDTH=$${picture#*:} klayout -zz -r scripts/doc_images.py || exit 1; \
+	done
+
+.PHONY: model cases unit bench mutants early-synth ci test signoff signoff-sources doc-images

@@ -528,21 +528,96 @@ between the west and the east instance. The feedthrough outputs of the west inst
 Power
 -----
 
-=========== ============================ ==========================================================
-level       layers                       use
-=========== ============================ ==========================================================
-partition   Metal1                       rails along the rows
-partition   Metal5                       straps across the Metal4 supply pins of the SRAMs
-partition   TopMetal1                    straps, which are the supply pins of the partition
-top         TopMetal1                    straps over the spine and the channels
-top         TopMetal2                    straps over the whole subsystem, with vias to the
-                                         TopMetal1 pins of the partitions
-=========== ============================ ==========================================================
+Each level has its own grid, and the drops of the two add. Static IR drop is limited to 3% per rail in
+total, shared as 1.5% (18 mV of 1.2 V) within the partition and 1.5% at the top. Both are analysed at the
+typical corner with the activity of the workload run of the testbench.
 
-The supply enters at both ends of each TopMetal2 strap at the subsystem boundary, and sign-off takes those
-points as the sources. Static IR drop is limited to 3% per rail in total, shared as 1.5% within the
-partition and 1.5% at the top, because the drops of the two levels add. The drop of each level is analysed
-with the activity of the workload run of the testbench.
+=========== ============ ======================= ============================================================
+level       layer        straps                  use
+=========== ============ ======================= ============================================================
+partition   Metal1       0.44 um, every row      rails of the cells
+partition   Metal5       1.6 um, a pair every    logic area south and north of the feedthrough band, each
+                         52.92 um                strap over a rail of its own net
+partition   Metal5       2.0 um every 20 um      across the Metal4 supply pins of each SRAM
+partition   TopMetal1    2.2 um, a pair every    north to south; the supply pins of the partition
+                         75.6 um
+top         TopMetal1    2.2 um                  over the spine, the tie strip and the middle channel
+top         TopMetal2    4.0 um                  north to south over every TopMetal1 strap of the spine and
+                                                 of the partitions; 2.2 um over the strip and channel pairs
+=========== ============ ======================= ============================================================
+
+The supply enters at both ends of every TopMetal2 strap at the north and south edges of the subsystem.
+Sign-off takes exactly those 90 points as sources (``[power]`` in ``signoff/channelizer.toml``, written by
+``scripts/power_sources.py`` from the routed top and checked against it by ``make signoff``). The east edge
+abuts the converter interface and takes no supply.
+
+Currents
+~~~~~~~~
+
+The figures below come from the sign-off run of the layout of runs 015 and 016 (commit ``fd7ec20``). A
+partition draws 69.4 mW, of which its two SRAMs take 11.2 mW, so 57.8 mA in all and 48.5 mA for its cells.
+The top draws 314 mW: 277.5 mW in the four partitions, 18.1 mW in the four banks and 18.7 mW in the spine
+logic, so 262 mA in all.
+
+Partition grid
+~~~~~~~~~~~~~~
+
+Within the partition, current flows from the TopMetal1 straps down a stack of vias at each crossing with a
+rail of the same net, and along the rail to the cells. There are 167 rails of each net, so a rail carries
+0.29 mA. With a TopMetal1 pair every 75.6 um, about 2,300 stacks serve each net and carry 21 uA each. A stack
+under a 2.2 um strap has five cuts on each of Via1 to Via4 and two TopVia1 cuts, 18 ohm with the sign-off
+cut resistances (20 ohm for Via1 to Via4, 4 ohm for TopVia1), which drops 0.38 mV. A rail fed at both ends of
+a 75.6 um segment drops 0.05 mV more (0.135 ohm per square, 0.44 um wide). These are 2% of the share, and
+the cuts run at 1% of the Via1 current limit of 0.4 mA a cut. The pitch is not set by the drop: halving it
+would double the stacks, each of which blocks the Metal2 and Metal4 tracks under its strap. At 75.6 um the
+straps take 6% of those tracks.
+
+The Metal5 straps join each TopMetal1 strap to its neighbours of the same net across the logic, so that the
+cells under a strap whose TopMetal2 joint or stacks are weak are fed sideways, and every stack of the rail
+under a strap lands on it. Each is centred on a rail of its own net, which is why the pitch is an even
+number of rows (14) and a strap pair sits half a pitch, 7 rows, apart. A strap with its spacing takes about 5
+of the 126 Metal5 tracks in a pitch, so 8% of Metal5 in the logic area. Within 10 um of the feedthrough band
+(568.45 um to 698.69 um in the partition's frame, found from the stream pins) there is no Metal5 strap, and
+all 310 tracks stay free for the 132 stream and feedthrough bits, of which about half run on Metal3. The
+routed partition of run 015 used 10.4% of its Metal5 tracks.
+
+Top grid
+~~~~~~~~
+
+The TopMetal2 straps carry the current of each partition column, the north and the south instance, from
+both edges. A column draws 115.6 mA through about 16.7 straps of each net, 6.9 mA a strap, spread over the
+2,559 um height. With the partition's TopMetal1 strap under each one, a strap of width W on TopMetal2
+(0.0145 ohm per square) has W / 0.0145 + 2.2 / 0.021 squares per um in parallel, and the drop at
+mid-height of a strap fed at both ends is I R / 8. The stock 2.2 um strap gives 8.7 mV (0.72%), nearly half
+the share on one strap. At 4.0 um it gives 5.8 mV (0.49%), which leaves the rest of the share for the spine
+and the joints. The end of a strap carries 3.5 mA, 5% of the TopMetal2 current limit of a 4.0 um strap
+(16 mA per um). The straps over the tie strip and the middle channel stay at 2.2 um, as the strip is too
+narrow for wider ones and they carry only the current of their own rows.
+
+The grid builder gives the VSS straps of the tie strip and the middle channel no TopMetal2 strap (it drops
+them at any spacing tried, 2.0 um to 3.6 um), so their rails are fed through the rows of the middle
+channel. The sign-off grid check passes, and the drop analysis includes these rails.
+
+Results
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 32 32
+
+   * - sign-off ``ir``
+     - runs 015 and 016: stock straps, every strap point a source
+     - run 023: this grid, sources at the strap ends
+   * - partition, within its 1.5% share
+     - 0.144% (1.72 mV)
+     - 0.114% (1.37 mV)
+   * - top, within its 1.5% share
+     - 0.153% (1.84 mV)
+     - 0.538% (6.45 mV)
+
+The top's drop matches the derivation, 5.8 mV on a column strap plus the spine's share. The Metal5 straps
+took a fifth off the partition's drop. Runs 021 and 022 give the routing, deck and timing figures before and
+after each change, which left the overflow at 1 to 3 tracks and every router and deck check clean.
 
 Clock
 -----
@@ -632,6 +707,13 @@ top balances the mean register arrival of the partition against its own register
 delay in the partition timing view, so the two levels meet at that mean, and each share stays independent of
 the insertion delay of the partition. A port register that is clocked away from the mean loses the
 difference from its share, and sign-off limits that skew.
+
+The clock pin has a budget of its own. The top must deliver an edge of at most 0.25 ns at ``clk``, which the
+partition's constraints state as a transition limit, and must place the pin's arrival so that the
+partition's mean register insertion lies within 0.15 ns of the spine's. The partition's tree is timed from a
+``sg13g2_buf_2`` driver, and its worst slack and the 31 ps between its gated and free registers stay the same
+for any edge from 0.02 ns to 0.4 ns (run 020), so the budget costs the partition nothing. The budget check
+holds the top to both in every placed context.
 
 These are setup budgets for the ``func`` mode. The minimum port delays are zero, so each level meets hold
 on its own against a neighbour of zero delay, and flat timing checks hold across the boundary at the fast

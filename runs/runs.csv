@@ -18,3 +18,8 @@ run,level,stage,wns_ns,tns_ns,hold_wns_ns,overflow_tracks,drc,area_um2,cells
 017,beam_port,mutants,,,,,,,
 018,beam_port,mutants,,,,,,,
 019,beam_port,mutants,,,,,,,
+020,both,flat-timing,,,,,,,
+021,beam_port,final,0.000,0.000,0.000,3,0,,47112
+022,channelizer,final,0.000,0.000,0.000,2,0,,17629
+023,beam_port,signoff,0.000,0.000,0.000,3,0,808892,47143
+023,channelizer,signoff,0.000,0.000,0.000,2,0,319599,18207

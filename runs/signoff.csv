@@ -3,32 +3,32 @@ beam_port,bench_beam_samples_per_kcycle,500
 beam_port,bench_cycles,3207
 beam_port,bench_steady_from_ns,8051
 beam_port,bench_steady_to_ns,22596
-beam_port,cell_area_um2,810251
+beam_port,cell_area_um2,808892
 beam_port,core_area_um2,1.5848e+06
 beam_port,die_area_um2,1.60458e+06
 beam_port,excepted_endpoints,0
 beam_port,exceptions,1
-beam_port,hold_slack_ns,0.047526
+beam_port,hold_slack_ns,0.06474
 beam_port,period_ns,7.2727
-beam_port,power_mw,69.3713
-beam_port,setup_slack_ns,0.246448
+beam_port,power_mw,69.4454
+beam_port,setup_slack_ns,0.073682
 beam_port,synth_cells,40892
 beam_port,timed_endpoints,31247
-beam_port,wire_length_um,2.22021e+06
+beam_port,wire_length_um,2.22043e+06
 channelizer,bench_beam_samples_per_kcycle,500
 channelizer,bench_cycles,3207
 channelizer,bench_steady_from_ns,8051
 channelizer,bench_steady_to_ns,22596
-channelizer,cell_area_um2,317382
+channelizer,cell_area_um2,319599
 channelizer,core_area_um2,8.64285e+06
 channelizer,die_area_um2,8.68811e+06
 channelizer,excepted_endpoints,32
 channelizer,exceptions,3
-channelizer,hold_slack_ns,0.029283
+channelizer,hold_slack_ns,0.076571
 channelizer,max_delays_ns,46.8327
 channelizer,period_ns,7.2727
-channelizer,power_mw,314.381
-channelizer,setup_slack_ns,0.873703
+channelizer,power_mw,314.586
+channelizer,setup_slack_ns,0.655221
 channelizer,synth_cells,11965
 channelizer,timed_endpoints,13937
-channelizer,wire_length_um,1.32402e+06
+channelizer,wire_length_um,1.36888e+06
