@@ -165,17 +165,19 @@ Supply and power grid
      - rails along the rows
    * - partition
      - Metal5
-     - straps across the Metal4 supply pins of its two SRAMs
+     - 1.6 um straps, a pair every 52.92 um, over the logic south and north of the feedthrough band;
+       2.0 um straps every 20 um across the Metal4 supply pins of its two SRAMs
    * - partition
      - TopMetal1
-     - straps, which are the partition's supply pins
+     - 2.2 um straps, a pair every 75.6 um, which are the partition's supply pins
    * - top
      - TopMetal1
      - straps over the spine, the channels and the tie strip
    * - top
      - TopMetal2
-     - straps running north to south over the whole subsystem, joined by vias to the partitions'
-       TopMetal1 pins. They are the subsystem's supply pins.
+     - 4.0 um straps running north to south over the whole subsystem, joined by vias to the partitions'
+       TopMetal1 pins (2.2 um over the tie strip and middle channel). They are the subsystem's supply
+       pins.
 
 Each level expects the grid of the level above it to land on its own top supply layer. A partition expects
 TopMetal2 straps over its TopMetal1 straps and nothing else of the top over it. The subsystem expects the
@@ -183,8 +185,9 @@ chip's supply at both ends of each TopMetal2 strap, at its north and south edges
 supply, because the converter interface abuts it.
 
 Static IR drop is limited to 3% per rail in total, 1.5% within the partition and 1.5% at the top, with ideal
-sources at the ends of the TopMetal2 straps. The drop of the chip's grid up to those points is outside that
-budget.
+sources at the ends of the TopMetal2 straps. Run 023 measured 0.114% in the partition and 0.538% at the top
+on the workload's typical activity. The drop of the chip's grid up to those points is outside that budget.
+The Channelizer design document, section Power, derives both grids.
 
 Keep-outs and layers
 --------------------
