@@ -23,3 +23,4 @@ run,level,stage,wns_ns,tns_ns,hold_wns_ns,overflow_tracks,drc,area_um2,cells
 022,channelizer,final,0.000,0.000,0.000,2,0,,17629
 023,beam_port,signoff,0.000,0.000,0.000,3,0,808892,47143
 023,channelizer,signoff,0.000,0.000,0.000,2,0,319599,18207
+024,both,release,,,,,,,
