@@ -37,4 +37,20 @@ The Metal5 straps cut the partition's drop by a fifth, cost no routing overflow,
 deck check clean. The lower margin saved 76 cells. Hold at sign-off came out 17 ps better, which was not
 analysed further. Power is unchanged within 0.1%.
 
-Flat timing on the closing run's extraction is in run 023.
+Flat timing, on the sign-off extraction of both levels, before and after the clock work of runs 020 and 021
+(the layout of runs 015 and 016 read with either Liberty, and the closing run 023, which also holds the grid
+of run 022 at the top):
+
+=============================== ==================== ==================== ====================
+figure                          runs 015/016,        runs 015/016,        run 023
+                                kit Liberty          platform Liberty
+=============================== ==================== ==================== ====================
+func setup, slow                +0.006 ns            +0.326 ns            +0.240 ns
+func hold, slow                 +0.140 ns            +0.175 ns            +0.150 ns
+func setup, fast                +2.499 ns            +2.520 ns            +2.445 ns
+func hold, fast                 +0.020 ns            +0.029 ns            +0.065 ns
+shift setup / hold, slow        +17.763 / +0.240 ns  not run              +17.741 / +0.214 ns
+shift setup / hold, fast        +19.046 / +0.049 ns  not run              +19.045 / +0.083 ns
+gated against free, in context  not measured         +0.033 ns            +0.029 ns
+partition setup margin          0.3 ns               0.3 ns               0.1 ns
+=============================== ==================== ==================== ====================
