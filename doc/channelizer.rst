@@ -188,16 +188,16 @@ in each direction at 64 clocks per block.
 Size
 ~~~~
 
-The first synthesis of each level was counted against the estimates. The figures below are from the flow's
-synthesis step (``make beam_port-synth channelizer-synth``, slow corner, registers kept by name) and its
-final stage, on the commit named in ``runs/runs.csv``.
+The synthesis of each level is counted against the estimates. The figures below are from the closing run
+023 on commit ``e5c55b5``: synthesized cells from the sign-off command's ``size`` check (slow corner,
+registers kept by name), placed cells from its ``placement`` check, with fill and diodes left out.
 
 ================== =========== ================= ============= =================
 level              estimate    synthesized       registers     placed and routed
 ================== =========== ================= ============= =================
-``beam_port``      18,000      40,894            6,155         46,850
-``channelizer``    12,000      11,973            2,604         17,509
-subsystem          84,000                                      204,909
+``beam_port``      18,000      40,892            6,155         47,143
+``channelizer``    12,000      11,965            2,604         18,207
+subsystem          84,000                                      206,779
 ================== =========== ================= ============= =================
 
 The top meets its estimate. The partition is more than twice its estimate, and the subsystem follows it.
