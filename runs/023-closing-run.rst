@@ -26,22 +26,22 @@ The partition's one open item is its mutation bar, 25 of 30 caught against 26, w
 ``signoff/pending`` after the three attempts of runs 017 to 019. The top's ``levels`` check is open because
 the partition's run is.
 
-============================================= ===================== =====================
-figure                                        beam_port             channelizer
-============================================= ===================== =====================
-setup slack, func, slow (sign-off)            +0.074 ns             +0.655 ns
-hold slack, func, fast (sign-off)             +0.065 ns             +0.077 ns
-setup / hold, flow's final stage              +0.070 / +0.079 ns    +0.801 / +0.073 ns
-synthesized / placed cells                    40,892 / 47,143       11,965 / 18,207
-utilization, routed                           63.2%                 82.4%
-die                                           1,266.72 um square    3,395.04 x 2,559.06 um
-global route overflow, router violations      3 tracks, 0           2 tracks, 0
-DRC markers, LVS                              0 (extra rules), clean 0 (main rules), clean
-static IR drop                                0.114% (1.37 mV)      0.538% (6.45 mV)
-power, workload run, typical                  69.4 mW               314.6 mW
-mutants, all / control                        25 of 30 / 18 of 20   27 of 30 / 20 of 20
-coverage, lines / branches                    99.6% / 99.4%         99.7% / 99.5%
-============================================= ===================== =====================
+============================================= ======================== ========================
+figure                                        beam_port                channelizer
+============================================= ======================== ========================
+setup slack, func, slow (sign-off)            +0.074 ns                +0.655 ns
+hold slack, func, fast (sign-off)             +0.065 ns                +0.077 ns
+setup / hold, flow's final stage              +0.070 / +0.079 ns       +0.801 / +0.073 ns
+synthesized / placed cells                    40,892 / 47,143          11,965 / 18,207
+utilization, routed                           63.2%                    82.4%
+die                                           1,266.72 um square       3,395.04 x 2,559.06 um
+global route overflow, router violations      3 tracks, 0              2 tracks, 0
+DRC markers, LVS                              0 (extra rules), clean   0 (main rules), clean
+static IR drop                                0.114% (1.37 mV)         0.538% (6.45 mV)
+power, workload run, typical                  69.4 mW                  314.6 mW
+mutants, all / control                        25 of 30 / 18 of 20      27 of 30 / 20 of 20
+coverage, lines / branches                    99.6% / 99.4%            99.7% / 99.5%
+============================================= ======================== ========================
 
 Flat timing with both levels' sign-off parasitics passes in both modes at both corners: func setup +0.240 ns
 at slow and hold +0.065 ns at fast, shift +17.741 ns and +0.083 ns. Every budget passes in the four placed
