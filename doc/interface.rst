@@ -192,16 +192,16 @@ Bus latencies
 
 Each count is the number of clock edges from the first register named to the last.
 
-================== ======================================================================= =========
-bus                path                                                                    cycles
-================== ======================================================================= =========
-sub-band upstream  partition output register, spine receive register, write staging,      3
-                   bank write
-sub-band downstream bank read (address), read data register, crossbar register, launch     4
-                   register, partition input register
-beam ingress       ``u_ingress_station``, partition input register                          1
-beam egress        partition output register, ``u_egress_station``                         1
-================== ======================================================================= =========
+=================== ======================================================================= =========
+bus                 path                                                                    cycles
+=================== ======================================================================= =========
+sub-band upstream   partition output register, spine receive register, write staging,       3
+                    bank write
+sub-band downstream bank read (address), read data register, crossbar register, launch      4
+                    register, partition input register
+beam ingress        ``u_ingress_station``, partition input register                         1
+beam egress         partition output register, ``u_egress_station``                         1
+=================== ======================================================================= =========
 
 A word that a partition sends upstream in the slot of cycle ``c`` (sample or control word) is in the
 partition's output register in cycle ``c + 1``, in the spine's receive register in cycle ``c + 2``, in

@@ -1,5 +1,5 @@
 Survivors at the other multiplier counts
-=======================================
+========================================
 
 Three survivors of the partition's draw sit in decode and accumulation logic whose timing depends on
 ``MULTIPLIERS``::
