@@ -12,15 +12,15 @@ The tree was 23 levels deep, with 2,971 buffers and a latency of 3.1 to 3.2 ns, 
 derates alone set the registers 0.3 ns apart (``CTS-0928``: 395 ps, derates included). Most leaves drove one to
 three registers. Four trees were built on the same placement (run 003's) to find the cause.
 
-===== ================================================= ======== ======= ===============
-trial options beside cluster size 8 and -no_gate_clones     buffers  levels  latency (ps)
-===== ================================================= ======== ======= ===============
-flow  diameter 60 um, buffer distance 160 um, skew 0.15   2,971    23      3,124 - 3,203
-a     skew 0.15                                           1,165    10      1,724 - 1,827
-b     diameter 60 um, skew 0.30                           2,447     9      1,670 - 1,782
-c     buffer distance 300 um, skew 0.15                   1,202    14      1,926 - 2,031
-d     skew 0.15, buffers from the libraries               1,190    10      1,802 - 1,878
-===== ================================================= ======== ======= ===============
+===== ================================================= ======= ====== =============
+trial options beside cluster size 8 and -no_gate_clones buffers levels latency (ps)
+===== ================================================= ======= ====== =============
+flow  diameter 60 um, buffer distance 160 um, skew 0.15 2,971   23     3,124 - 3,203
+a     skew 0.15                                         1,165   10     1,724 - 1,827
+b     diameter 60 um, skew 0.30                         2,447   9      1,670 - 1,782
+c     buffer distance 300 um, skew 0.15                 1,202   14     1,926 - 2,031
+d     skew 0.15, buffers from the libraries             1,190   10     1,802 - 1,878
+===== ================================================= ======= ====== =============
 
 The distance between buffers is a limit on every branch in this tree builder, not only on the root, and
 doubled the depth. The cluster diameter split the leaves. Trial a was taken: no diameter and no buffer

@@ -5,16 +5,16 @@ With the port registers at their pins and a tree of ten levels, the partition cl
 routed repair. Setup is repaired at the slow corner with 0.05 ns in hand, hold at the fast corner with 0.1 ns,
 which the SRAMs' inputs need.
 
-=============== ======== ========= ========= ========= ========
-stage           cells    setup WNS setup TNS hold WNS  util
-=============== ======== ========= ========= ========= ========
-place           51,740   -0.355    -1.184    -0.249    61.5%
-tree, unrepaired 52,905  -0.412    -2.074    -0.510    62.8%
-tree, repaired  54,157   +0.050    0         +0.078    63.4%
-global route    54,157   +0.039    0         +0.002    63.4%
-route repaired  54,214   +0.039    0         +0.077    63.4%
-final, extracted 54,214  +0.038    0         +0.061    63.4%
-=============== ======== ========= ========= ========= ========
+================ ====== ========= ========= ======== =====
+stage            cells  setup WNS setup TNS hold WNS util
+================ ====== ========= ========= ======== =====
+place            51,740 -0.355    -1.184    -0.249   61.5%
+tree, unrepaired 52,905 -0.412    -2.074    -0.510   62.8%
+tree, repaired   54,157 +0.050    0         +0.078   63.4%
+global route     54,157 +0.039    0         +0.002   63.4%
+route repaired   54,214 +0.039    0         +0.077   63.4%
+final, extracted 54,214 +0.038    0         +0.061   63.4%
+================ ====== ========= ========= ======== =====
 
 The final corners read setup +0.038, +0.389 and +0.604 ns and hold +0.204, +0.104 and +0.061 ns (slow,
 typical, fast). The sign-off timing checks agree: ``slack`` 36 of 36, ``electrical`` 19 of 19 and ``clocks`` 10
