@@ -594,9 +594,10 @@ and the joints. The end of a strap carries 3.5 mA, 5% of the TopMetal2 current l
 (16 mA per um). The straps over the tie strip and the middle channel stay at 2.2 um, as the strip is too
 narrow for wider ones and they carry only the current of their own rows.
 
-The grid builder gives the VSS straps of the tie strip and the middle channel no TopMetal2 strap (it drops
-them at any spacing tried, 2.0 um to 3.6 um), so their rails are fed through the rows of the middle
-channel. The sign-off grid check passes, and the drop analysis includes these rails.
+The grid builder drops the second strap of each pair in the tie strip and the middle channel, whichever net
+it carries and at any spacing tried (2.0 um to 3.6 um), and its channel repair then lays a TopMetal1 strap in
+its place with no TopMetal2 above. The VSS rails there are fed through the rows of the middle channel. The
+sign-off grid check passes, and the drop analysis includes these rails.
 
 Results
 ~~~~~~~
