@@ -17,5 +17,5 @@ reset pulses (run 017) does not either way; the figure is the same 25 of 30. The
 because the partition's release run fails. Every other check passes at both levels, ``record`` among them,
 which compares each figure with ``runs/signoff.csv``. The partition took 15 minutes and the top 11.
 
-Release 1.0 is therefore named and tagged as a hand-off that is not signed off, with that one item in
-``signoff/pending``.
+Release 1.0 is therefore handed off as commit ``e5c55b5`` with this run, not signed off, with that one item
+in ``signoff/pending``. The README names it by that commit; a tag does not travel with the repository.
