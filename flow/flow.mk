@@ -94,7 +94,8 @@ $$($(1)_B)/place/inputs.sha: $$($(1)_B)/power/power.odb $$($(1)_SETTINGS) $(FLOW
 $$($(1)_B)/place/place.odb: $$($(1)_B)/place/inputs.sha
 	FLOW_BLOCK=$(1) FLOW_BUILD=$$($(1)_B) $$(call run_pnr,$(FLOW_DIR)/lib/run_place.tcl,$$(@D)/place.log)
 
-$$($(1)_B)/cts/inputs.sha: $$($(1)_B)/place/place.odb $$($(1)_SETTINGS) $(FLOW_LIBRARY) $(FLOW_DIR)/lib/run_cts.tcl $(FLOW_DIR)/lib/clock.tcl FLOW_FORCE
+$$($(1)_B)/cts/inputs.sha: $$($(1)_B)/place/place.odb $$($(1)_SETTINGS) $(FLOW_DIR)/$(1)/clock.tcl $(FLOW_LIBRARY) \
+    $(FLOW_DIR)/lib/run_cts.tcl $(FLOW_DIR)/lib/clock.tcl FLOW_FORCE
 	$$(call hash_inputs,$$(filter-out FLOW_FORCE,$$^),$(FLOW_STRICT))
 
 $$($(1)_B)/cts/cts.odb: $$($(1)_B)/cts/inputs.sha
@@ -106,7 +107,8 @@ $$($(1)_B)/route/inputs.sha: $$($(1)_B)/cts/cts.odb $$($(1)_SETTINGS) $(FLOW_LIB
 $$($(1)_B)/route/route.odb: $$($(1)_B)/route/inputs.sha
 	FLOW_BLOCK=$(1) FLOW_BUILD=$$($(1)_B) $$(call run_pnr,$(FLOW_DIR)/lib/run_route.tcl,$$(@D)/route.log)
 
-$$($(1)_B)/final/inputs.sha: $$($(1)_B)/route/route.odb $$($(1)_SETTINGS) $(FLOW_LIBRARY) $(FLOW_DIR)/lib/run_final.tcl FLOW_FORCE
+$$($(1)_B)/final/inputs.sha: $$($(1)_B)/route/route.odb $$($(1)_SETTINGS) $(FLOW_DIR)/$(1)/eco.tcl $(FLOW_LIBRARY) \
+    $(FLOW_DIR)/lib/run_final.tcl $(FLOW_DIR)/lib/eco.tcl FLOW_FORCE
 	$$(call hash_inputs,$$(filter-out FLOW_FORCE,$$^),$(FLOW_STRICT))
 
 $$($(1)_B)/final/final.odb: $$($(1)_B)/final/inputs.sha
@@ -138,14 +140,14 @@ $$($(1)_B)/place/check_floorplan.rpt: $$($(1)_B)/place/place.odb scripts/check_f
 	$$(call run_viewer,scripts/check_floorplan.tcl,$$($(1)_B)/place/check_floorplan.log)
 	mv $$@.new $$@
 
-# Figures of every stage, the overflow and router violations left, and each corner's final slack
+# Figures of every stage, the overflow and router violations left, the routed repair and each corner's slack
 $$($(1)_B)/report.txt: $$($(1)_B)/final/final.odb
 	{ for file in place/summary cts/summary_tree cts/summary route/summary_global route/summary_repaired \
 	    final/summary; do tr '\n' ' ' < $$($(1)_B)/$$$$file.txt; echo; done; \
 	  echo "global route overflow: $$$$(grep GRT-9038 $$($(1)_B)/route/route.log | tail -1 | sed 's/.*Overflow: //')"; \
 	  echo "router violations: $$$$(grep DRT-0199 $$($(1)_B)/route/route.log | tail -1 | sed 's/.*= //')"; \
 	  echo "final check markers: $$$$(grep -c . $$($(1)_B)/final/drc.rpt || true)"; \
-	  grep 'flow: \(slow\|typ\|fast\):' $$($(1)_B)/final/final.log; } > $$@
+	  grep 'flow: \(eco\|slow\|typ\|fast\):' $$($(1)_B)/final/final.log; } > $$@
 	cat $$@
 
 $(1)-synth: $$($(1)_B)/synth/synth.v

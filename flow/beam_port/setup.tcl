@@ -75,24 +75,6 @@ set place(density) 0.62
 # the west neighbour's port sees one buffer pin, as the 10 fF port load assumes.
 set place(end_buffers) {thru_*_west* sg13g2_buf_4}
 
-# Clock tree
-# IHP's Liberty limits every net to a fanout of 8, the clock too, so no leaf cluster may hold more.
-# The tree builder places its own repeaters on long branches. A distance between buffers of 160 um, or a
-# cluster diameter of 60 um, made a tree of 23 levels and 3.2 ns, whose derates cost the pin paths 0.3 ns.
-set cts(cluster_size) 8
-set cts(max_fanout) 8
-set cts(max_skew) 0.15
-set cts(buffers) {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-set cts(root_buffer) sg13g2_buf_16
-set cts(macro_masters) [list $sram]
-set cts(macro_clock_pins) {A_CLK B_CLK}
-# Repair setup with 0.1 ns in hand
-# The routed partition timed alone and timed in context, with the same Liberty, differ by less than 10 ps in
-# setup, so the margin covers only the gap between the flow's estimates and the sign-off extraction.
-set cts(setup_margin) 0.1
-# Hold into the SRAMs needs 0.1 ns at the fast corner; the same margin is kept everywhere.
-set cts(hold_margin) 0.1
-
 # Routing
 set route(adjustments) {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set route(congestion_iterations) 100

@@ -89,19 +89,6 @@ set place(density) 0.55
 set place(port_buffers) -outputs
 set place(port_buffer) sg13g2_buf_4
 
-# Clock tree
-# The partitions' clock pins are sinks with the insertion delay of their views, so the tree builder balances
-# them against the spine's registers. The banks' clock pins are hung on the register tree afterwards.
-set cts(cluster_size) 8
-set cts(max_fanout) 8
-set cts(max_skew) 0.15
-set cts(buffers) {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-set cts(root_buffer) sg13g2_buf_16
-set cts(macro_masters) [list $sram]
-set cts(macro_clock_pins) {A_CLK B_CLK}
-set cts(setup_margin) 0.05
-set cts(hold_margin) 0.1
-
 # Routing
 set route(adjustments) {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set route(congestion_iterations) 100

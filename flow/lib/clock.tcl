@@ -21,8 +21,6 @@ proc clock::macro_pins {masters pins} {
 }
 
 # Take macro clock pins off their nets while the tree is built
-# The tree builder puts macros on a branch of their own and clocks them well ahead of the registers, so the
-# pins are hung on the register tree once it stands.
 proc clock::detach {iterms} {
     set detached {}
     foreach iterm $iterms {

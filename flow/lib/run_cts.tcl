@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] checks.tcl]
 source [file join [file dirname [info script]] clock.tcl]
 flow::begin cts
+source [file join $::flow::root flow $::flow::block clock.tcl]
 
 flow::open_stage place
 
@@ -11,10 +12,11 @@ flow::open_stage place
 set detached [clock::detach [clock::macro_pins $cts(macro_masters) $cts(macro_clock_pins)]]
 
 # Build the tree
-# Leaves are clusters of at most the Liberty fanout limit. The hook bounds the skew and keeps clock gates
-# uncloned, so that they keep their names for the equivalence checks.
+# The hook bounds the skew and keeps clock gates uncloned, so that they keep their names for the equivalence
+# checks.
 set ::flow::cts_options [list -sink_clustering_size $cts(cluster_size) -buf_list $cts(buffers) \
     -root_buf $cts(root_buffer)]
+if {$cts(balance_gated)} { lappend ::flow::cts_options -balance_levels }
 flow::hook cts
 clock_tree_synthesis {*}$::flow::cts_options
 

@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] checks.tcl]
+source [file join [file dirname [info script]] eco.tcl]
 flow::begin final
 
 # Open the clocked layout, port delays on the built tree
@@ -16,8 +17,15 @@ extract_parasitics {*}$::flow::extract_options
 write_spef [flow::path final final.spef]
 read_spef [flow::path final final.spef]
 
-# Mend the last misses on the routed layout
-flow::hook eco
+# Repair the routed layout where it misses, and extract it again
+# A layout that meets timing and limits at every corner is written as routed.
+set misses [eco::misses {slow typ fast}]
+if {[llength $misses]} {
+    flow::step "eco: [join $misses {, }]"
+    source [file join $::flow::root flow $::flow::block eco.tcl]
+} else {
+    flow::step "eco: not run, timing and limits met"
+}
 
 # Report each corner
 foreach corner {slow typ fast} {
