@@ -19,8 +19,8 @@ The final stage's log says ``eco: not run, timing and limits met`` where nothing
 Same layouts
 ------------
 
-Both levels were built from a clean ``build/`` with 8 threads before the move (the clone of ``d133d12`` that
-also served run 029) and after it. Everything that the layout holds is the same:
+Both levels were built from a clean ``build/`` with 8 threads before the move (the clean clone of ``d133d12``
+of run 026) and after it. Everything that the layout holds is the same:
 
 =========================================== ================================ ================================
 figure                                      beam_port, before and after      channelizer, before and after
