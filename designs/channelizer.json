@@ -55,7 +55,8 @@
       "+test=fullscale",
       "+test=packets",
       "+test=commit",
-      "+test=reset"
+      "+test=reset",
+      "+test=pulse"
     ]
   },
   "spec": "doc/interface.rst",

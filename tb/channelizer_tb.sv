@@ -58,8 +58,10 @@ module channelizer_tb;
   real period_ns;
   logic [59:0] stimulus [DEPTH];
   logic [59:0] expected [DEPTH];
+  bit pulse_at [DEPTH];
   int cycles;
   int info_cycles;
+  int pulse_lines [$];
   int throughput_from;
   int throughput_to;
   bit loaded;
@@ -73,6 +75,7 @@ module channelizer_tb;
   int status_words;
   int samples_in_window [BEAMS];
   int setup_failures;
+  int pulses;
 
   // segment state since the last reset release
   bit running;
@@ -135,6 +138,24 @@ module channelizer_tb;
     setup_failures++;
   endtask
 
+  // Read the pulse lines from the pulses key
+  task automatic read_pulses(string list);
+    int value = -1;
+    byte character;
+    for (int i = 0; i <= list.len(); i++) begin
+      character = i < list.len() ? list.getc(i) : " ";
+      if (character >= "0" && character <= "9") begin
+        value = (value < 0 ? 0 : 10 * value) + (character - "0");
+      end else if (character == " " || character == "\n" || character == "\r") begin
+        if (value >= 0) pulse_lines.push_back(value);
+        value = -1;
+      end else begin
+        fail_setup({"unreadable pulses in info.txt: ", list});
+        return;
+      end
+    end
+  endtask
+
   task automatic load_case();
     int handle;
     string line;
@@ -159,9 +180,11 @@ module channelizer_tb;
       if ($sscanf(line, "cycles=%d", value) == 1) info_cycles = value;
       if ($sscanf(line, "throughput_from=%d", value) == 1) throughput_from = value;
       if ($sscanf(line, "throughput_to=%d", value) == 1) throughput_to = value;
+      if (line.substr(0, 6) == "pulses=") read_pulses(line.substr(7, line.len() - 1));
     end
     $fclose(handle);
 
+    foreach (pulse_at[i]) pulse_at[i] = 1'b0;
     foreach (stimulus[i]) stimulus[i] = '1;
     foreach (expected[i]) expected[i] = '1;
     handle = $fopen({case_dir, "/stimulus.hex"}, "r");
@@ -190,6 +213,7 @@ module channelizer_tb;
     if (throughput_from >= 0 && (throughput_to <= throughput_from + 100 || throughput_to > cycles))
       fail_setup($sformatf("throughput window %0d to %0d is unusable", throughput_from, throughput_to));
     check_modes();
+    check_pulses();
     $display("loaded %0d cycles", cycles);
   endtask
 
@@ -207,6 +231,27 @@ module channelizer_tb;
         fail_setup($sformatf("line %0d: rst_n rises after a shift without a reset", i));
         shifted = 1'b0;
       end
+    end
+  endtask
+
+  // Hold the pulse lines to capture after a first reset
+  task automatic check_pulses();
+    bit reset_seen = 1'b0;
+    int previous = -1;
+    foreach (pulse_lines[k]) begin
+      int line = pulse_lines[k];
+      if (line <= previous || line >= cycles) begin
+        fail_setup($sformatf("pulse line %0d is out of order or past the end", line));
+        continue;
+      end
+      for (int i = previous + 1; i < line; i++)
+        if (!stimulus[i][56]) reset_seen = 1'b1;
+      if (!reset_seen)
+        fail_setup($sformatf("pulse on line %0d before the first reset", line));
+      if (stimulus[line][58:56] != 3'b101)
+        fail_setup($sformatf("pulse on line %0d outside capture or with rst_n low", line));
+      pulse_at[line] = 1'b1;
+      previous = line;
     end
   endtask
 
@@ -258,6 +303,12 @@ module channelizer_tb;
       rst_seen = 1'b1;
       return;
     end
+
+    // A pulse between the edges of this line makes it cycle 0 of a new run
+    if (pulse_at[cycle]) begin
+      running = 1'b0;
+      rst_seen = 1'b1;
+    end
     if (!running) begin
       if (!rst_seen) return;
       start_segment(cycle, line[58]);
@@ -283,6 +334,21 @@ module channelizer_tb;
         steady[b] = 1'b0;
       end
     end
+  endtask
+
+  // Pulse rst_n low between the falling and the rising edge, so that no edge samples it
+  // The egress must be all zero from the pulse on, which the next edge would hide, so it is checked before then.
+  task automatic pulse_reset(longint cycle);
+    #(period_ns / 8.0);
+    rst_n = 1'b0;
+    #(period_ns / 8.0);
+    rst_n = 1'b1;
+    pulses++;
+    #(period_ns / 16.0);
+    for (int b = 0; b < BEAMS; b++)
+      if ({egress_valid[b], egress_control[b], egress_data[12 * b +: 12]} !== 14'd0)
+        rule_failure(cycle, b, $sformatf("word %h after the reset pulse",
+                                         {egress_valid[b], egress_control[b], egress_data[12 * b +: 12]}));
   endtask
 
   // compare egress with the expected words
@@ -394,6 +460,7 @@ module channelizer_tb;
       end
       count_throughput(cycle);
       apply(cycle);
+      if (pulse_at[cycle]) pulse_reset(cycle);
       if (cycle % PROGRESS_CYCLES == PROGRESS_CYCLES - 1)
         $display("cycle %0d: %0d mismatches, %0d rule failures", cycle + 1, mismatches, rule_failures);
       @(negedge clk);
@@ -408,6 +475,7 @@ module channelizer_tb;
              cycles, mismatches, beam_mismatches[0], beam_mismatches[1], beam_mismatches[2],
              beam_mismatches[3], rule_failures);
     $display("status words %0d, first-sample latency checks %0d", status_words, latency_checks);
+    if (pulse_lines.size() > 0) $display("reset pulses %0d of %0d", pulses, pulse_lines.size());
     $display("FIGURE cycles %0d", cycles);
     if (throughput_from < 0) return;
     least = samples_in_window[0];
@@ -449,7 +517,8 @@ module channelizer_tb;
       run_case();
       summarize();
     end
-    if (!timed_out && setup_failures == 0 && mismatches == 0 && rule_failures == 0 && status_words > 0)
+    if (!timed_out && setup_failures == 0 && mismatches == 0 && rule_failures == 0 && status_words > 0
+        && pulses == pulse_lines.size())
       $display("BENCH PASS");
     else
       $display("BENCH FAIL");

@@ -165,6 +165,7 @@ class Stimulus:
         self.origins = []
         self.test_releases = []
         self.shifts = []
+        self.pulses = []
         self.test_mode = 0
 
     def append(self, rst, scan=0):
@@ -192,6 +193,13 @@ class Stimulus:
         else:
             self.origin = len(self.words) + RELEASE_LAG
         self.origins.append(self.origin)
+        return self.origin
+
+    def pulse(self):
+        """A low pulse of rst_n between two edges in capture; the next line is cycle 0 of the next run."""
+        assert self.test_mode, "a reset pulse between edges needs test mode"
+        self.origin = len(self.words)
+        self.pulses.append(self.origin)
         return self.origin
 
     def shift(self, pattern):
@@ -242,7 +250,7 @@ class Stimulus:
         self.grow(self.line(cycle))
 
     def segment_end(self, origin):
-        later = [a for a in self.assertions + self.shifts if a > origin]
+        later = [a for a in self.assertions + self.shifts + self.pulses if a > origin]
         return min(later) if later else len(self.words)
 
     def continue_sources(self, values, forced):
@@ -859,8 +867,7 @@ def mode_changes(case):
     expect_switch(case, s.origin, [0], Tables().write(packets))
 
     # Shift in test mode with rst_n falling in it, and leave test mode before the shift ends
-    # A direct reset while the design runs in test mode trips the spine's bus assertions, whose disable
-    # follows the functional reset path only, so the run returns to functional resets inside the shift.
+    # The next run then starts from a functional reset; the pulse case covers direct resets in test mode.
     s.shift([(1, 1)] * 8 + [(0, 1)] * 4 + [(0, 0)] * 4)
     s.reset(5)
     length = 420
@@ -868,6 +875,105 @@ def mode_changes(case):
         s.source(b, b % 2, broadband(case, length // 2 - 1, 600))
     s.finish(length)
     expect_status(case, s.origin, 0, 0, 0)
+
+
+def pulse_traffic(case, length, first_values, odd_beams=(), straight=True):
+    """Samples at the slot rate on every beam from cycle 0, or cycle 1 on odd_beams, to the end of the run."""
+    s = case.stimulus
+    for b in range(BEAMS):
+        start = 1 if b in odd_beams else 0
+        values = broadband(case, (length - start + 1) // 2, 600)
+        values[0] = first_values[b]
+        s.source(b, start, values)
+        if straight and length >= 900:
+            expect_reconstruction(case, s.origin, b, start, values, 8)
+
+
+def expect_busy(case, line):
+    """Egress samples on every beam in the block before a pulse, so that both buses carry samples in every slot."""
+    origin = max(o for o in case.stimulus.origins + case.stimulus.pulses if o < line)
+
+    def check(expected, detail):
+        for b in range(BEAMS):
+            words = [word_at(expected, i, b) for i in range(line - 64, line)]
+            samples = [w for w in words if w >> 12 == 2]
+            if len(samples) != 32 or not any(w & 0xFFF for w in samples):
+                raise AssertionError(f"pulse at line {line}: beam {b} has no traffic in the block before it")
+        return f"pulse at line {line}, cycle {line - origin} of its run ({(line - origin) % 64} of the block), in traffic"
+    case.checks.append(check)
+
+
+def pulse():
+    case = Case("pulse", "reset pulses between two clock edges in test mode, in mid-traffic at several cycles of "
+                         "the 64-cycle block, on consecutive lines and while a status word is on its way, against a "
+                         "model restarted at each pulse", 19)
+    s = case.stimulus
+
+    # held reset in test mode, traffic with a bad packet
+    s.reset(6, test_mode=True)
+    length = 1100
+    pulse_traffic(case, length, [1800, -1700, 1600, -1500])
+    s.packet_ending(2, routing_packet(3, 0, 0, 31, 2, corrupt=4), 101)
+    s.finish(length)
+    expect_status(case, s.origin, 0, 0, BAD_PACKET)
+    expect_busy(case, s.line(length))
+
+    # routing change and commit, two beams on the odd phase
+    s.pulse()
+    length = 1013
+    pulse_traffic(case, length, [-1900, 1800, -1400, 1300], odd_beams=(1, 3), straight=False)
+    packets = [routing_packet(0, 0, 2, 31, 0), routing_packet(0, 1, 0, 1, 30), schedule_packet(7, [2, 3, 0, 1])]
+    configure(case, packets, beams=(0, 2))
+    s.packet_ending(1, commit_packet(), 201)
+    s.finish(length)
+    expect_status(case, s.origin, 0, 1, 0)
+    expect_status(case, s.origin, 1, 1, 0)
+    expect_switch(case, s.origin, [0], Tables().write(packets))
+    expect_busy(case, s.line(length))
+
+    # pulses on consecutive lines, a sample on every beam in each
+    for length in (1, 2, 1):
+        s.pulse()
+        pulse_traffic(case, length, [-1000, 1000, -900, 900])
+        s.finish(length)
+
+    # clean tables and status after the pulses
+    s.pulse()
+    length = 992
+    pulse_traffic(case, length, [1500, -1600, 1700, -1800])
+    s.finish(length)
+    expect_status(case, s.origin, 0, 0, 0)
+    expect_switch(case, s.origin, [0], Tables())
+    expect_busy(case, s.line(length))
+
+    # pulses while a flagged status word is in the partition and at the switch's input
+    for offset, first in ((6, [1200, -1300, 1400, -1500]), (2, [-1500, 1400, -1300, 1200])):
+        s.pulse()
+        length = next_control(frame_start(0)) + offset
+        pulse_traffic(case, length, first)
+        s.packet_ending(0, routing_packet(1, 0, 0, 31, 2, corrupt=2), 101)
+        s.finish(length)
+
+    # pulses late and early in a block
+    for length, first in ((1087, [-1600, 1500, -1400, 1300]), (1024, [1700, -1800, 1900, -1600])):
+        s.pulse()
+        pulse_traffic(case, length, first)
+        s.finish(length)
+        expect_status(case, s.origin, 0, 0, 0)
+        expect_busy(case, s.line(length))
+    s.pulse()
+    length = 960
+    pulse_traffic(case, length, [-1300, 1200, -1100, 1000])
+    s.finish(length)
+    expect_status(case, s.origin, 0, 0, 0)
+
+    # functional reset after the pulses
+    s.reset(5, test_mode=False)
+    length = 900
+    pulse_traffic(case, length, [1400, -1400, 1300, -1300], odd_beams=(1, 3))
+    s.finish(length)
+    expect_status(case, s.origin, 0, 0, 0)
+    return case
 
 
 def with_unused(packet, word, bit):
@@ -964,7 +1070,7 @@ def table_rounds(case):
                                      "commit pending": 4 * 4 * BEAMS})
 
 
-SCENARIOS = [workload, straight, groups, fullscale, packets, commit, phases, reset]
+SCENARIOS = [workload, straight, groups, fullscale, packets, commit, phases, reset, pulse]
 
 
 def restarted(model, lines, assertions):
@@ -982,12 +1088,35 @@ def restarted(model, lines, assertions):
     return expected
 
 
+def pulsed(model, lines, pulses):
+    """Expected words with a fresh model run from each reset pulse, whose own line keeps the word before it."""
+    detail = model.run_detailed(lines, MULTIPLIERS)
+    expected = [int(word) for word in detail.expected]
+    epochs = list(detail.epochs)
+
+    # The model knows held resets only, so each run starts behind a held reset of its own
+    lead = [0] + [1 << 56] * RELEASE_LAG
+    for line in pulses:
+        again = model.run_detailed(lead + lines[line:], MULTIPLIERS)
+        for i in range(1, len(lines) - line):
+            expected[line + i] = int(again.expected[len(lead) + i])
+        if expected[line + 1] != 0:
+            raise AssertionError(f"egress not idle in the cycle after the pulse at line {line}")
+        for epoch in again.epochs:
+            epoch.start_tick += line - len(lead)
+        epochs = [e for e in epochs if e.start_tick < line] + again.epochs
+    return expected, epochs
+
+
 def build(scenario, model, directory):
     case = scenario()
     lines = case.stimulus.encode()
     model_lines = case.stimulus.model_lines()
     detail = model.run_detailed(model_lines, MULTIPLIERS)
-    if case.restart:
+    if case.stimulus.pulses:
+        assert not case.restart, "a case restarts its model at held resets or at pulses, not both"
+        expected, detail.epochs = pulsed(model, model_lines, case.stimulus.pulses)
+    elif case.restart:
         expected = restarted(model, model_lines, case.stimulus.assertions)
     else:
         expected = [int(word) for word in detail.expected]
@@ -1002,6 +1131,8 @@ def build(scenario, model, directory):
         "cycles": len(lines),
         "releases": " ".join(str(origin - RELEASE_LAG) for origin in case.stimulus.origins),
     }
+    if case.stimulus.pulses:
+        info["pulses"] = " ".join(str(line) for line in case.stimulus.pulses)
     info.update(case.info)
     model.write_case(str(directory / case.name), lines, expected, info)
     print(f"wrote {directory / case.name}: {len(lines)} cycles")
