@@ -660,24 +660,35 @@ module channelizer (
     test_mode || scan_en || $past(test_mode || scan_en) || (reset_match === $past(partition_reset_n))
   );
 
+  // Count edges since the spine's reset released, for the bus checks
+  // The count clears with the spine's own asynchronous reset, so a reset pulse between two edges, which
+  // clears the spine's registers and the partitions' in test mode, also disarms every check that looks
+  // back across it. A disable condition alone sees the reset only at clock edges. Nothing reads the count
+  // but the checks, so synthesis removes it.
+  logic [2:0] check_age;
+
+  always_ff @(posedge clk or negedge spine_reset_n) begin
+    if (!spine_reset_n) begin
+      check_age <= 3'd0;
+    end else if (check_age != 3'd4) begin
+      check_age <= check_age + 3'd1;
+    end
+  end
+
   // Arm the bus checks once every cycle they look back on follows the spine's release
-  // A disable condition takes the current value of the spine's reset, which at the release edge no longer
-  // masks the samples from before the reset that $past still returns. The spine's reset follows rst_n
-  // directly in test mode, so the checks hold there too.
   for (genvar b = 0; b < 4; b++) begin : gen_bus_checks
     // Check that each partition sends samples after the spine's sample slots and control words after its
     // control slots, which holds only when both levels left reset on the same edge
     upstream_slot_alignment: assert property (
       @(posedge clk) disable iff (!rst_n || scan_en || spine_reset_n !== 1'b1)
-      $past(spine_reset_n, 1) !== 1'b1 || $past(spine_reset_n, 2) !== 1'b1 || $past(spine_reset_n, 3) !== 1'b1
-      || $past(spine_reset_n, 4) !== 1'b1
+      check_age !== 3'd4
       || !partition_upstream[b][18] || ($past(sample_slot) == !partition_upstream[b][17])
     );
 
     // Check that the upstream frame bit marks sub-band block 0, which travels in slot block 3
     upstream_frame_alignment: assert property (
       @(posedge clk) disable iff (!rst_n || scan_en || spine_reset_n !== 1'b1)
-      $past(spine_reset_n, 1) !== 1'b1 || $past(spine_reset_n, 2) !== 1'b1
+      (check_age !== 3'd2 && check_age !== 3'd3 && check_age !== 3'd4)
       || !(partition_upstream[b][18] && !partition_upstream[b][17])
       || (partition_upstream[b][16] == $past(position == 5'd0 && block == 3'd3))
     );
@@ -685,8 +696,7 @@ module channelizer (
     // Check the upstream latency: partition output register, receive register, write staging, bank write
     upstream_latency: assert property (
       @(posedge clk) disable iff (!rst_n || scan_en || spine_reset_n !== 1'b1)
-      $past(spine_reset_n, 1) !== 1'b1 || $past(spine_reset_n, 2) !== 1'b1 || $past(spine_reset_n, 3) !== 1'b1
-      || $past(spine_reset_n, 4) !== 1'b1
+      check_age !== 3'd4
       || !$past(partition_upstream[b][18] && !partition_upstream[b][17], 2)
       || (bank_write_enable[b]
           && (bank_write_data[b][15:0] == $past(partition_upstream[b][15:0], 2))
@@ -696,8 +706,7 @@ module channelizer (
 
     upstream_write_source: assert property (
       @(posedge clk) disable iff (!rst_n || scan_en || spine_reset_n !== 1'b1)
-      $past(spine_reset_n, 1) !== 1'b1 || $past(spine_reset_n, 2) !== 1'b1 || $past(spine_reset_n, 3) !== 1'b1
-      || $past(spine_reset_n, 4) !== 1'b1
+      check_age !== 3'd4
       || !bank_write_enable[b] || $past(partition_upstream[b][18] && !partition_upstream[b][17], 2)
     );
 
@@ -705,8 +714,7 @@ module channelizer (
     // partition input register
     downstream_latency: assert property (
       @(posedge clk) disable iff (!rst_n || scan_en || spine_reset_n !== 1'b1)
-      $past(spine_reset_n, 1) !== 1'b1 || $past(spine_reset_n, 2) !== 1'b1 || $past(spine_reset_n, 3) !== 1'b1
-      || $past(spine_reset_n, 4) !== 1'b1
+      check_age !== 3'd4
       || !$past(bank_read_enable[b], 4) || (partition_downstream[b][18] && !partition_downstream[b][17])
     );
 
@@ -720,8 +728,7 @@ module channelizer (
     for (genvar s = 0; s < 4; s++) begin : gen_source
       downstream_data: assert property (
         @(posedge clk) disable iff (!rst_n || scan_en || spine_reset_n !== 1'b1)
-        $past(spine_reset_n, 1) !== 1'b1 || $past(spine_reset_n, 2) !== 1'b1 || $past(spine_reset_n, 3) !== 1'b1
-        || $past(spine_reset_n, 4) !== 1'b1
+        check_age !== 3'd4
         || !($past(bank_read_enable[s], 4) && ($past(sample_bank[b], 2) == 2'(s)))
         || (partition_downstream[b][15:0] == switched_sample($past(bank_read_data[s], 3), $past(sample_half[b], 2),
             $past(sample_negate[b], 2), $past(sample_zero[b], 2)))
