@@ -403,8 +403,8 @@ In capture, a low pulse on ``rst_n`` resets every register of both levels at onc
 of ``clk`` falls inside it. The cycle in which the pulse ends is cycle 0 of the next run, so its ingress
 words are the first accepted, and the ports then behave as after any other reset. The egress shows its
 normal word in that cycle until the pulse, and all zero from the pulse until cycle 2. The spine's bus
-assertions sample the reset at clock edges, so they report a pulse while sub-band samples are on the
-buses. Check such a pulse at the partition's ports.
+assertions are armed by a count that the spine's reset clears asynchronously, so a pulse between edges
+disarms them as it clears the spine.
 
 SRAM wrapper
 ~~~~~~~~~~~~
