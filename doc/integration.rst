@@ -353,6 +353,30 @@ that is missing or empty.
 For flat timing of the chip, read both netlists, link ``channelizer`` as the top of the block, and read the
 partition SPEF once for each of the four instances with its instance path.
 
+Timing with the kit's later cell Liberty
+----------------------------------------
+
+This is an analysis beside sign-off, not part of it. Sign-off, the flow and the flat timing above read the
+layout platform's cell Liberty, revision 0.1.3. The kit ships revision 0.1.4, whose cells are 3 to 5%
+slower. If your chip is timed with that revision, expect the following on this layout (run 026,
+``make timing-kit`` on the sign-off extraction of release 1.0, whose layouts release 1.0.1 keeps for the
+partition):
+
+============== ========================= =========================
+mode, corner   setup (ns)                hold (ns)
+============== ========================= =========================
+func, slow     -0.096                    +0.116
+func, fast     +2.425                    +0.048
+shift, slow    +17.702                   +0.156
+shift, fast    +19.021                   +0.048
+============== ========================= =========================
+
+Setup misses only inside the partitions, on the transform core's lane multipliers
+(``u_dct4_core.g_bus.g_side[0].twiddle_cos[1]`` to ``g_lane[6].product_first[34]`` and its neighbours, the
+same in all four instances). No path between the levels or at the subsystem's ports is within 0.9 ns. A
+routed repair of the partition against the later revision closed its own paths by sizing up four cells
+(+0.027 ns alone). That repair is not part of this release; ask for it if you sign off with revision 0.1.4.
+
 What was not checked
 --------------------
 
@@ -367,9 +391,6 @@ These items rest on a model or were not analysed. Treat figures that depend on t
 - The capture cycle (``scan_en`` low, ``test_mode`` high) is not a timed mode. Only func and shift are
   timed, so the paths from ``rst_n`` straight to the resets in capture and the capture clock rate are
   unchecked.
-- The clock-pin budget of the partition (transition and insertion) is not yet part of the budget check. It
-  is listed as not measured until the check reports it. The clock-levels check covers the insertion
-  indirectly through the mean register arrival.
 - The budget check grounds coupling capacitance at each net, and no crosstalk analysis was run at either
   level.
 - Static IR drop assumes ideal sources at the ends of the TopMetal2 straps and the activity of one workload

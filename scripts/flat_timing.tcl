@@ -40,15 +40,18 @@ proc flat::folder {args} {
 # Liberty of a corner
 # Cells come from the layout platform, as in synthesis, the flow and sign-off. The kit's own copy is a later
 # revision whose cells read 3 to 5% slower, and timing the partitions in context with it while they were
-# repaired with the other put a false 0.3 ns between the two analyses.
+# repaired with the other put a false 0.3 ns between the two analyses. TIMING_CELL_LIBERTY=kit selects that
+# revision for an analysis beside sign-off.
 # The kit's fast SRAM view is characterized at -55 C, the nearest it has to the cells' -40 C.
 proc flat::liberty_files {corner} {
     set kit [file join [setting PDK_ROOT] ihp-sg13g2 libs.ref]
-    set platform [setting PLATFORM_DIR]
+    set source [setting TIMING_CELL_LIBERTY platform]
+    set cell_folder [dict get [dict create platform [file join [setting PLATFORM_DIR] lib] \
+        kit [file join $kit sg13g2_stdcell lib]] $source]
     set cells [dict get {slow sg13g2_stdcell_slow_1p08V_125C fast sg13g2_stdcell_fast_1p32V_m40C} $corner]
     set sram [dict get {slow RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C
         fast RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C} $corner]
-    list [file join $platform lib $cells.lib] [file join $kit sg13g2_sram lib $sram.lib]
+    list [file join $cell_folder $cells.lib] [file join $kit sg13g2_sram lib $sram.lib]
 }
 
 # List the loaded nets that the SPEFs left without parasitics
@@ -90,7 +93,7 @@ proc flat::load {mode corner} {
     }
 
     # Cells and macros
-    say "$mode $corner: liberty [join [lmap path $libraries {file tail $path}] {, }]"
+    say "$mode $corner: liberty [join $libraries {, }]"
     if {$corner eq "fast"} { say "note: the kit's fast SRAM view is at 1.32 V and -55 C, the cells' at -40 C" }
     foreach path $libraries { read_liberty $path }
 

@@ -60,10 +60,10 @@ $(TIMING_BUILD)/spef/beam_port_%.spef: $(BUILD)/beam_port/final/final.odb
 timing_inputs = $(TIMING_TOP_NETLIST) $(TIMING_PARTITION_NETLIST) $(TIMING_TOP_SPEF_$(1)) \
     $(TIMING_PARTITION_SPEF_$(1)) constraints/channelizer.sdc scripts/flat_timing.tcl
 
-# run_timing: script, mode, corner, log
+# run_timing: script, mode, corner, log, other settings
 define run_timing
 	@mkdir -p $(dir $(4))
-	TIMING_BUILD=$(TIMING_BUILD) TIMING_MODE=$(2) TIMING_CORNER=$(3) PDK_ROOT=$(PDK_ROOT) PLATFORM_DIR=$(PLATFORM_DIR) \
+	TIMING_BUILD=$(TIMING_BUILD) $(5) TIMING_MODE=$(2) TIMING_CORNER=$(3) PDK_ROOT=$(PDK_ROOT) PLATFORM_DIR=$(PLATFORM_DIR) \
 	TIMING_TOP_NETLIST=$(TIMING_TOP_NETLIST) TIMING_PARTITION_NETLIST=$(TIMING_PARTITION_NETLIST) \
 	TIMING_TOP_SPEF=$(TIMING_TOP_SPEF_$(3)) TIMING_PARTITION_SPEF=$(TIMING_PARTITION_SPEF_$(3)) \
 	TIMING_TOP_DEF=$(TIMING_TOP_DEF) TIMING_PARTITION_DEF=$(TIMING_PARTITION_DEF) \
@@ -99,6 +99,24 @@ endef
 
 $(foreach corner,slow fast,$(eval $(call timing_clocks,$(corner))))
 
+# Flat timing with the kit's later cell Liberty, an analysis beside sign-off
+# Sign-off, the flow and the sessions above read the layout platform's cells. These sessions read the kit's
+# later revision on the same layouts and parasitics, each in a folder of its own, and fail on a negative
+# slack as the others do.
+TIMING_KIT_BUILD ?= $(BUILD)/timing-kit
+
+define timing_kit_session
+$(TIMING_KIT_BUILD)/flat/$(1)_$(2).pass: $(call timing_inputs,$(2))
+	$$(call run_timing,scripts/flat_timing.tcl,$(1),$(2),$(TIMING_KIT_BUILD)/flat/$(1)_$(2).log,TIMING_BUILD=$(TIMING_KIT_BUILD) TIMING_CELL_LIBERTY=kit) && touch $$@
+endef
+
+$(foreach mode,func shift,$(foreach corner,slow fast,$(eval $(call timing_kit_session,$(mode),$(corner)))))
+
+timing-kit:
+	$(MAKE) -k -f $(firstword $(MAKEFILE_LIST)) $(foreach session,$(TIMING_SESSIONS),$(TIMING_KIT_BUILD)/flat/$(session).pass); \
+	status=$$?; cat $(foreach session,$(TIMING_SESSIONS),$(TIMING_KIT_BUILD)/flat/$(session)/summary.txt) || status=1; \
+	exit $$status
+
 timing-spef: $(foreach corner,slow fast,$(TIMING_TOP_SPEF_$(corner)) $(TIMING_PARTITION_SPEF_$(corner)))
 
 timing-flat: $(foreach session,$(TIMING_SESSIONS),$(TIMING_BUILD)/flat/$(session).pass)
@@ -118,4 +136,4 @@ timing-clean:
 	rm -rf $(TIMING_BUILD)/flat $(TIMING_BUILD)/budgets $(TIMING_BUILD)/clocks $(TIMING_BUILD)/spef \
 	    $(TIMING_BUILD)/bus_plan.rst
 
-.PHONY: timing-spef timing-flat timing-budgets timing-clocks timing timing-clean
+.PHONY: timing-kit timing-spef timing-flat timing-budgets timing-clocks timing timing-clean
