@@ -21,7 +21,8 @@ cases:
 	$(PYTHON) tests/gen_cases.py
 
 # Unit tests of the stream units, the switch and the signal processing
-unit:
+# The reset select bench reads the reset logic of both synthesized netlists.
+unit: beam_port-synth channelizer-synth
 	$(MAKE) -C tests/unit/stream all
 	$(MAKE) -C tests/unit/switch all
 	$(MAKE) -C tests/unit/dsp all

@@ -661,6 +661,69 @@ partitions included, so shifting never resets a flip-flop. Both ports of each SR
 the resets of both levels follow ``rst_n`` directly. The Channelizer interface document, section Reset and
 test, gives these rules per port.
 
+Reset pulses and selects
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Synthesis warns that ``rst_n`` reaches each partition's ``rst_n`` pin both directly and through the
+synchronizer, so that the pulse at the pin may be too short for the cells, and that a select in front of a
+clear is built of gates. Neither needs a change to the RTL. At each level the select of the reset is the
+kit's multiplexer cell ``sg13g2_mux2_1``, with the inverted ``test_mode`` as its select, followed by an OR
+with ``scan_en``. This drives every clear pin of the level, and a second multiplexer cell drives the
+partitions' ``rst_n`` pins. Each pull-up branch of the multiplexer cell holds an arm input in series, so the
+cell cannot pulse while both arms are high, whatever the timing of its select. The selects built of gates
+are second copies of the two resets that synthesis makes for the clock gates' enables. They reach no clear,
+and they can pulse only when ``test_mode`` changes outside reset and shift.
+
+The shortest low pulse that the registers of each level can see is given below. The synchronizer's own
+registers are cleared by ``rst_n`` through an OR with ``scan_en``.
+
+==================== ================================ ================================= ======
+registers            functional                       capture                           shift
+==================== ================================ ================================= ======
+synchronizer         the ``rst_n`` pulse              the ``rst_n`` pulse               none
+partition            two clock periods (14.5 ns)      the ``rst_n`` pulse, 0.03 ns less none
+spine                two clock periods (14.5 ns)      the ``rst_n`` pulse, 0.15 ns less none
+==================== ================================ ================================= ======
+
+In functional mode ``rst_n`` spans a rising edge, the synchronizer releases two edges after ``rst_n`` rises,
+and the pin register and the matching register add one more, so both levels stay in reset for at least two
+periods. In capture the registers (``sg13g2_sdfrbp_1``) need 0.67 ns of low pulse at their clear pins in the
+slow library at the largest slew of the routed reset trees, 0.39 ns, and the trees shorten a low pulse by up
+to 0.15 ns, so ``rst_n`` must stay low for at least 0.82 ns in capture. The specification rounds this up to 1
+ns (section Corner cases), and the bench's pulse run holds it for 1.82 ns. The slews and the shortening were
+measured with the static timer on the routed netlists and parasitics of the build of run 026, whose final
+netlists are those of run 023, at the slow corner with ``test_mode`` held high. The release of a capture pulse
+is timed by neither constraint mode, and its recovery at the registers is not checked here.
+
+A change of ``test_mode`` while ``rst_n`` is low, once a rising edge has passed, changes no reset, because
+both arms of each select are low. Before that edge the pin register and the matching register still hold 1.
+If ``test_mode`` rises there, the resets assert at once. If it falls, the resets that ``rst_n`` asserted in
+capture are released until the next rising edge and then held for the full functional reset. When
+``scan_en`` rises shortly after ``rst_n`` falls, the synchronizer's clear, and in capture every reset, pulse
+low in the same way and are then held inactive for the shift, which a reset must end. Such a pulse is as
+short as the skew between the two inputs, but a full reset or a shift and a reset always follow it before
+the next release. While the synchronizer releases, ``rst_n`` is high, so ``test_mode`` may change only in
+shift, where the OR with ``scan_en`` holds every reset inactive. When ``scan_en`` falls, ``rst_n`` is low,
+so the resets can only assert.
+
+The reset select bench of the stream unit tests (``tests/unit/stream``) takes the reset logic of both levels
+from the synthesized netlists and gives each cell a delay, the multiplexer cell its internal inverter and
+held node, and each register a shortest clear pulse of 0.82 ns and a recovery window. It applies every
+sequence of three lines from a functional and from a capture start, with the changes of a line at once, or
+0.03 ns or 0.5 ns apart in every order. All 18,430 sequences that the rules allow pass with no hazard at any
+clear. Their shortest pulses are 0.02 ns at the synchronizer's clear, 0.04 ns at the spine's and 0.3 ns at
+the partition's, and a later reset cleared every register behind each of them. The allowed sequences also
+pass with each multiplexer built of gates, so the rules alone keep the hazard from the clears. The
+partitions' pins then pulse in shift, where the OR with ``scan_en`` masks them.
+
+The bench is seen to fail on the 47,106 sequences that the rules forbid. With the multiplexers built of
+gates, 9,744 of them fail, 2,760 times with a hazard at a clear. With the selects as synthesized, 9,144
+fail, each a shift that no reset ends, and none moves a clear twice. A capture pulse of 0.5 ns fails too. A
+SPICE run of the cells at the slow corner keeps the multiplexer within 1 mV of the supply when ``test_mode``
+changes with both arms high. The gate-built copy dips by 6 mV with 15 fF of wire on its inverted select,
+more than the routed wire of either level (6 fF at the top), and falls to 0.56 V with 60 fF and to 0 V with
+150 fF.
+
 Budgets at the partition boundary
 ---------------------------------
 

@@ -421,6 +421,8 @@ Corner cases
 
 These rules settle what the sections above leave open.
 
+- In capture, a low pulse of ``rst_n`` must last at least 1 ns. The registers need 0.82 ns at their clear
+  pins at the slow corner, after the reset trees have shortened the pulse.
 - In functional mode ``rst_n`` must be held low across at least one rising edge of ``clk``. The egress port shows its normal
   word in the cycle at whose end ``rst_n`` is first sampled low, and all zero from the next cycle until
   the first word of the next run (cycle 2).

@@ -339,9 +339,9 @@ module channelizer_tb;
   // Pulse rst_n low between the falling and the rising edge, so that no edge samples it
   // The egress must be all zero from the pulse on, which the next edge would hide, so it is checked before then.
   task automatic pulse_reset(longint cycle);
-    #(period_ns / 8.0);
+    #(period_ns / 16.0);
     rst_n = 1'b0;
-    #(period_ns / 8.0);
+    #(period_ns / 4.0);
     rst_n = 1'b1;
     pulses++;
     #(period_ns / 16.0);

@@ -25,6 +25,7 @@ cell_models=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 cell_liberty=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 sram_liberty=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
 waivers=$here/kit_models.vlt
+netlists=${NETLIST_DIR:-$root/build}
 
 mkdir -p "$build/lists" "$build/logs" "$build/mutants" "$build/verilator"
 
@@ -54,6 +55,20 @@ write_lists() {
   printf '%s\n' "$cell_models/sg13g2_udp.v" "$cell_models/sg13g2_stdcell.v" "$rtl/reset_sync.sv" \
     "$rtl/clock_gate.sv" "$here/tb_reset_clock.sv" > "$build/lists/reset_clock.f"
   printf '%s\n' "$rtl/feedthrough.sv" "$here/tb_feedthrough.sv" > "$build/lists/feedthrough.f"
+  printf '%s\n' "$here/reset_cells.sv" "$build/reset_network/reset_network.sv" "$here/tb_reset_select.sv" \
+    > "$build/lists/reset_select.f"
+}
+
+# Take the reset logic of both levels from the synthesized netlists
+write_reset_network() {
+  log=$build/logs/reset_network.log
+  if python3 "$here/reset_network.py" --top "$netlists/channelizer/synth/synth.v" \
+      --partition "$netlists/beam_port/synth/synth.v" --out "$build/reset_network" > "$log" 2>&1; then
+    pass "reset network from the synthesized netlists ($(grep -cE '^  (reset|clear|pin|data)' "$log") watched nets)"
+  else
+    fail "reset network from the synthesized netlists ($(tail -1 "$log"))"
+    return 1
+  fi
 }
 
 # Run one simulation: LOG LIST [NAME=VALUE | +PLUSARG ...]; the exit code is the simulator's
@@ -120,6 +135,32 @@ expect_mutant_caught() {
   fi
 }
 
+# Drive the inverted select of the multiplexer cell and of the gate-built copy with both arms high
+# The cell must hold its output at every load of the inverted select, and the same bound must fail on the copy
+# at the heaviest load, which shows that the bound sees a glitch.
+run_spice() {
+  folder=$build/spice
+  log=$build/logs/select_hazard.log
+  mkdir -p "$folder"
+  printf '%s\n' "set sourcepath = ( $PDK_ROOT/ihp-sg13g2/libs.tech/ngspice/models $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/spice )" \
+    "osdi $PDK_ROOT/ihp-sg13g2/libs.tech/ngspice/osdi/psp103.osdi" > "$folder/.spiceinit"
+  (cd "$folder" && OMP_NUM_THREADS=$jobs ngspice -b "$here/select_hazard.sp") > "$log" 2>&1
+  code=$?
+  results=$(grep '^RESULT' "$log")
+  verdict=$(printf '%s\n' "$results" | awk '
+    /^RESULT/ { count++; if ($5 < 0.972 || $7 < 0.972) dropped = 1; copy = $9 }
+    END {
+      if (count != 3) print count + 0 " of 3 loads ran"
+      else if (dropped) print "the multiplexer cell fell below 0.972 V"
+      else if (copy >= 0.54) print "the gate-built copy held at the heaviest load, so the bound sees no glitch"
+    }')
+  if [ $code -ne 0 ] || [ -n "$verdict" ]; then
+    fail "select hazard in SPICE (exit $code${verdict:+, $verdict}, see $log)"
+  else
+    pass "select hazard in SPICE ($(printf '%s\n' "$results" | sed 's/^RESULT //' | paste -sd ';' -))"
+  fi
+}
+
 run_sim() {
   echo "== simulation, seed $seed"
   if [ ! -x "$sim_run" ]; then
@@ -138,6 +179,15 @@ run_sim() {
   expect_pass sram_timing_model "$lists/sram_timing.f"
   expect_pass reset_clock "$lists/reset_clock.f"
   expect_pass feedthrough "$lists/feedthrough.f"
+
+  run_spice
+
+  # Every order of rst_n, test_mode and scan_en changes that the rules allow, with the selects as synthesized
+  # and built of gates
+  if write_reset_network; then
+    expect_pass reset_select "$lists/reset_select.f"
+    expect_pass reset_select_gate_built "$lists/reset_select.f" "+gate_built_select"
+  fi
 
   # Same-word collision in functional mode
   expect_failure sram_collision "$lists/sram.f" "same_word_access" "+collision"
@@ -183,6 +233,35 @@ run_mutants() {
   expect_mutant_caught reset_sync_one_stage reset_sync.sv \
     "s/sync_rst_n <= first_stage/sync_rst_n <= 1'b1/" "$lists/reset_clock.f"
   expect_mutant_caught clock_gate_no_scan clock_gate.sv "s/.SCE (scan_en)/.SCE (1'b0)/" "$lists/reset_clock.f"
+  # Orders the rules forbid, and a capture pulse shorter than the registers take
+  if write_reset_network; then
+    expect_failure reset_select_forbidden_gate_built "$lists/reset_select.f" "hazard on reset" "+forbidden" \
+      "+gate_built_select"
+    expect_failure reset_select_forbidden "$lists/reset_select.f" "left in an unknown state" "+forbidden"
+    expect_failure reset_select_short_capture_pulse "$lists/reset_select.f" \
+      "capture pulse of 0.50 ns: registers behind" "+capture_pulse_ns=0.5"
+  fi
+  # A clear that takes its reset from outside the reset logic, and a missing netlist
+  sed '0,/\.RESET_B(_[0-9]*_)/s//.RESET_B(clk)/' "$netlists/channelizer/synth/synth.v" > "$build/clear_on_clock.v"
+  log=$build/logs/reset_network_clear_on_clock.log
+  if python3 "$here/reset_network.py" --top "$build/clear_on_clock.v" \
+      --partition "$netlists/beam_port/synth/synth.v" --out "$build/reset_network_bad" > "$log" 2>&1; then
+    fail "reset network was meant to fail on a clear driven from the clock"
+  elif grep -q "take their reset from other logic" "$log"; then
+    pass "reset network fails as intended on a clear driven from the clock"
+  else
+    fail "reset network failed without naming the foreign clear (see $log)"
+  fi
+  log=$build/logs/reset_network_missing.log
+  if python3 "$here/reset_network.py" --top "$build/missing.v" --partition "$build/missing.v" \
+      --out "$build/reset_network_bad" > "$log" 2>&1; then
+    fail "reset network was meant to fail on a missing netlist"
+  elif grep -q "FAIL: netlist" "$log"; then
+    pass "reset network fails as intended on a missing netlist"
+  else
+    fail "reset network failed without naming the missing netlist (see $log)"
+  fi
+
   expect_mutant_caught feedthrough_swap feedthrough.sv \
     "s/assign thru_beam_out_east = thru_beam_out_west/assign thru_beam_out_east = thru_beam_in_east/" \
     "$lists/feedthrough.f"
