@@ -390,7 +390,9 @@ These items rest on a model or were not analysed. Treat figures that depend on t
 - The kit's fast SRAM view is characterized at 1.32 V and -55 C, the cells at -40 C.
 - The capture cycle (``scan_en`` low, ``test_mode`` high) is not a timed mode. Only func and shift are
   timed, so the paths from ``rst_n`` straight to the resets in capture and the capture clock rate are
-  unchecked.
+  unchecked. A rough estimate from separate runs of the static timer puts the recovery of the farthest
+  partition registers up to 0.9 ns short at the slow corner when ``rst_n`` rises at the falling edge of a
+  137.5 MHz capture clock. Release ``rst_n`` early in the low phase, or capture with a slower clock.
 - The budget check grounds coupling capacitance at each net, and no crosstalk analysis was run at either
   level.
 - Static IR drop assumes ideal sources at the ends of the TopMetal2 straps and the activity of one workload
