@@ -541,15 +541,17 @@ partition   Metal5       1.6 um, a pair every    logic area south and north of t
 partition   Metal5       2.0 um every 20 um      across the Metal4 supply pins of each SRAM
 partition   TopMetal1    2.2 um, a pair every    north to south; the supply pins of the partition
                          75.6 um
-top         TopMetal1    2.2 um                  over the spine, the tie strip and the middle channel
+top         TopMetal1    2.2 um                  over the spine, the tie strip and the channel between the
+                                                 columns
 top         TopMetal2    4.0 um                  north to south over every TopMetal1 strap of the spine and
                                                  of the partitions; 2.2 um over the strip and channel pairs
+                                                 and over the spine's last VDD strap
 =========== ============ ======================= ============================================================
 
 The supply enters at both ends of every TopMetal2 strap at the north and south edges of the subsystem.
-Sign-off takes exactly those 90 points as sources (``[power]`` in ``signoff/channelizer.toml``, written by
-``scripts/power_sources.py`` from the routed top and checked against it by ``make signoff``). The east edge
-abuts the converter interface and takes no supply.
+Sign-off takes exactly those points, two for each of the 93 straps, as sources (``[power]`` in
+``signoff/channelizer.toml``, written by ``scripts/power_sources.py`` from the routed top and checked against
+it by ``make signoff``). The east edge abuts the converter interface and takes no supply.
 
 Currents
 ~~~~~~~~
@@ -591,13 +593,23 @@ both edges. A column draws 115.6 mA through about 16.7 straps of each net, 6.9 m
 mid-height of a strap fed at both ends is I R / 8. The stock 2.2 um strap gives 8.7 mV (0.72%), nearly half
 the share on one strap. At 4.0 um it gives 5.8 mV (0.49%), which leaves the rest of the share for the spine
 and the joints. The end of a strap carries 3.5 mA, 5% of the TopMetal2 current limit of a 4.0 um strap
-(16 mA per um). The straps over the tie strip and the middle channel stay at 2.2 um, as the strip is too
-narrow for wider ones and they carry only the current of their own rows.
+(16 mA per um). The straps over the tie strip and the channel between the columns stay at 2.2 um, as the
+strip is too narrow for wider ones and they carry only the current of their own rows.
 
-The grid builder drops the second strap of each pair in the tie strip and the middle channel, whichever net
-it carries and at any spacing tried (2.0 um to 3.6 um), and its channel repair then lays a TopMetal1 strap in
-its place with no TopMetal2 above. The VSS rails there are fed through the rows of the middle channel. The
-sign-off grid check passes, and the drop analysis includes these rails.
+Each of these two pairs is laid by one ``add_pdn_stripe`` that names both nets, with 2.0 um between the
+straps, and you must keep it so. The grid builder drops, without a message, a strap that comes within twice
+the layer's minimum spacing of a strap of the other net laid by another ``add_pdn_stripe``, which is 3.28 um
+on TopMetal1 and 4.0 um on TopMetal2. Within one command it keeps the spacing given, which the technology LEF
+allows down to 1.64 um and 2.0 um. Laid as two commands of one net each, every pair lost its second strap
+whichever net it carried, and the grid builder fed those rails with a TopMetal1 strap of its own that had no
+TopMetal2 above it. The rows of the strip are 7.68 um wide and leave at most 3.28 um between two 2.2 um
+straps, so no spacing could have kept both straps there.
+
+The spine's straps alternate from its west side and end with a VSS strap 14.56 um short of the core's east
+edge, so the VDD rails beside the east side of the banks reach no strap of their own. A 2.2 um VDD strap is
+placed midway between that VSS strap and the core's edge, on both top layers. Without it the grid builder
+fills that channel with short TopMetal1 straps beside each bank, which are fed only through the rails at
+their ends.
 
 Results
 ~~~~~~~

@@ -121,8 +121,12 @@ sources.VDD = [
     ["TopMetal2", 3262.140, 2557.060],
     ["TopMetal2", 3337.740, 2.000],
     ["TopMetal2", 3337.740, 2557.060],
+    ["TopMetal2", 3383.920, 1.100],
+    ["TopMetal2", 3383.920, 2557.960],
 ]
 sources.VSS = [
+    ["TopMetal2", 9.780, 1.100],
+    ["TopMetal2", 9.780, 2557.960],
     ["TopMetal2", 31.360, 2.000],
     ["TopMetal2", 31.360, 2557.060],
     ["TopMetal2", 106.960, 2.000],
@@ -157,6 +161,8 @@ sources.VSS = [
     ["TopMetal2", 1165.360, 2557.060],
     ["TopMetal2", 1240.960, 2.000],
     ["TopMetal2", 1240.960, 2557.060],
+    ["TopMetal2", 1292.580, 1.100],
+    ["TopMetal2", 1292.580, 2557.960],
     ["TopMetal2", 1317.760, 2.000],
     ["TopMetal2", 1317.760, 2557.060],
     ["TopMetal2", 1393.360, 2.000],

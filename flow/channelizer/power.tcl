@@ -54,13 +54,20 @@ while {$x + $width <= [flow::um [$core xMax]]} {
     set x [expr {$x + $power(spine_pitch) / 2}]
 }
 
-# A pair in the tie strip and in the channel between the columns, so that their rails are fed
+# Close the spine with a strap of the other net midway between its last strap and the core's edge
+# Without it the rails of that net beside the banks' east side are fed only by the grid builder's channel
+# repair, through short straps beside each bank.
+set last_edge [expr {$x - $power(spine_pitch) / 2 + $width}]
+set middle [expr {($last_edge + [flow::um [$core xMax]]) / 2}]
+lappend straps $net [expr {round(($middle - $width / 2) / 0.005) * 0.005}] $width
+
+# Centre a pair in the tie strip and in the channel between the columns, so that their rails are fed
 # These carry only the current of their own rows, and the strip is too narrow for wider straps.
 set spacing 2.0
+set pairs {}
 foreach {low high} [list [$core xMin] $strip_right $west_right $east_left] {
     set middle [flow::um [expr {($low + $high) / 2}]]
-    set x [expr {round(($middle - $width - $spacing / 2) / 0.005) * 0.005}]
-    lappend straps VDD $x $width VSS [expr {$x + $width + $spacing}] $width
+    lappend pairs [expr {round(($middle - $width - $spacing / 2) / 0.005) * 0.005}]
 }
 
 # Lay rails under the rows and each strap on both top layers
@@ -77,9 +84,21 @@ foreach {net x top_width} $straps {
     add_pdn_stripe -grid core -layer $power(top_layer) -width $top_width -pitch $span -offset $offset \
         -number_of_straps 1 -nets $net -extend_to_boundary
 }
+
+# Lay each pair as one set of both nets, VDD to the west
+# The grid builder silently drops a strap within twice the layer's spacing (3.28 um on TopMetal1, 4.0 um on
+# TopMetal2) of a strap of the other net from another add_pdn_stripe. Within one set it keeps -spacing.
+foreach x $pairs {
+    set offset [expr {$x + $width / 2 - [flow::um [$core xMin]]}]
+    add_pdn_stripe -grid core -layer $power(spine_layer) -width $width -spacing $spacing -pitch $span \
+        -offset $offset -number_of_straps 1 -nets {VDD VSS}
+    add_pdn_stripe -grid core -layer $power(top_layer) -width $width -spacing $spacing -pitch $span \
+        -offset $offset -number_of_straps 1 -nets {VDD VSS} -extend_to_boundary
+}
 add_pdn_connect -grid core -layers [list Metal1 $power(spine_layer)]
 add_pdn_connect -grid core -layers [list $power(spine_layer) $power(top_layer)]
-flow::step "power: [expr {[llength $straps] / 3}] straps on $power(spine_layer) and $power(top_layer)"
+set count [expr {[llength $straps] / 3 + 2 * [llength $pairs]}]
+flow::step "power: $count straps on $power(spine_layer) and $power(top_layer)"
 
 # Join the partitions' TopMetal1 supply pins to the TopMetal2 straps above them
 define_pdn_grid -name partitions -macro -cells beam_port -grid_over_boundary -voltage_domains CORE
