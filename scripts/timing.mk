@@ -101,21 +101,25 @@ $(foreach corner,slow fast,$(eval $(call timing_clocks,$(corner))))
 
 # Flat timing with the kit's later cell Liberty, an analysis beside sign-off
 # Sign-off, the flow and the sessions above read the layout platform's cells. These sessions read the kit's
-# later revision on the same layouts and parasitics, each in a folder of its own, and fail on a negative
-# slack as the others do.
+# later revision on the same layouts and parasitics, each in a folder of its own. A negative slack is a
+# finding of the analysis, not a failure of it: a session counts as run when it wrote its summary, and fails
+# when it stopped before that.
 TIMING_KIT_BUILD ?= $(BUILD)/timing-kit
 
 define timing_kit_session
-$(TIMING_KIT_BUILD)/flat/$(1)_$(2).pass: $(call timing_inputs,$(2))
-	$$(call run_timing,scripts/flat_timing.tcl,$(1),$(2),$(TIMING_KIT_BUILD)/flat/$(1)_$(2).log,TIMING_BUILD=$(TIMING_KIT_BUILD) TIMING_CELL_LIBERTY=kit) && touch $$@
+$(TIMING_KIT_BUILD)/flat/$(1)_$(2).done: $(call timing_inputs,$(2))
+	rm -f $(TIMING_KIT_BUILD)/flat/$(1)_$(2)/summary.txt
+	-$$(call run_timing,scripts/flat_timing.tcl,$(1),$(2),$(TIMING_KIT_BUILD)/flat/$(1)_$(2).log,TIMING_BUILD=$(TIMING_KIT_BUILD) TIMING_CELL_LIBERTY=kit)
+	grep -q '^timing: \(PASS\|FAIL\) $(1) $(2)' $(TIMING_KIT_BUILD)/flat/$(1)_$(2).log
+	test -s $(TIMING_KIT_BUILD)/flat/$(1)_$(2)/summary.txt
+	touch $$@
 endef
 
 $(foreach mode,func shift,$(foreach corner,slow fast,$(eval $(call timing_kit_session,$(mode),$(corner)))))
 
-timing-kit:
-	$(MAKE) -k -f $(firstword $(MAKEFILE_LIST)) $(foreach session,$(TIMING_SESSIONS),$(TIMING_KIT_BUILD)/flat/$(session).pass); \
-	status=$$?; cat $(foreach session,$(TIMING_SESSIONS),$(TIMING_KIT_BUILD)/flat/$(session)/summary.txt) || status=1; \
-	exit $$status
+timing-kit: $(foreach session,$(TIMING_SESSIONS),$(TIMING_KIT_BUILD)/flat/$(session).done)
+	@echo "flat timing with the kit's cell Liberty, an analysis beside sign-off:"
+	@grep -h 'all paths' $(foreach session,$(TIMING_SESSIONS),$(TIMING_KIT_BUILD)/flat/$(session)/summary.txt)
 
 timing-spef: $(foreach corner,slow fast,$(TIMING_TOP_SPEF_$(corner)) $(TIMING_PARTITION_SPEF_$(corner)))
 
