@@ -620,17 +620,19 @@ Results
 
    * - sign-off ``ir``
      - runs 015 and 016: stock straps, every strap point a source
-     - run 023: this grid, sources at the strap ends
+     - run 029: this grid, sources at the strap ends
    * - partition, within its 1.5% share
      - 0.144% (1.72 mV)
      - 0.114% (1.37 mV)
    * - top, within its 1.5% share
      - 0.153% (1.84 mV)
-     - 0.538% (6.45 mV)
+     - 0.538% (6.46 mV)
 
-The top's drop matches the derivation, 5.8 mV on a column strap plus the spine's share. The Metal5 straps
-took a fifth off the partition's drop. Runs 021 and 022 give the routing, deck and timing figures before and
-after each change, which left the overflow at 1 to 3 tracks and every router and deck check clean.
+The top's drop matches the derivation, 5.8 mV on a column strap plus the spine's share, and its worst point
+lies in the spine's west half at mid-height, between the ends that feed its straps. The Metal5 straps took a
+fifth off the partition's drop. Runs 021, 022 and 028 give the routing, deck and timing figures before and
+after each change, which left the overflow at 1 to 3 tracks and every router and deck check clean. The
+strap pairs of run 028 did not move the top's worst figure (0.538% in runs 023 and 029).
 
 Clock
 -----
@@ -704,8 +706,8 @@ slow library at the largest slew of the routed reset trees, 0.39 ns, and the tre
 to 0.15 ns, so ``rst_n`` must stay low for at least 0.82 ns in capture. The specification rounds this up to 1
 ns (section Corner cases), and the bench's pulse run holds it for 1.82 ns. The slews and the shortening were
 measured with the static timer on the routed netlists and parasitics of the build of run 026, whose final
-netlists are those of run 023, at the slow corner with ``test_mode`` held high. The release of a capture pulse
-is timed by neither constraint mode, and its recovery at the registers is not checked here.
+netlists are those of runs 023 and 029, at the slow corner with ``test_mode`` held high. The release of a
+capture pulse is timed by neither constraint mode, and its recovery at the registers is not checked here.
 
 A change of ``test_mode`` while ``rst_n`` is low, once a rising edge has passed, changes no reset, because
 both arms of each select are low. Before that edge the pin register and the matching register still hold 1.

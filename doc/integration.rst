@@ -358,17 +358,16 @@ Timing with the kit's later cell Liberty
 
 This is an analysis beside sign-off, not part of it. Sign-off, the flow and the flat timing above read the
 layout platform's cell Liberty, revision 0.1.3. The kit ships revision 0.1.4, whose cells are 3 to 5%
-slower. If your chip is timed with that revision, expect the following on this layout (run 026,
-``make timing-kit`` on the sign-off extraction of release 1.0, whose layouts release 1.0.1 keeps for the
-partition):
+slower. If your chip is timed with that revision, expect the following on the layouts of release 1.0.1
+(run 029, ``make timing-kit`` on the sign-off extraction; run 026 gave the same setup on release 1.0):
 
 ============== ========================= =========================
 mode, corner   setup (ns)                hold (ns)
 ============== ========================= =========================
-func, slow     -0.096                    +0.116
-func, fast     +2.425                    +0.048
-shift, slow    +17.702                   +0.156
-shift, fast    +19.021                   +0.048
+func, slow     -0.096                    +0.107
+func, fast     +2.429                    +0.043
+shift, slow    +17.805                   +0.152
+shift, fast    +19.055                   +0.043
 ============== ========================= =========================
 
 Setup misses only inside the partitions, on the transform core's lane multipliers

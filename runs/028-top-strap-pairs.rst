@@ -49,4 +49,7 @@ columns above compare like with like; run 029 gives the whole run's figure on th
 and the channel the drop is small either way, the channel's mean VSS drop going from 0.19 to 0.01 mV. The
 ``grid`` check passes, and rebuilding with the final script gave the same DEF and GDS.
 
-Not checked here: LVS, antennas and timing sign-off, which run 029 covers.
+Not checked here: LVS, antennas and timing sign-off, which run 029 covers. In that whole sign-off run the
+top's worst drop is 0.538% (6.46 mV), as in release 1.0: it lies in the spine's west half at mid-height,
+far from the strip, the channel and the banks' east side, so the new straps did not move it. Overflow is
+1 track, and the router, DRC and LVS are clean.

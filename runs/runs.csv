@@ -24,3 +24,12 @@ run,level,stage,wns_ns,tns_ns,hold_wns_ns,overflow_tracks,drc,area_um2,cells
 023,beam_port,signoff,0.000,0.000,0.000,3,0,808892,47143
 023,channelizer,signoff,0.000,0.000,0.000,2,0,319599,18207
 024,both,release,,,,,,,
+025,beam_port,final,0.000,0.000,0.000,3,0,,47112
+025,channelizer,final,0.000,0.000,0.000,2,0,,17629
+026,beam_port,signoff,0.000,0.000,0.000,3,0,808892,47143
+026,channelizer,signoff,0.000,0.000,0.000,2,0,319599,18207
+026,both,flat-timing-kit-liberty,-0.096,-1.240,0.000,,,,
+027,both,bench,,,,,,,
+028,channelizer,final,0.000,0.000,0.000,1,0,,17635
+029,beam_port,signoff,0.000,0.000,0.000,3,0,808892,47143
+029,channelizer,signoff,0.000,0.000,0.000,1,0,319656,18213

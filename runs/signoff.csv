@@ -19,16 +19,16 @@ channelizer,bench_beam_samples_per_kcycle,500
 channelizer,bench_cycles,3207
 channelizer,bench_steady_from_ns,8051
 channelizer,bench_steady_to_ns,22596
-channelizer,cell_area_um2,319599
+channelizer,cell_area_um2,319656
 channelizer,core_area_um2,8.64285e+06
 channelizer,die_area_um2,8.68811e+06
 channelizer,excepted_endpoints,32
 channelizer,exceptions,3
-channelizer,hold_slack_ns,0.076571
+channelizer,hold_slack_ns,0.076105
 channelizer,max_delays_ns,46.8327
 channelizer,period_ns,7.2727
-channelizer,power_mw,314.586
-channelizer,setup_slack_ns,0.655221
+channelizer,power_mw,314.601
+channelizer,setup_slack_ns,0.667171
 channelizer,synth_cells,11965
 channelizer,timed_endpoints,13937
-channelizer,wire_length_um,1.36888e+06
+channelizer,wire_length_um,1.36863e+06

@@ -1,41 +1,41 @@
 Sign-off of beam_port: report excerpt
 =====================================
 
-Excerpt of the sign-off command's console output for the partition in run 023 (``make signoff`` on a clean
-checkout of commit ``e5c55b5``, whole run with ``--record``). Notes and long item lists are cut.
+Excerpt of the sign-off command's console output for the partition in run 029 (``make signoff`` on a clean
+checkout of commit ``bde093f``, whole run with ``--record``). Notes and long item lists are cut.
 
 ::
 
-    N/A   frozen       the configuration freezes nothing
     PASS  lock         2 of 2 items passed, 0 s
     N/A   rebuilt      no [[rebuilt]] view is listed
-    PASS  design       14 of 14 items passed, 2 s
-    PASS  size         2 of 2 items passed, 13 s
-    PASS  bench        11 of 11 items passed, 32 s
-    PASS  structure    7 of 7 items passed, 41 s
-    PASS  placement    3 of 3 items passed, 49 s
-    PASS  grid         7 of 7 items passed, 68 s
-    PASS  antenna      1 of 1 items passed, 81 s
-    PASS  crossings    2 of 2 items passed, 86 s
-    PASS  macros       7 of 7 items passed, 93 s
-    PASS  equiv        6 of 6 items passed, 113 s
-    PASS  coverage     3 of 3 items passed, 120 s
-    PASS  parasitics   3 of 3 items passed, 149 s
-    PASS  electrical   19 of 19 items passed, 150 s
-    PASS  corners      12 of 12 items passed, 150 s
-    PASS  slack        36 of 36 items passed, 151 s
-    PASS  exceptions   3 of 3 items passed, 242 s
-    PASS  constrained  19 of 19 items passed, 246 s
-    PASS  clocks       10 of 10 items passed, 246 s
-    PASS  sdc          20 of 20 items passed, 251 s
-    PASS  routing      6 of 6 items passed, 355 s
-    PASS  gatesim      16 of 16 items passed, 361 s
-    PASS  power        3 of 3 items passed, 415 s
-    OPEN  mutants      1 of 2 items passed, 416 s
-    PASS  ir           2 of 2 items passed, 498 s
-    PASS  lvs          10 of 10 items passed, 529 s
-    PASS  rtl          7 of 7 items passed, 708 s
-    PASS  drc          3 of 3 items passed, 1559 s
+    N/A   frozen       the configuration freezes nothing
+    PASS  design       14 of 14 items passed, 1 s
+    PASS  size         2 of 2 items passed, 9 s
+    PASS  structure    7 of 7 items passed, 30 s
+    PASS  crossings    2 of 2 items passed, 89 s
+    PASS  placement    3 of 3 items passed, 102 s
+    PASS  coverage     3 of 3 items passed, 110 s
+    PASS  bench        12 of 12 items passed, 123 s
+    PASS  parasitics   3 of 3 items passed, 128 s
+    PASS  electrical   19 of 19 items passed, 128 s
+    PASS  corners      12 of 12 items passed, 130 s
+    PASS  slack        36 of 36 items passed, 130 s
+    PASS  equiv        6 of 6 items passed, 139 s
+    PASS  antenna      1 of 1 items passed, 144 s
+    PASS  grid         7 of 7 items passed, 153 s
+    PASS  macros       7 of 7 items passed, 184 s
+    PASS  exceptions   3 of 3 items passed, 252 s
+    PASS  constrained  19 of 19 items passed, 257 s
+    PASS  clocks       10 of 10 items passed, 257 s
+    PASS  sdc          20 of 20 items passed, 273 s
+    PASS  routing      6 of 6 items passed, 381 s
+    PASS  gatesim      18 of 18 items passed, 434 s
+    PASS  power        3 of 3 items passed, 447 s
+    PASS  ir           2 of 2 items passed, 565 s
+    PASS  lvs          10 of 10 items passed, 687 s
+    OPEN  mutants      1 of 2 items passed, 784 s
+    PASS  rtl          7 of 7 items passed, 814 s
+    PASS  drc          3 of 3 items passed, 1766 s
     N/A   levels       no macro is a hardened block with a gds and no netlist
     PASS  goals        2 of 2 items passed, 0 s
     N/A   faults       no [[fault]] is listed for this run
