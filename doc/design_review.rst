@@ -144,3 +144,96 @@ Second review
      - At those counts the first sample slot after the first sample is skipped and the buffer holds three
        entries, which adds one slot of latency.
      - ``tests/unit/stream`` ingress bench at the exact rate on all phases; ``make model``
+
+Review of the status-clear change
+---------------------------------
+
+The status-clear packet of release 1.1 was reviewed before its patch was written, by two reviewers who had
+only the specification and the change request. Severity is high where two implementations that follow the
+text would differ at the ports, medium where a case was left undefined, and low for wording. The
+specification carries every fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-17
+     - The corner case "a header with opcode 0 or 4 to 7 is rejected when it arrives" still stands, so
+       ``C00``, ``3FF`` either clears the flags or sets bad packet and truncated.
+     - high
+     - The corner case names opcodes 0, 5, 6 and 7, and a clear header opens a packet.
+     - ``test=clear`` (every valid clear)
+   * - DR-18
+     - Only completion has a cycle. A truncating header or a stray payload word on another beam in the
+       clear's control slot is flagged before the clear or with it, depending on the reading, and the
+       flag is cleared or stands.
+     - high
+     - A word arrives at the parser in cycle ``c + 3`` and its flag is set at the end of that cycle. A flag
+       raised in the clear's own cycle stands, on any beam.
+     - ``test=clear`` (bad, truncating and stray words with a clear in the same slot, both beam orders)
+   * - DR-19
+     - The status word rule "an event before the launch cycle is included" contradicts the clear.
+     - high
+     - The rule excludes events followed by a clear before the launch and keeps events in the clear's own
+       cycle.
+     - ``test=clear`` (status words around each clear)
+   * - DR-20
+     - "Any packet that completes while a commit is pending is rejected" still covers the clear.
+     - medium
+     - Only table and commit packets are rejected for a pending commit.
+     - ``test=clear`` (clear while a commit is pending, in its completion cycle and at ``F``)
+   * - DR-21
+     - When a clear header's bits 7:0 are checked is not stated: ``C05`` then ``A00`` gives truncated
+       alone or bad packet alone.
+     - medium
+     - The bits are checked at completion with the check word; the header opens a packet whatever they
+       are.
+     - ``test=clear`` (nonzero header bits, completed and cut off)
+   * - DR-22
+     - The rule for header bits 7:0 given on the clear's row alone implies that a commit header's bits are
+       not checked.
+     - medium
+     - Header bits 7:0 that the payload column does not name are unused and must be zero; the commit row
+       says so too.
+     - ``test=packets`` (unused bits set); ``test=clear``
+   * - DR-23
+     - "The first status word after the next frame start" is one frame late for a clear that completes in
+       the cycle of a read-side frame start.
+     - medium
+     - The first word to show a clear is the one launched after the first frame start ``F >= t``; it is at
+       the egress in ``F + 9``.
+     - ``test=clear`` (clears completing in, before and after a launch cycle)
+   * - DR-24
+     - A controller cannot tell a cleared, a failed and a dropped clear apart.
+     - medium
+     - No acknowledgement; the specification gives the confirming procedure through the status word, and
+       bit 11 shows a dropped word.
+     - ``test=clear`` (clear after a control overflow)
+   * - DR-25
+     - A clear on one beam hides a fault of another beam's packet that no status word has shown yet.
+     - medium
+     - Stated: a clear removes every beam's switch flags, shown or not, and a controller clears only with
+       no other packet in flight.
+     - ``test=clear`` (flags raised on other beams and cleared)
+   * - DR-26
+     - A controller that sends ``C00``, ``3FF`` to a release 1.0 or 1.0.1 part sets bits 6 and 7 and cannot
+       tell why.
+     - medium
+     - Stated: those releases reject opcode 4, and the status word does not identify the release.
+     - none; release 1.0.1's ``test=packets`` covers the rejection of undefined opcodes
+   * - DR-27
+     - After a clear, bits 6 to 8 count from the clear and bits 9 to 11 from reset, which the field table
+       did not say.
+     - low
+     - The status word table has a column of what clears each field.
+     - ``test=clear`` (partition flags set across a clear)
+   * - DR-28
+     - "As they stand in its launch cycle" and "a sticky flag" leave the clear's timing loose.
+     - low
+     - "Held in its launch cycle"; flags are sticky until reset or a valid clear.
+     - wording only

@@ -270,21 +270,26 @@ opcode   name      words      payload
                               3, 2, 1, 0 (2 bits each, output 0 in bits 1:0)
 2        routing   4          header ``[4:0]`` = ``{output[1:0], group[2:0]}``; word 1 ``[9:5]`` = first
                               destination, ``[4:0]`` = last destination; word 2 ``[4:0]`` = first source
-3        commit    2          none
+3        commit    2          none; header ``[7:0]`` must be zero
+4        clear     2          none; header ``[7:0]`` must be zero (from release 1.1)
 ======== ========= ========== ======================================================================
 
 The header holds the opcode in bits 10:8. The last word of every packet is the check word, whose bits 10:0
-are the inverted XOR of bits 10:0 of all earlier words of the packet. Unused payload bits must be zero.
+are the inverted XOR of bits 10:0 of all earlier words of the packet. Unused payload bits, and header bits
+7:0 that the payload column does not name, must be zero. The only valid clear packet is therefore ``C00``,
+``3FF``.
 
-A packet is *complete* in cycle ``c + 3``, where ``c`` is the control slot in which the partition sent
-its check word upstream. The parser then rejects it, with a
-sticky flag, when:
+A control word *arrives* at the parser in cycle ``c + 3``, where ``c`` is the control slot in which the
+partition sent it upstream, and a packet is *complete* in the cycle in which its check word arrives. A flag
+that a word raises, on completion or on arrival, is set at the end of that cycle, and words that partitions
+send upstream in the same control slot arrive in the same cycle on every beam. The parser rejects a
+complete packet, with a flag that is sticky until reset or a valid clear packet, when:
 
 ============================================== ===================
 case                                            flag
 ============================================== ===================
 check word wrong, or unused bits not zero       bad packet
-opcode 0, 4, 5, 6 or 7                          bad packet
+opcode 0, 5, 6 or 7                             bad packet
 schedule entry not a permutation                bad packet
 header arrives before the packet is complete   truncated (the new header starts a new packet)
 payload word arrives with no packet open       truncated
@@ -297,13 +302,37 @@ that completes in cycle ``t`` makes a commit pending. Let ``F`` be the first cyc
 which the spine presents the read address of position 0 of a block whose number is a multiple of 8 (a
 read-side frame start). The spare cycle lets the read side look up its tables one cycle ahead. Reads from cycle ``F`` on use the shadow tables as they stood at the end of cycle ``t``, and
 the configuration number increments by one. The commit is pending in cycles ``t + 1`` to ``F``, and any
-packet that completes while a commit is pending is rejected. Packets that complete in the same cycle are
-applied in beam order with table writes before a commit, so the highest beam's entry stands and every
+table or commit packet that completes while a commit is pending is rejected; a clear packet is not. Packets
+that complete in the same cycle are applied in beam order with table writes before a commit, so the highest beam's entry stands and every
 table write of that cycle is part of the commit. A controller must wait until the status word shows the
 new configuration number before it sends further table packets.
 
+A complete, valid clear packet (release 1.1) that completes in cycle ``t`` clears the switch's three flags
+(status bits 6, 7 and 8) at the end of cycle ``t``, whichever beam carried it and whatever beams raised the
+flags, including flags that no status word has shown yet. A flag raised in cycle ``t`` itself, on any beam,
+by a packet completing or a word arriving, stands: the clear removes only flags set in cycles before ``t``,
+whatever the beam order. A clear is accepted while a commit is pending and in the cycle in which a commit
+completes or takes effect. It changes neither the pending commit, the tables nor the configuration number,
+and it raises no flag. Clears that complete in the same cycle act as one.
+
+A clear header opens a packet whatever its bits 7:0, and those bits are checked, with the check word, only
+when the packet completes. A clear that completes with a wrong check word or with header bits 7:0 not zero
+is a bad packet: it raises bad packet and clears nothing. A clear that a header cuts off before its check
+word is truncated and clears nothing, and a payload word after a complete clear is truncated, as for every
+packet. A clear whose check word is dropped by a control overflow stays open, and the next header
+truncates it.
+
+A clear is not acknowledged. To confirm one, a controller sends it on a beam with no packet open, sends no
+other packet until the status word that first shows the clear (section Status word) has been read, and
+finds bits 6 to 8 all zero in it. A flag set in that word means that the clear failed or that a new event
+followed it, and the controller repeats the clear. Because a clear removes every beam's switch flags, a
+controller should send one only when no other beam has a packet in flight, or it may hide that packet's
+fault. Release 1.0 and 1.0.1 parts reject opcode 4 as a bad packet when the header arrives, so ``C00``,
+``3FF`` sets bits 6 and 7 there and clears nothing. The status word does not identify the release, and a
+test that used opcode 4 as an undefined opcode must use 5, 6 or 7 from release 1.1 on.
+
 Control words are counted from the first control word since reset. The parser drops a packet that is still
-open when reset asserts.
+open when reset asserts, a clear among them, and the reset clears every flag.
 
 Status word
 ~~~~~~~~~~~
@@ -311,19 +340,30 @@ Status word
 The switch sends one status word per frame on every downstream stream. It is launched in the first control
 slot after the read-side frame start ``F`` and follows the same four-edge path as the samples, so it is in
 the partition's input register in that control slot's cycle plus 5. The partition forwards it to its egress stream in its next
-control slot and ORs its own flags into it. Flags are sticky until reset.
+control slot and ORs its own flags into it. The switch's flags (bits 6 to 8) are sticky until reset or a
+valid clear packet, and the partition's (bits 9 to 11) until reset only: a clear does not reach the
+partitions, which release 1.1 leaves unchanged. After a clear, bits 6 to 8 therefore count from the clear
+and bits 9 to 11 from reset.
 
-======= ======================================================
-bits    field
-======= ======================================================
-5:0     active configuration number (modulo 64, 0 after reset)
-6       bad packet (any beam)
-7       truncated (any beam)
-8       commit pending rejected a packet (any beam)
-9       underrun (this beam, set in the partition)
-10      overrun (this beam, set in the partition)
-11      control overflow (this beam, set in the partition)
-======= ======================================================
+A status word takes the switch's flags held in its launch cycle ``L``. A word launched in or before the
+clear's completion cycle ``t`` shows the flags from before the clear. A word launched after ``t`` shows them
+cleared, apart from flags raised in cycles ``t`` to ``L - 1``. The first status word to show a clear is the
+one launched after the first read-side frame start ``F`` with ``F >= t``, and it reaches the egress port in
+cycle ``F + 9``. At 8 multipliers, the top's count, words arrive and packets complete only in odd cycles and
+status words are launched only in even ones, so a clear never completes in a launch cycle, and the first
+cycle in which a flag can be raised after a clear is ``t + 2``.
+
+======= ====================================================== ==========================================
+bits    field                                                  cleared by
+======= ====================================================== ==========================================
+5:0     active configuration number (modulo 64, 0 after reset) reset (set to 0)
+6       bad packet (any beam)                                  reset, or a clear packet on any beam
+7       truncated (any beam)                                   reset, or a clear packet on any beam
+8       commit pending rejected a packet (any beam)            reset, or a clear packet on any beam
+9       underrun (this beam, set in the partition)             reset only
+10      overrun (this beam, set in the partition)              reset only
+11      control overflow (this beam, set in the partition)     reset only
+======= ====================================================== ==========================================
 
 On the sub-band bus the status word uses data bits 11:0, and bits 15:12 are zero.
 
@@ -435,10 +475,12 @@ These rules settle what the sections above leave open.
 - A partition flag is set at the end of its event cycle: the slot for an underrun, and the write cycle
   (the input register's cycle) for an overrun or a control overflow. It appears in status words sent in
   a later control slot.
-- The configuration number and the switch's flags in a status word are those held in its launch cycle,
-  so an event in cycle ``t`` is included when ``t`` is before the launch cycle.
-- A header with opcode 0 or 4 to 7 is rejected as a bad packet when it arrives and opens no packet, so
-  payload words after it count as truncated.
+- The configuration number and the switch's flags in a status word are those held in its launch cycle
+  ``L``, so an event in cycle ``e`` is included when ``e`` is before ``L``, unless a valid clear completes
+  in a cycle ``t`` with ``e < t < L``. An event in the clear's own cycle (``e = t``) is included.
+- A header with opcode 0, 5, 6 or 7 is rejected as a bad packet when it arrives and opens no packet, so
+  payload words after it count as truncated. A clear header (opcode 4) opens a packet like any valid
+  header, whatever its bits 7:0.
 - A packet that fails a check raises only the bad-packet flag, even while a commit is pending.
 - Two commits that complete in the same cycle make one commit, and the configuration number steps by one.
 - The lowest-numbered group that covers a position decides it. When that group's source lies outside
