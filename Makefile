@@ -74,7 +74,7 @@ signoff: flow-final views eco-clear_status
 # One level's whole sign-off; only SIGNOFF PASS counts as passed here
 signoff-%:
 	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) | tee $(BUILD)/signoff/$*.verdict.log
-	tail -1 $(BUILD)/signoff/$*.verdict.log | grep -qx 'SIGNOFF PASS'
+	tail -1 $(BUILD)/signoff/$*.verdict.log | grep -q '^SIGNOFF PASS '
 
 # The supply entries given to the top's drop analysis must be the ends of its TopMetal2 straps
 signoff-sources:
