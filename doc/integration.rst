@@ -316,6 +316,36 @@ Channelizer bus plan document. Every bus crosses from the spine to a partition i
 on the way, and the sub-band buses take 3 cycles upstream (at most 5) and 4 downstream (at most 6) on all
 four beams.
 
+Release 1.1: the status-clear packet
+------------------------------------
+
+Release 1.1 adds one configuration packet, ``clear`` (opcode 4, the words ``C00`` and ``3FF``), which clears
+the switch's sticky flags (status bits 6 to 8) without a reset. Bits 9 to 11, which the partitions set,
+still clear only at reset. The Channelizer interface document, sections Configuration packets and Status
+word, gives the rules, among them which status word first shows a clear and how a controller confirms one.
+A release 1.0 or 1.0.1 part rejects the packet as a bad one, and the status word does not tell the releases
+apart, so send it only to a part that you know to be release 1.1.
+
+Nothing else changes at the ports, and the outline, pins, pin order, supply straps and partitions are those
+of release 1.0.1. Release 1.1 was made as an ECO on the routed top of release 1.0.1: 114 cells were placed in
+the spine, 62 released cells that only the replaced logic read were removed, no released cell moved, and 369
+nets were routed again by the sign-off command's count (run 031). Take the views of release 1.1
+from ``build/eco/clear_status/views/`` (``make eco-clear_status``), with the partition's views of release
+1.0.1. The files have the same names as those of release 1.0.1. The LEF is byte-identical; the SDC files
+differ only in the register that the port delays take as their clock reference, and the Liberty, netlist and
+SPEF files carry the new logic. Hold at the subsystem is +0.052 ns at the fast corner in the sign-off run of
+release 1.1, against +0.076 ns in release 1.0.1.
+
+The layout has no spare cells, so this change needed new placement and every layer above it. A metal-only
+change of the same logic would have needed at least the cells the ECO placed, within reach of the four
+parsers and the tables: four scan flip-flops (``sg13g2_sdfrbp_1``), 23 inverters, 24 ``o21ai``, 9 ``nor3``,
+8 ``nor2``, 8 ``a22oi``, 6 ``nand2``, 6 ``a21oi``, 3 each of ``nand3``, ``a21o``, ``nand2b``, ``xnor2`` and
+``and2``, 2 each of ``nor2b`` and ``or4``, one each of ``nor4`` and ``nand3b``, and five buffers, 114 cells
+in all. They lie over 0.12 mm by 1.24 mm of the spine (``doc/images/eco_clear_status_patched.png``). A
+spare-cell set of a few generic kinds, such as ``nand2``, ``nor2``, inverters and scan flip-flops, would
+need roughly twice as many gates once the complex cells are remapped onto them; that figure is an estimate,
+not a mapping that was run.
+
 Hand-off views
 --------------
 

@@ -33,3 +33,8 @@ run,level,stage,wns_ns,tns_ns,hold_wns_ns,overflow_tracks,drc,area_um2,cells
 028,channelizer,final,0.000,0.000,0.000,1,0,,17635
 029,beam_port,signoff,0.000,0.000,0.000,3,0,808892,47143
 029,channelizer,signoff,0.000,0.000,0.000,1,0,319656,18213
+030,both,release,,,,,,,
+031,beam_port,signoff,0.000,0.000,0.000,3,0,808892,47143
+031,channelizer,signoff,0.000,0.000,0.000,1,0,319656,18213
+031,channelizer_clear_status,signoff,0.000,0.000,0.000,1,0,320292,18265
+032,beam_port,signoff-stopped,,,,3,,808892,47143

@@ -32,3 +32,20 @@ channelizer,setup_slack_ns,0.667171
 channelizer,synth_cells,11965
 channelizer,timed_endpoints,13937
 channelizer,wire_length_um,1.36863e+06
+channelizer_clear_status,bench_beam_samples_per_kcycle,500
+channelizer_clear_status,bench_cycles,3207
+channelizer_clear_status,bench_steady_from_ns,8051
+channelizer_clear_status,bench_steady_to_ns,22596
+channelizer_clear_status,cell_area_um2,320292
+channelizer_clear_status,core_area_um2,8.64285e+06
+channelizer_clear_status,die_area_um2,8.68811e+06
+channelizer_clear_status,excepted_endpoints,32
+channelizer_clear_status,exceptions,3
+channelizer_clear_status,hold_slack_ns,0.052009
+channelizer_clear_status,max_delays_ns,46.8327
+channelizer_clear_status,period_ns,7.2727
+channelizer_clear_status,power_mw,314.676
+channelizer_clear_status,setup_slack_ns,0.666081
+channelizer_clear_status,synth_cells,11977
+channelizer_clear_status,timed_endpoints,13957
+channelizer_clear_status,wire_length_um,1.37864e+06

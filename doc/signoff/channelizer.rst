@@ -1,8 +1,8 @@
 Sign-off of channelizer: report excerpt
 =======================================
 
-Excerpt of the sign-off command's console output for the top in run 029 (``make signoff`` on a clean
-checkout of commit ``bde093f``, whole run with ``--record``, after the partition's). Notes and long item lists
+Excerpt of the sign-off command's console output for the top in run 031 (``make signoff`` on a clean
+checkout of commit ``3b1d084``, whole run with ``--record``, after the partition's). Notes and long item lists
 are cut.
 
 ::
@@ -10,42 +10,42 @@ are cut.
     N/A   frozen       the configuration freezes nothing
     N/A   rebuilt      no [[rebuilt]] view is listed
     PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 2 s
     PASS  size         2 of 2 items passed, 3 s
-    PASS  design       14 of 14 items passed, 4 s
-    PASS  structure    7 of 7 items passed, 15 s
-    PASS  placement    3 of 3 items passed, 29 s
-    PASS  equiv        6 of 6 items passed, 40 s
-    PASS  antenna      1 of 1 items passed, 40 s
-    PASS  grid         7 of 7 items passed, 64 s
-    PASS  bench        12 of 12 items passed, 73 s
-    PASS  parasitics   3 of 3 items passed, 86 s
-    PASS  electrical   19 of 19 items passed, 88 s
-    PASS  slack        42 of 42 items passed, 90 s
-    PASS  corners      12 of 12 items passed, 92 s
-    PASS  crossings    3 of 3 items passed, 92 s
-    PASS  rtl          6 of 6 items passed, 113 s
-    PASS  constrained  19 of 19 items passed, 122 s
-    PASS  clocks       10 of 10 items passed, 122 s
-    PASS  exceptions   3 of 3 items passed, 122 s
-    PASS  sdc          20 of 20 items passed, 123 s
-    PASS  macros       11 of 11 items passed, 150 s
-    PASS  gatesim      18 of 18 items passed, 151 s
-    PASS  power        3 of 3 items passed, 196 s
-    PASS  coverage     3 of 3 items passed, 202 s
-    PASS  routing      6 of 6 items passed, 216 s
-    PASS  ir           2 of 2 items passed, 450 s
-    PASS  drc          3 of 3 items passed, 574 s
-    PASS  mutants      2 of 2 items passed, 622 s
-    PASS  lvs          11 of 11 items passed, 650 s
-    OPEN  levels       0 of 1 items passed, 0 s
+    PASS  structure    7 of 7 items passed, 11 s
+    PASS  placement    3 of 3 items passed, 22 s
+    PASS  equiv        6 of 6 items passed, 27 s
+    PASS  antenna      1 of 1 items passed, 36 s
+    PASS  grid         7 of 7 items passed, 42 s
+    PASS  bench        12 of 12 items passed, 58 s
+    PASS  crossings    3 of 3 items passed, 70 s
+    PASS  parasitics   3 of 3 items passed, 80 s
+    PASS  slack        42 of 42 items passed, 81 s
+    PASS  electrical   19 of 19 items passed, 81 s
+    PASS  corners      12 of 12 items passed, 83 s
+    PASS  rtl          6 of 6 items passed, 102 s
+    PASS  macros       11 of 11 items passed, 113 s
+    PASS  constrained  19 of 19 items passed, 114 s
+    PASS  exceptions   3 of 3 items passed, 114 s
+    PASS  clocks       10 of 10 items passed, 114 s
+    PASS  sdc          20 of 20 items passed, 114 s
+    PASS  coverage     3 of 3 items passed, 139 s
+    PASS  gatesim      18 of 18 items passed, 172 s
+    PASS  power        3 of 3 items passed, 190 s
+    PASS  routing      6 of 6 items passed, 337 s
+    PASS  ir           2 of 2 items passed, 475 s
+    PASS  drc          3 of 3 items passed, 497 s
+    PASS  lvs          11 of 11 items passed, 554 s
+    PASS  mutants      2 of 2 items passed, 592 s
+    PASS  levels       1 of 1 items passed, 0 s
     PASS  goals        3 of 3 items passed, 0 s
     N/A   faults       no [[fault]] is listed for this run
     N/A   record       17 figures were written to runs/signoff.csv, not compared
-    SIGNOFF OPEN channelizer (not signed off): 29 passed; open: levels; not applicable: frozen, rebuilt, faults, record
+    SIGNOFF PASS channelizer: 30 passed; not applicable: frozen, rebuilt, faults, record
 
 Main figures: setup slack +0.667 ns (func, slow) and hold slack +0.076 ns (func, fast), with the partitions
 timed by their views; static IR drop 0.538% (6.46 mV) fed only at the 186 ends of the 93 TopMetal2 straps;
 power 314.6 mW, of which 277.8 mW in the four partitions by their own run; 18,213 placed cells outside the
 partitions; a die of 3,395.04 um by 2,559.06 um (8.69 mm2, goal 8.50 to 8.87 mm2); 0 DRC markers with the
-main rules and LVS clean; mutants 28 of 30 and control logic 20 of 20. ``levels`` is open only because the
-partition's own run is OPEN.
+main rules and LVS clean; mutants 28 of 30 and control logic 20 of 20. ``levels`` passes on the partition's
+run.

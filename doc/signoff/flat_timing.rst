@@ -1,10 +1,12 @@
 Flat timing across the hierarchy
 ================================
 
-Excerpt of ``make timing TIMING_SOURCE=signoff`` in run 029 (``make signoff`` on a clean checkout of commit
-``bde093f``): both levels' final netlists, the sign-off command's extracted parasitics of each level (the
-partition's by instance), the layout platform's cell Liberty as in sign-off, constraints
-``constraints/channelizer.sdc``, each mode and corner in its own session.
+Excerpt of ``make timing TIMING_SOURCE=signoff`` in run 031 (``make signoff`` on a clean checkout of commit
+``3b1d084``; run 029 on ``bde093f`` gave the same figures): both levels' final netlists of release 1.0.1,
+the sign-off command's extracted parasitics of each level (the partition's by instance), the layout
+platform's cell Liberty as in sign-off, constraints ``constraints/channelizer.sdc``, each mode and corner in
+its own session. The patched top of release 1.1 reads the same setup and +0.052 ns of hold at the fast
+corner in both modes (``runs/031-status-clear-eco.rst``).
 
 =========== ============ ============
 mode        setup (ns)   hold (ns)
@@ -24,4 +26,4 @@ plan in ``doc/bus_plan.rst``.
 
 Runs 015 to 020 read func slow setup at +0.006 ns here, with the kit's later cell Liberty; run 020 records
 that cause. ``make timing-kit`` times the same layouts with that revision as an analysis beside sign-off: in
-run 029 it reads func setup -0.096 ns at slow and hold +0.043 ns at fast (run 026 gives the paths).
+runs 029 and 031 it reads func setup -0.096 ns at slow and hold +0.043 ns at fast (run 026 gives the paths).
