@@ -15,5 +15,6 @@ partition check so far were those of run 031. The top and the ECO were not run a
 
 The partition's mutation bar thus rests on one proof of the sign-off command that finishes in some runs
 (030, 031) and not in others (029, 032) on the same files, with nothing else on the machine in runs 031 and
-032. A pending row cannot serve: the command fails a row under which nothing fails, as in run 030. No row
-stands, and the README lists the sensitivity as open. The machine was left to the release runs (run 033).
+032. The logs of the proof show a narrow margin and a path that changes: in run 031 it ended at 15.5 seconds, in
+this run it was at the same last frame, 61, at 15.8 seconds when the limit stopped it, and in runs 029 and
+033 it took another path and was still at frame 55 at the limit. The machine was left to the release runs (run 033).
