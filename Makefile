@@ -4,7 +4,6 @@ include flow/flow.mk
 include scripts/checks.mk
 include scripts/timing.mk
 include scripts/handoff.mk
-include eco/eco.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 8
@@ -20,6 +19,12 @@ model:
 
 cases:
 	$(PYTHON) tests/gen_cases.py
+
+# The committed cases must be exactly what the generator writes
+cases-check:
+	rm -rf $(BUILD)/cases
+	$(PYTHON) tests/gen_cases.py --out $(BUILD)/cases > /dev/null
+	diff -r $(BUILD)/cases tests/cases
 
 # Unit tests of the stream units, the switch and the signal processing
 # The reset select bench reads the reset logic of both synthesized netlists.
@@ -37,32 +42,25 @@ mutants:
 	$(SIGNOFF) run signoff/channelizer.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/channelizer.mutants
 	$(SIGNOFF) run signoff/beam_port.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/beam_port.mutants
 
-# Lock, design, bench, coverage and mutants of the patched top of the status-clear ECO, on the patched sources
-eco-mutants: eco-clear_status-src
-	$(SIGNOFF) run signoff/channelizer_clear_status.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants \
-	    --out $(BUILD)/signoff/channelizer_clear_status.mutants
-
 # Constraints of each level on its synthesized netlist
 early-synth: beam_port-synth channelizer-synth
 	$(SIGNOFF) run signoff/beam_port.toml -j $(SIGNOFF_JOBS) --early $(BUILD)/beam_port/synth/synth.v --out $(BUILD)/signoff/beam_port.early_synth
 	$(SIGNOFF) run signoff/channelizer.toml -j $(SIGNOFF_JOBS) --early $(BUILD)/channelizer/synth/synth.v --out $(BUILD)/signoff/channelizer.early_synth
 
 # What CI runs on every landing
-ci: model check-reset-x mutants eco-mutants flow-ci early-synth equiv-place
+ci: model cases-check check-reset-x mutants flow-ci early-synth equiv-place
 
 # The README's test command
 test: ci
 
 # Whole sign-off: both levels to GDS with their views, the sign-off command at each level, partition first,
 # then the project's own checks on what it signed, and flat timing with the kit's later cell Liberty as an
-# analysis that fails only when it cannot run; then the status-clear ECO on the routed top, its sign-off and
-# its checks
+# analysis that fails only when it cannot run
 # Every step runs whatever an earlier one gave, and the target fails at the end if any step failed.
-SIGNOFF_STEPS := signoff-beam_port signoff-channelizer signoff-sources timing checks timing-kit \
-    signoff-channelizer_clear_status eco-clear_status-checks
+SIGNOFF_STEPS := signoff-beam_port signoff-channelizer signoff-sources timing checks timing-kit
 SIGNOFF_LOG := $(BUILD)/signoff/steps.txt
 
-signoff: flow-final views eco-clear_status
+signoff: flow-final views
 	@mkdir -p $(dir $(SIGNOFF_LOG)); : > $(SIGNOFF_LOG)
 	@for step in $(SIGNOFF_STEPS); do \
 	    if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) TIMING_SOURCE=signoff $$step; then result=PASS; else result=FAIL; fi; \
@@ -88,4 +86,4 @@ doc-images: $(BUILD)/beam_port/images/final.png $(BUILD)/channelizer/images/fina
 	    IMAGE_WIDTH=$${picture#*:} klayout -zz -r scripts/doc_images.py || exit 1; \
 	done
 
-.PHONY: model cases unit bench mutants eco-mutants early-synth ci test signoff signoff-sources doc-images
+.PHONY: model cases cases-check unit bench mutants early-synth ci test signoff signoff-sources doc-images

@@ -56,7 +56,8 @@
       "+test=packets",
       "+test=commit",
       "+test=reset",
-      "+test=pulse"
+      "+test=pulse",
+      "+test=clear"
     ],
     "instance": "dut.u_beam_nw"
   },

@@ -56,7 +56,8 @@
       "+test=packets",
       "+test=commit",
       "+test=reset",
-      "+test=pulse"
+      "+test=pulse",
+      "+test=clear"
     ]
   },
   "spec": "doc/interface.rst",

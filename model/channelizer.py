@@ -27,7 +27,7 @@ FLAG_UNDERRUN = 1 << 9
 FLAG_OVERRUN = 1 << 10
 FLAG_CONTROL_OVERFLOW = 1 << 11
 
-OPCODE_WORDS = {1: 3, 2: 4, 3: 2}
+OPCODE_WORDS = {1: 3, 2: 4, 3: 2, 4: 2}
 
 
 def buffer_depth(multipliers):
@@ -183,7 +183,7 @@ def decode_packet(words):
         return ("routing", output, group, (words[1] >> 5) & 0x1F, words[1] & 0x1F, words[2] & 0x1F)
     if header & 0xFF:
         return None
-    return ("commit",)
+    return ("commit",) if opcode == 3 else ("clear",)
 
 
 def packet_words(packet):
@@ -197,6 +197,8 @@ def packet_words(packet):
         words = [0x800 | 2 << 8 | output << 3 | group, first << 5 | last, source]
     elif kind == "commit":
         words = [0x800 | 3 << 8]
+    elif kind == "clear":
+        words = [0x800 | 4 << 8]
     else:
         raise ValueError(f"unknown packet {packet}")
     check = 0
@@ -221,6 +223,7 @@ class Epoch:
     upstream_words: list = field(default_factory=list)
     packets: list = field(default_factory=list)
     commits: list = field(default_factory=list)
+    clears: list = field(default_factory=list)
     frame_starts: list = field(default_factory=list)
     status: list = field(default_factory=list)
     frame_tables: list = field(default_factory=list)
@@ -356,7 +359,7 @@ def simulate_switch_control(epoch):
             if content is None:
                 record["outcome"] = "bad packet"
                 switch_events.append((cycle, FLAG_BAD_PACKET))
-            elif pending is not None:
+            elif pending is not None and content[0] != "clear":
                 record["outcome"] = "commit pending"
                 switch_events.append((cycle, FLAG_COMMIT_PENDING))
             else:
@@ -367,6 +370,8 @@ def simulate_switch_control(epoch):
                 shadow["schedule"][content[1]] = list(content[2])
             elif content[0] == "routing":
                 shadow["routing"][content[1]][content[2]] = content[3:]
+        if any(content[0] == "clear" for content, _ in decoded):
+            epoch.clears.append(cycle)
         if any(content[0] == "commit" for content, _ in decoded):
             later = [f for f in frame_starts if f > cycle + 1]
             pending = {"complete": cycle, "frame_start": later[0] if later else epoch.cycles,
@@ -385,9 +390,12 @@ def simulate_switch_control(epoch):
         tables = done[-1]["tables"] if done else reset_tables()
         epoch.frame_tables.append(tables)
         launch = next_control_slot(sample, start)
+
+        # A clear removes the flags of events before its own cycle
+        cleared = max((t for t in epoch.clears if t < launch), default=-1)
         flags = 0
         for cycle, bit in switch_events:
-            if cycle < launch:
+            if cleared <= cycle < launch:
                 flags |= bit
         word = (len(done) % 64) | flags
         send = next_control_slot(sample, launch + 5)
@@ -499,6 +507,7 @@ class Result:
                              None if c["frame_start"] is None else epoch.tick(c["frame_start"]), c["number"])
                             for c in epoch.commits],
                 "packets": [(epoch.tick(p["cycle"]), p["beam"], p["outcome"]) for p in epoch.packets],
+                "clears": [epoch.tick(t) for t in epoch.clears],
                 "partition_flags": [{FLAG_NAMES[bit]: epoch.tick(c) for bit, c in flags.items()}
                                     for flags in epoch.partition_flags],
             })

@@ -562,6 +562,53 @@ def check_packets():
                                           (3, "truncated"), (3, "applied")], f"{outcomes}")
 
 
+def clear():
+    return ch.packet_words(("clear",))
+
+
+def check_clear():
+    section("clear packets")
+    multipliers = 8
+    ticks = 3000
+    builder, zero, sources, first_ticks = straight_through(multipliers, [0, 0, 0, 0], ticks, 71, stagger=False)
+    cycles = ticks - zero
+    bad_routing = routing(1, 0, 0, 15, 0)
+    bad_routing[-1] ^= 1
+    bad_clear = clear()
+    bad_clear[-1] ^= 4
+
+    # bad packet, then a clear with a stray payload word completing in its cycle on a higher beam
+    bad = completion_cycle(multipliers, place_ending(builder, 0, zero + 700, bad_routing) - zero)
+    cleared = completion_cycle(multipliers, place_ending(builder, 2, zero + 1000, clear()) - zero)
+    stray = completion_cycle(multipliers, place_ending(builder, 3, zero + 1000, [0x123]) - zero)
+
+    # clear with a wrong check word, then a commit and a valid clear while it is pending
+    wrong = completion_cycle(multipliers, place_ending(builder, 1, zero + 1200, bad_clear) - zero)
+    committed = completion_cycle(multipliers, place_ending(builder, 0, zero + 1500, commit()) - zero)
+    second = completion_cycle(multipliers, place_ending(builder, 3, zero + 1700, clear()) - zero)
+    frame, frame_start = first_frame_after(multipliers, committed + 1, cycles)
+    result = ch.run_detailed(builder.lines(), multipliers)
+    expected = result.expected
+
+    slots = slot_cycles(multipliers, cycles)
+    launches = [first_control_slot(multipliers, slots[s] + 1) for s in range(160, len(slots), 256)]
+    status = [value for _, value in status_words(expected, 1)]
+    launches = launches[:len(status)]
+    check("clear and stray word complete in one cycle, second clear while the commit is pending",
+          cleared == stray and second < frame_start, f"clear {cleared}, commit {committed}, frame start {frame_start}")
+    want_bad = [bad < launch <= cleared or launch > wrong and launch <= second for launch in launches]
+    want_truncated = [cleared < launch <= second for launch in launches]
+    check("bad packet removed by the clear, set again by the clear with a wrong check word",
+          [bool(v & ch.FLAG_BAD_PACKET) for v in status] == want_bad, " ".join(f"{v:03x}" for v in status))
+    check("truncation in the clear's own cycle stands until the next clear",
+          [bool(v & ch.FLAG_TRUNCATED) for v in status] == want_truncated)
+    check(f"configuration number steps at frame {frame} across the clears",
+          [v & 63 for v in status] == [int(j >= frame) for j in range(len(status))])
+    outcomes = [(p["beam"], p["outcome"]) for p in result.epochs[0].packets]
+    check("packet outcomes", outcomes == [(0, "bad packet"), (3, "truncated"), (2, "applied"), (1, "bad packet"),
+                                          (0, "applied"), (3, "applied")], f"{outcomes}")
+
+
 def check_reset():
     section("reset")
     multipliers = 8
@@ -596,7 +643,7 @@ def main():
     start = time.time()
     steps = [check_tables, check_core, check_perfect_reconstruction, check_ranges, check_error_bound,
              check_slots, check_straight_through, check_ingress_flags, check_commit_rules,
-             check_guards_and_shift, check_packets, check_reset]
+             check_guards_and_shift, check_packets, check_clear, check_reset]
     for step in steps:
         try:
             step()

@@ -58,6 +58,7 @@ module channelizer (
   logic [3:0]       schedule_write;
   logic [3:0]       routing_write;
   logic [3:0]       commit;
+  logic [3:0]       clear;
   logic [3:0][4:0]  entry_index;
   logic [3:0][9:0]  entry_first;
   logic [3:0][4:0]  entry_second;
@@ -458,6 +459,7 @@ module channelizer (
     .schedule_write(schedule_write[0]),
     .routing_write (routing_write[0]),
     .commit        (commit[0]),
+    .clear         (clear[0]),
     .entry_index   (entry_index[0]),
     .entry_first   (entry_first[0]),
     .entry_second  (entry_second[0]),
@@ -473,6 +475,7 @@ module channelizer (
     .schedule_write(schedule_write[1]),
     .routing_write (routing_write[1]),
     .commit        (commit[1]),
+    .clear         (clear[1]),
     .entry_index   (entry_index[1]),
     .entry_first   (entry_first[1]),
     .entry_second  (entry_second[1]),
@@ -488,6 +491,7 @@ module channelizer (
     .schedule_write(schedule_write[2]),
     .routing_write (routing_write[2]),
     .commit        (commit[2]),
+    .clear         (clear[2]),
     .entry_index   (entry_index[2]),
     .entry_first   (entry_first[2]),
     .entry_second  (entry_second[2]),
@@ -503,6 +507,7 @@ module channelizer (
     .schedule_write(schedule_write[3]),
     .routing_write (routing_write[3]),
     .commit        (commit[3]),
+    .clear         (clear[3]),
     .entry_index   (entry_index[3]),
     .entry_first   (entry_first[3]),
     .entry_second  (entry_second[3]),
@@ -520,6 +525,7 @@ module channelizer (
     .schedule_write (schedule_write),
     .routing_write  (routing_write),
     .commit         (commit),
+    .clear          (clear),
     .entry_index    (entry_index),
     .entry_first    (entry_first),
     .entry_second   (entry_second),

@@ -8,6 +8,7 @@ module config_parser (
   output logic        schedule_write,
   output logic        routing_write,
   output logic        commit,
+  output logic        clear,
   output logic [4:0]  entry_index,
   output logic [9:0]  entry_first,
   output logic [4:0]  entry_second,
@@ -18,6 +19,7 @@ module config_parser (
   localparam logic [1:0] SCHEDULE = 2'd1;
   localparam logic [1:0] ROUTING = 2'd2;
   localparam logic [1:0] COMMIT = 2'd3;
+  localparam logic [1:0] CLEAR = 2'd0;
 
   logic        packet_open;
   logic [1:0]  packet_kind;
@@ -43,11 +45,11 @@ module config_parser (
   // Decode the word
   assign header = word[11];
   assign opcode = word[10:8];
-  assign opcode_known = (opcode == 3'd1) || (opcode == 3'd2) || (opcode == 3'd3);
+  assign opcode_known = (opcode == 3'd1) || (opcode == 3'd2) || (opcode == 3'd3) || (opcode == 3'd4);
 
   // Find unused bits that are set
   always_comb begin
-    if (opcode == 3'd3) begin
+    if (opcode == 3'd3 || opcode == 3'd4) begin
       header_unused = word[7:0] != 8'd0;
     end else begin
       header_unused = word[7:5] != 3'd0;
@@ -105,12 +107,14 @@ module config_parser (
       schedule_write <= 1'b0;
       routing_write <= 1'b0;
       commit <= 1'b0;
+      clear <= 1'b0;
       bad_packet <= 1'b0;
       truncated <= 1'b0;
     end else begin
       schedule_write <= 1'b0;
       routing_write <= 1'b0;
       commit <= 1'b0;
+      clear <= 1'b0;
       bad_packet <= 1'b0;
       truncated <= 1'b0;
       if (word_valid && header) begin
@@ -129,6 +133,7 @@ module config_parser (
         schedule_write <= packet_good && (packet_kind == SCHEDULE);
         routing_write <= packet_good && (packet_kind == ROUTING);
         commit <= packet_good && (packet_kind == COMMIT);
+        clear <= packet_good && (packet_kind == CLEAR);
         bad_packet <= !packet_good;
       end else if (word_valid) begin
         word_count <= word_count + 2'd1;

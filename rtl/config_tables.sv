@@ -10,6 +10,7 @@ module config_tables (
   input  logic [3:0]            schedule_write,
   input  logic [3:0]            routing_write,
   input  logic [3:0]            commit,
+  input  logic [3:0]            clear,
   input  logic [3:0][4:0]       entry_index,
   input  logic [3:0][9:0]       entry_first,
   input  logic [3:0][4:0]       entry_second,
@@ -60,6 +61,7 @@ module config_tables (
   logic        table_request;
   logic        commit_accept;
   logic        rejected;
+  logic        flag_clear;
   logic        status_launch;
 
   // Decode the read-side frame start
@@ -74,6 +76,7 @@ module config_tables (
   assign table_request = (schedule_write != 4'd0) || (routing_write != 4'd0);
   assign commit_accept = commit_request && !commit_pending;
   assign rejected = commit_pending && (commit_request || table_request);
+  assign flag_clear = clear != 4'd0;
 
   // Find each beam's routing shift
   always_comb begin
@@ -210,16 +213,17 @@ module config_tables (
     end
   end
 
-  // Keep the sticky flags
+  // Keep the sticky flags until reset or a clear packet
+  // A flag set by a packet that completes in the clear's own cycle, on any beam, stands.
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       bad_flag <= 1'b0;
       truncated_flag <= 1'b0;
       pending_flag <= 1'b0;
     end else begin
-      bad_flag <= bad_flag || (bad_packet != 4'd0);
-      truncated_flag <= truncated_flag || (truncated != 4'd0);
-      pending_flag <= pending_flag || rejected;
+      bad_flag <= (bad_flag && !flag_clear) || (bad_packet != 4'd0);
+      truncated_flag <= (truncated_flag && !flag_clear) || (truncated != 4'd0);
+      pending_flag <= (pending_flag && !flag_clear) || rejected;
     end
   end
 
