@@ -738,6 +738,311 @@ changes with both arms high. The gate-built copy dips by 6 mV with 15 fF of wire
 more than the routed wire of either level (6 fF at the top), and falls to 0.56 V with 60 fF and to 0 V with
 150 fF.
 
+Spare cells
+-----------
+
+Both levels carry spare cells so that a later change of logic can be made in the metal layers alone, with the
+cells and fill of the released layout left where they are. The spares stand in clusters of one fixed content,
+one cluster in each tile of a regular grid over the standard-cell area of the level. The partition's spares
+serve all four instances, since the four are one layout.
+
+Kinds and counts
+~~~~~~~~~~~~~~~~
+
+The kinds come from the release 1.1 change (Channelizer integration, section Release 1.1: the status-clear
+packet), whose 114 cells are remapped onto a few generic kinds below. A metal-only change can't place a cell,
+so a buffer for hold and drive and an antenna diode are spares too.
+
+============= ======= ================================= =================================
+1.1 kind      cells   made from spares as               spare cells
+============= ======= ================================= =================================
+sdfrbp_1      4       sdfrbp_1                          4 flip-flops
+inv           23      inv_1                             23 inv
+o21ai         24      o21ai_1                           24 o21ai
+nor3          9       nor2, inv, nor2                   18 nor2, 9 inv
+nor2          8       nor2_1                            8 nor2
+a22oi         8       a22oi_1                           8 a22oi
+nand2         6       nand2_1                           6 nand2
+a21oi         6       a21oi_1                           6 a21oi
+nand3         3       nand2, inv, nand2                 6 nand2, 3 inv
+a21o          3       a21oi, inv                        3 a21oi, 3 inv
+nand2b        3       inv, nand2                        3 inv, 3 nand2
+xnor2         3       xnor2_1                           3 xnor2
+and2          3       nand2, inv                        3 nand2, 3 inv
+nor2b         2       inv, nor2                         2 inv, 2 nor2
+or4           2       two nor2 into a nand2             4 nor2, 2 nand2
+nor4          1       as or4, then inv                  2 nor2, 1 nand2, 1 inv
+nand3b        1       inv, then as nand3                2 inv, 2 nand2
+buffers       5       buf_2                             5 buf
+total         114                                       159
+============= ======= ================================= =================================
+
+The change needs 4 flip-flops, 49 inverters, 34 nor2, 23 nand2, 24 o21ai, 9 a21oi, 8 a22oi, 3 xnor2 and 5
+buffers, 159 cells. Every cluster holds the cells below, placed in two adjacent rows 24.00 um (50 sites)
+long, the flip-flop's row to the south. Inverters are doubled because they are a third of the remapped change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 44 16
+
+   * - master
+     - count
+     - inputs
+     - row
+   * - ``sg13g2_sdfrbp_1``
+     - 1
+     - ``D`` on tie 0, the other pins as in Ties, flip-flops and names
+     - south
+   * - ``sg13g2_buf_2``
+     - 1
+     - tie 0
+     - south
+   * - ``sg13g2_tielo``
+     - 1
+     - tie 0, for ``D``, the buffer, both inverters, the nand2 and the diode (7 pins)
+     - south
+   * - ``sg13g2_antennanp``
+     - 1
+     - tie 0
+     - south
+   * - ``sg13g2_inv_1``
+     - 2
+     - tie 0
+     - north
+   * - ``sg13g2_nand2_1``
+     - 1
+     - tie 0
+     - north
+   * - ``sg13g2_nor2_1``
+     - 1
+     - tie 1
+     - north
+   * - ``sg13g2_o21ai_1``
+     - 1
+     - tie 1
+     - north
+   * - ``sg13g2_a21oi_1``
+     - 1
+     - tie 2
+     - north
+   * - ``sg13g2_a22oi_1``
+     - 1
+     - tie 2
+     - north
+   * - ``sg13g2_xnor2_1``
+     - 1
+     - tie 1
+     - north
+   * - ``sg13g2_tielo``
+     - 1
+     - tie 1, for the nor2, the o21ai and the xnor2 (7 pins)
+     - north
+   * - ``sg13g2_tiehi``
+     - 1
+     - tie 2, for the a21oi and the a22oi (7 pins)
+     - north
+
+A cluster has 15 cells, of which 11 are spare gates and flip-flops. Each row holds its cells in the order of
+the table from west to east. The south row is exactly 24.00 um (18.24, 2.40, 1.92 and 1.44 um), and the
+north row leaves 1.92 um at its east end for fill. The counts per level follow from the grid in the next
+section.
+
+============== ======== ===== ===== ===== ===== ===== ===== ===== ===== ===== ======
+level          clusters flops inv   nor2  nand2 o21ai a21oi a22oi xnor2 buf_2 diodes
+============== ======== ===== ===== ===== ===== ===== ===== ===== ===== ===== ======
+partition      90       90    180   90    90    90    90    90    90    90    90
+spine          147      147   294   147   147   147   147   147   147   147   147
+1.1 twice over                8     98    68    46    48    18    16    6     10
+============== ======== ===== ===== ===== ===== ===== ===== ===== ===== ===== ======
+
+The spine takes the remapped change twice over in every kind, most narrowly in nor2 (147 against 68). A change
+must also find its spares near the logic that it alters. The 1.1 change lay over 0.12 mm by 1.24 mm of the
+spine. A frame of that size at the centre of the spine has 39 clusters within the distance bound below,
+which take the remapped change once (78 inverters and 39 nor2 against 49 and 34). So do 83% of the places of
+such a frame in the spine, but at the spine's corners only 22 clusters are in reach, and a change of that size
+there needs cells from beyond the bound. The partition's rule is 1% of its placed cells in spare gates and
+flip-flops, ties and diodes aside: at least 472 for the 47,143 placed cells of run 031. Its grid gives 990
+(2.1%).
+
+Placement
+~~~~~~~~~
+
+Each level's tiles fill the bounding box of its standard-cell area exactly, from the box's south-west corner.
+Their counts are the fewest that keep the worst distance within the bound of section Reach, and they come to
+the extent divided by 130 um in the partition and by 125 um in the spine, rounded up. A cluster is placed
+where its footprint lies on whole sites of two adjacent rows, clear of every blockage and SRAM halo and
+inside its tile, as close to the tile's centre as it can be (Manhattan distance between the centres, then
+the lower, then the western place). A tile with no such place has no cluster.
+
+=========== ======================================= ======= =================== ======== ===============
+level       box of the standard-cell area (um)      tiles   pitch x by y (um)   clusters worst distance
+=========== ======================================= ======= =================== ======== ===============
+partition   x 3.84 to 1,262.88, y 3.78 to 1,262.52  10 x 10 125.904 by 125.874  90       127.4 um
+            (the core)
+spine       x 2,567.04 to 3,391.20, y 3.78 to       7 x 21  117.737 by 121.500  147      121.4 um
+            2,555.28 (east of the east partitions)
+=========== ======================================= ======= =================== ======== ===============
+
+In the partition, the ten tiles along the west half of the north and south edges lie under the SRAM halos and
+have no cluster, and the two tiles beside the halos' east ends hold their clusters just east of the halos.
+In the spine, 36 clusters move off the halos of the banks, to the bands above and below each bank or to the
+30.5 um strip between a bank's halo and the core's east edge. The worst distance is the largest, over all
+free row area, from a point to the nearest cluster centre, computed from the floorplans that the settings
+give, so it does not depend on the placement. A tile's corner is half the sum of the pitches from its centre
+(125.9 um in the partition, 119.6 um in the spine), and snapping a cluster to sites and rows adds up to 2.1
+um. In the spine a moved cluster also leaves part of its tile further away, and with 7 x 20 tiles a point in
+the strip east of bank 0 lay 144 um from the nearest cluster.
+
+The top's tie strip, the channel between the columns and the middle channel are left out. They lie west of
+the east partitions' east edge under soft blockages that keep the spine's logic out, and they hold only the
+tie cells of the west instances' feedthrough inputs, the antenna diodes at the partitions' pins, the lockup
+latches with their ties, and clock, scan and hold buffers of the nets that the top routes along them. None
+of them is logic whose function a change would alter, and the strip (10.08 um) and the channel between the
+columns (19.68 um) are narrower than a cluster.
+
+Reach
+~~~~~
+
+Every placed cell in the standard-cell area must lie within 130 um, measured from its centre to the centre of
+the nearest cluster in Manhattan distance. The bound is the smaller of two limits on the wire from the
+changed logic to a spare's input, less 19 um for the half-span of a cluster (12.00 + 3.78 um) and the offset
+of a pin from its cell's centre.
+
+A change routed to a spare and back adds two wires of length L. Take 10% of the period, 0.727 ns, for them,
+0.346 ns a wire before the timer's 5% net derate. The worst case is Metal2's resistance with Metal3's
+capacitance (2.535 ohm and 0.183 fF per um in the platform's RC settings), driven by the weakest spare
+output, the rising ``o21ai_1`` at 10.6 kohm (the slope of its delay table at the slow corner between 39 and
+65 fF). Then
+
+.. math::
+
+   t(L) = R_\mathrm{d} c L + \frac{r c L^2}{2} = 1.938\ \mathrm{ps/um} \cdot L + 2.32 \cdot 10^{-4}\ \mathrm{ps/um^2} \cdot L^2
+
+which reaches 0.346 ns at L = 175 um. The wire's own RC is 7 ps of that.
+
+The antenna rule of the technology LEF, which the flow and sign-off check, allows 200 times the gate area in
+cumulative metal on a net that reaches no diffusion, the same as rule Ant.b of the kit's deck. With the
+flow's 30% margin this is 140. The smallest spare input is ``buf_2``'s ``A`` with 0.2132 um\ :sup:`2`, so a
+0.20 um wire on Metal2 or Metal3 may be 140 x 0.2132 / 0.20 = 149 um long if all of it reaches the gate
+before the driver's diffusion does. The other inputs allow 158 um (flip-flop ``D``) to 304 um (``xnor2``).
+With a cluster's ``sg13g2_antennanp`` on the net (2.02 um\ :sup:`2` of diffusion) the LEF's ratio rises to
+about 40,000, so a diode removes the antenna limit and leaves the 175 um of the delay budget. Each cluster's
+diode waits on its low tie for a net whose new wire to a spare input is longer than 149 um.
+
+Ties, flip-flops and names
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every spare input is tied by its own cluster's ties, each of which drives at most 7 pins, one under the
+Liberty fanout limit of 8, so that a change can take one more load from it. The outputs of the combinational
+spares are left open, as the ``Q_N`` pins of the registers are. A cluster holds both constants because a spare
+taken into use often needs one on a pin that it does not use (a high on a NAND input, a low on a NOR input).
+
+The spare flip-flop is the flow's scan cell, ``sg13g2_sdfrbp_1``, with ``D`` low. Its ``CLK`` is on the net of
+the ``clk`` port, ungated, so the clock tree takes it as a sink. Its ``RESET_B`` is on the clear net of the
+level, the net on the ``RESET_B`` pins of all registers but the synchronizer's when the spares are made (the
+OR with ``scan_en`` of section Reset pulses and selects). Its ``SCE`` is on ``scan_en``. The flip-flops are made before
+the chains are stitched, so the stitcher takes them into the chains by location like any register, every
+register stays scanned, and chain lengths stay within one of each other. After reset the flip-flop holds 0
+and loads 0 at every edge. A change that uses it rewires only ``D`` and ``Q``, and it moves ``RESET_B`` to the
+cluster's high tie if the new register has no reset.
+
+The spares are made in the placement stage after global placement, and after the port and feedthrough
+buffers, before stitching. They are placed FIRM, so that no later legalization moves them, and every spare but
+the flip-flop is set dont-touch, so that repair never sizes, buffers or removes a cell whose output drives
+nothing. A dont-touch flip-flop stops the clock tree builder, so the flip-flops are not dont-touch. Their only
+timed paths are scan links to neighbours a few microns away, which repair has no cause to size. The names
+are ``spare_<column>_<row>_<kind>``, with the tile's column and row counted from 0 at the south-west tile and
+the kinds ``flop``, ``buf``, ``diode``, ``inv0``, ``inv1``, ``nand2``, ``nor2``, ``o21ai``, ``a21oi``,
+``a22oi``, ``xnor2``, ``tielo0``, ``tielo1`` and ``tiehi``. The tie nets are ``spare_<column>_<row>_low0``,
+``_low1`` and ``_high``. The hand-off names the spares by the prefix ``spare_``.
+
+A project script checks the final DEF of each level: the counts by master against the tables, every master
+and place unchanged since the placement stage, and the distance bound for every placed cell outside the
+exempt regions.
+
+Cost
+~~~~
+
+The figures come from the Liberty files (area, and leakage and clock pin energy at the typical corner) and
+from run 031 (placed cells, cell area and power).
+
+=================================== ======================== ========================
+figure                              partition                spine
+=================================== ======================== ========================
+cells, of which spare gates and     1,350 (990)              2,205 (1,617)
+flip-flops
+cell area                           15,673 um\ :sup:`2`      25,599 um\ :sup:`2`
+                                    (+1.9% of 808,892)       (+8.0% of 319,656)
+utilization, cells and macros over  63.2% to 64.2%           82.4% to 82.7%
+the core
+leakage                             0.18 uW                  0.30 uW
+clock power of the spare            0.31 mW (0.45% of 69.4   0.51 mW, 1.76 mW for the
+flip-flops                          mW)                      subsystem (0.56% of 314.6)
+clock sinks (registers of section   +90 to 6,155             +147 to 2,604
+Size)
+=================================== ======================== ========================
+
+A cluster takes 174.14 um\ :sup:`2` and leaks 2.05 nW. Each spare flip-flop draws 2.9 uW in its clock pin's
+internal energy (0.021 pJ a cycle with ``D`` and ``Q`` low) and 0.6 uW in its pin's 2.9 fF at 137.5 MHz. The
+tree's extra buffers come on top, and the power check gives the whole figure. The partition's 58.9% of its
+rows rises to 60.0%.
+
+Sign-off and project checks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No check that passes may fail because of the spares. Each check sees them as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - check
+     - spares
+   * - equivalence, ``rtl``
+     - In functional mode, where ``scan_en`` is held at 0, a spare flip-flop's ``Q`` reaches only the next
+       register's scan input, so it is not observable, and the combinational spares reach nothing. No
+       setting is needed.
+   * - gate simulation
+     - The same holds with ``scan_en`` at 0. The flip-flops start at random and clear at reset.
+   * - structure, electrical
+     - Open outputs carry no net. Every input is tied, and a tie drives at most 7 pins.
+   * - LVS, DRC
+     - Kit cells in legal places, with open outputs as on every register's ``Q_N``.
+   * - antenna
+     - The tie nets stay inside their cluster, under 30 um, and reach the tie's diffusion.
+   * - density
+     - The deck's density rules are not run (``[decks]`` sets none). A cluster replaces 181 um\ :sup:`2`
+       of fill, 0.5% of a 200 um window.
+   * - floorplan and scan, scan shift
+     - The flip-flops are stitched by the same code, so every register is in a chain, lengths differ by at
+       most one, and the stitching record names them. Shift resets nothing, as for any register. No cluster
+       enters a bank's keep-out or the tie strip.
+   * - four-state reset, coverage, mutants
+     - These read the RTL, which has no spares.
+   * - timing, clocks, budgets, flat timing
+     - The spare flip-flops add sinks and short scan links to both trees. Run them again on the new layout.
+   * - frozen
+     - Not set for a release. A metal-only change sets it as in Using the spares.
+   * - record
+     - Cell area, timed endpoints and power move more than 2% at the top, so the first sign-off run with
+       spares must be recorded (``--record``, as ``make signoff`` does).
+
+Using the spares
+~~~~~~~~~~~~~~~~
+
+A metal-only change starts from the released final database of the level that it changes. Map the new logic
+onto the spare kinds as in the table above, and take each spare from a cluster within 130 um of the logic
+that it joins. Move each used input from its tie to the change's net, connect the outputs, and for a new
+register rewire only the spare flip-flop's ``D`` and ``Q``, whose scan link stays. Where a new input wire is
+longer than 149 um, move the cluster's diode from its tie to that net. Destroy the wires of every net whose pins changed,
+route them incrementally and then in detail on Metal2 to Metal5, and check antennas, all without placing,
+moving, resizing or removing a cell, and without touching the fill. Only Via1 to Via4 and Metal2 to Metal5
+change (Metal1 only where the router patches a pin). Sign-off then takes ``[frozen]`` with the released
+database as its start and ``keep = ["base_layers", "clock_tree", "ports", "pins", "pin_order", "outline"]``,
+so the same cells stand in the same places with the same fill and the clock tree is the released one.
+A change of the partition is a change of all four instances, and its abstract stays the same while its pins
+do.
+
 Budgets at the partition boundary
 ---------------------------------
 
