@@ -742,16 +742,17 @@ Spare cells
 -----------
 
 Both levels carry spare cells so that a later change of logic can be made in the metal layers alone, with the
-cells and fill of the released layout left where they are. The spares stand in clusters of one fixed content,
-one cluster in each tile of a regular grid over the standard-cell area of the level. The partition's spares
-serve all four instances, since the four are one layout.
+cells and fill of the released layout left where they are. The spares stand in clusters, one cluster in each
+tile of a regular grid over the standard-cell area of the level, and the clusters come in two variants that
+alternate like a checkerboard. The partition's spares serve all four instances, since the four are one
+layout.
 
 Kinds and counts
 ~~~~~~~~~~~~~~~~
 
 The kinds come from the release 1.1 change (Channelizer integration, section Release 1.1: the status-clear
 packet), whose 114 cells are remapped onto a few generic kinds below. A metal-only change can't place a cell,
-so a buffer for hold and drive and an antenna diode are spares too.
+so a buffer for drive, a delay cell for hold and an antenna diode are spares too.
 
 ============= ======= ================================= =================================
 1.1 kind      cells   made from spares as               spare cells
@@ -780,6 +781,8 @@ total         114                                       159
 The change needs 4 flip-flops, 49 inverters, 34 nor2, 23 nand2, 24 o21ai, 9 a21oi, 8 a22oi, 3 xnor2 and 5
 buffers, 159 cells. Every cluster holds the cells below, placed in two adjacent rows 24.00 um (50 sites)
 long, the flip-flop's row to the south. Inverters are doubled because they are a third of the remapped change.
+A cluster whose tile column and row add up to an even number holds the ``xnor2``, and the others hold the
+delay cell in its place.
 
 .. list-table::
    :header-rows: 1
@@ -829,69 +832,97 @@ long, the flip-flop's row to the south. Inverters are doubled because they are a
      - 1
      - tie 2
      - north
-   * - ``sg13g2_xnor2_1``
+   * - ``sg13g2_xnor2_1`` (even clusters) or ``sg13g2_dlygate4sd3_1`` (odd clusters)
      - 1
      - tie 1
      - north
    * - ``sg13g2_tielo``
      - 1
-     - tie 1, for the nor2, the o21ai and the xnor2 (7 pins)
+     - tie 1, for the nor2, the o21ai and the xnor2 (7 pins) or the delay cell (6 pins)
      - north
    * - ``sg13g2_tiehi``
      - 1
      - tie 2, for the a21oi and the a22oi (7 pins)
      - north
 
-A cluster has 15 cells, of which 11 are spare gates and flip-flops. Each row holds its cells in the order of
-the table from west to east. The south row is exactly 24.00 um (18.24, 2.40, 1.92 and 1.44 um), and the
-north row leaves 1.92 um at its east end for fill. The counts per level follow from the grid in the next
-section.
+A cluster has 14 cells, of which 10 are spare gates and flip-flops. Each row holds its cells in the order of
+the table from west to east. The south row is exactly 24.00 um (18.24, 2.40, 1.92 and 1.44 um). The north row
+is 22.08 um with the ``xnor2`` (3.84 um) and 22.56 um with the delay cell (4.32 um), which leaves 1.92 or
+1.44 um at its east end for fill.
 
-============== ======== ===== ===== ===== ===== ===== ===== ===== ===== ===== ======
-level          clusters flops inv   nor2  nand2 o21ai a21oi a22oi xnor2 buf_2 diodes
-============== ======== ===== ===== ===== ===== ===== ===== ===== ===== ===== ======
-partition      90       90    180   90    90    90    90    90    90    90    90
-spine          147      147   294   147   147   147   147   147   147   147   147
-1.1 twice over                8     98    68    46    48    18    16    6     10
-============== ======== ===== ===== ===== ===== ===== ===== ===== ===== ===== ======
+The delay cell is there for hold. A change that takes logic out of a path can leave it short at the fast
+corner, and the other spares add little delay there. The platform's fast Liberty (1.32 V, -40 C), at 20 ps
+of input slew and 5 fF of load, gives the delay cell 250 ps rising and 254 ps falling, ``buf_2`` 45 and 47
+ps, and ``inv_1`` 23 and 22 ps. A cluster with the delay cell thus offers about 340 ps in one chain, and one
+with the ``xnor2`` about 90 ps. The flow's ``dont_use`` list bars ``sg13g2_dl*`` from synthesis and repair
+only, and the spares are made by script.
 
-The spine takes the remapped change twice over in every kind, most narrowly in nor2 (147 against 68). A change
-must also find its spares near the logic that it alters. The 1.1 change lay over 0.12 mm by 1.24 mm of the
-spine. A frame of that size at the centre of the spine has 39 clusters within the distance bound below,
-which take the remapped change once (78 inverters and 39 nor2 against 49 and 34). So do 83% of the places of
-such a frame in the spine, but at the spine's corners only 22 clusters are in reach, and a change of that size
-there needs cells from beyond the bound. The partition's rule is 1% of its placed cells in spare gates and
-flip-flops, ties and diodes aside: at least 472 for the 47,143 placed cells of run 031. Its grid gives 990
-(2.1%).
+The counts per level follow from the grids of the next section.
+
+============== ======== ===== ===== ===== ===== ===== ===== ===== ===== ======= ===== ======
+level          clusters flops inv   nor2  nand2 o21ai a21oi a22oi xnor2 dlygate buf_2 diodes
+============== ======== ===== ===== ===== ===== ===== ===== ===== ===== ======= ===== ======
+partition      109      109   218   109   109   109   109   109   55    54      109   109
+spine          168      168   336   168   168   168   168   168   84    84      168   168
+1.1 twice over          8     98    68    46    48    18    16    6             10
+============== ======== ===== ===== ===== ===== ===== ===== ===== ===== ======= ===== ======
+
+The spine takes the remapped change twice over in every kind, most narrowly in nor2 (168 against 68). A
+change must also find its spares near the logic that it alters. The 1.1 change lay over 0.12 mm by 1.24 mm of
+the spine. A frame of that size at the centre of the spine has 48 clusters within the reach bound below, which
+take the remapped change once (96 inverters and 48 nor2 against 49 and 34). So do 94% of the places of such a
+frame in the spine. Along the spine's west and east edge columns, at every height, only 22 to 26 clusters are
+in reach, and a change of that size there needs cells from beyond the bound.
+
+The config parsers and tables are the logic that a change of the 1.1 kind alters. Within the reach bound of
+the bounding box of ``u_config_parser_*`` and ``u_config_tables``, the clusters must hold the remapped change
+at least once: 34 nor2, 49 inverters, 24 o21ai, 23 nand2, 9 a21oi, 8 a22oi, 3 xnor2, 5 buffers and 4
+flip-flops. The project's spare script counts them on the placed and the final DEF of the spine. In a
+rebuild of release 1.1 from its commit, which is not a recorded run, those units lie within x 2,569 to 3,149
+um and y 639 to 1,916 um, and 89 clusters of this grid are within the bound of that box. The target is
+therefore likely met, but it is known only once a build with spares is measured.
+
+The partition's rule is 1% of its placed cells in spare gates and flip-flops, ties and diodes aside: at least
+472 for the 47,143 placed cells of section Size (run 023). Its grid gives 1,090 (2.3%).
 
 Placement
 ~~~~~~~~~
 
 Each level's tiles fill the bounding box of its standard-cell area exactly, from the box's south-west corner.
-Their counts are the fewest that keep the worst distance within the bound of section Reach, and they come to
-the extent divided by 130 um in the partition and by 125 um in the spine, rounded up. A cluster is placed
-where its footprint lies on whole sites of two adjacent rows, clear of every blockage and SRAM halo and
-inside its tile, as close to the tile's centre as it can be (Manhattan distance between the centres, then
-the lower, then the western place). A tile with no such place has no cluster.
+A cluster is placed where its footprint lies on whole sites of two adjacent rows, clear of every blockage and
+SRAM halo and inside its tile, as close to the tile's aim point as it can be (Manhattan distance between the
+centres, then the lower, then the western place). The aim point is the tile's centre, with one exception in
+the spine given below. A tile with no such place has no cluster.
 
 =========== ======================================= ======= =================== ======== ===============
 level       box of the standard-cell area (um)      tiles   pitch x by y (um)   clusters worst distance
 =========== ======================================= ======= =================== ======== ===============
-partition   x 3.84 to 1,262.88, y 3.78 to 1,262.52  10 x 10 125.904 by 125.874  90       127.4 um
+partition   x 3.84 to 1,262.88, y 3.78 to 1,262.52  11 x 11 114.458 by 114.431  109      115.9 um
             (the core)
-spine       x 2,567.04 to 3,391.20, y 3.78 to       7 x 21  117.737 by 121.500  147      121.4 um
+spine       x 2,567.04 to 3,391.20, y 3.78 to       8 x 21  103.020 by 121.500  168      114.0 um
             2,555.28 (east of the east partitions)
 =========== ======================================= ======= =================== ======== ===============
 
-In the partition, the ten tiles along the west half of the north and south edges lie under the SRAM halos and
-have no cluster, and the two tiles beside the halos' east ends hold their clusters just east of the halos.
-In the spine, 36 clusters move off the halos of the banks, to the bands above and below each bank or to the
-30.5 um strip between a bank's halo and the core's east edge. The worst distance is the largest, over all
-free row area, from a point to the nearest cluster centre, computed from the floorplans that the settings
-give, so it does not depend on the placement. A tile's corner is half the sum of the pitches from its centre
-(125.9 um in the partition, 119.6 um in the spine), and snapping a cluster to sites and rows adds up to 2.1
-um. In the spine a moved cluster also leaves part of its tile further away, and with 7 x 20 tiles a point in
-the strip east of bank 0 lay 144 um from the nearest cluster.
+Smaller grids also meet the bound of section Reach (10 x 11 tiles in the partition at 121.4 um, 7 x 21 in the
+spine at 121.7 um), but with under 3 um in hand. The grids above keep 8 to 10 um in hand, so that a small
+change of the floorplan does not break the bound, and the spine's eighth column brings more clusters within
+reach of its logic, the config parsers among them.
+
+In the partition, the twelve tiles of the six western columns along the north and south edges lie under the
+SRAM halos and have no cluster. In the spine, no cluster stands in the 30.5 um strip between a bank's halo
+and the core's east edge (x 3,360.70 to 3,391.20 beside each bank), because its flip-flop would be the only
+register of its scan band there. The strip is closed to clusters, but its cells are measured like any other.
+In the spine's east column, a tile that overlaps the height of a bank's halo aims at x 3,379.20 instead of
+its centre, so that its cluster stands against the core's east edge in the band above or below the bank.
+These are the tiles (7,3) to (7,6) and (7,14) to (7,17). In all, 44 clusters stand 5 um or more from their
+tile's centre, all in the bands beside the banks, and every tile has a cluster.
+
+The worst distance is the largest, over all free row area, from a point to the nearest cluster centre,
+computed from the floorplans that the settings give, so it does not depend on the placement. A tile's corner
+is half the sum of the pitches from its centre (114.4 um in the partition, 112.3 um in the spine), and
+snapping a cluster to sites and rows adds up to 2.1 um. The worst point of the east strip is 107.3 um from a
+cluster. With the east column's clusters aimed at their tiles' centres, a point of the strip beside bank 1
+lay 147.6 um from the nearest cluster at 7 x 21 tiles and 139.9 um at 8 x 21.
 
 The top's tie strip, the channel between the columns and the middle channel are left out. They lie west of
 the east partitions' east edge under soft blockages that keep the spine's logic out, and they hold only the
@@ -903,89 +934,128 @@ columns (19.68 um) are narrower than a cluster.
 Reach
 ~~~~~
 
-Every placed cell in the standard-cell area must lie within 130 um, measured from its centre to the centre of
-the nearest cluster in Manhattan distance. The bound is the smaller of two limits on the wire from the
-changed logic to a spare's input, less 19 um for the half-span of a cluster (12.00 + 3.78 um) and the offset
-of a pin from its cell's centre.
+Every placed cell in the standard-cell area must lie within 124 um, measured from its centre to the centre of
+the nearest cluster in Manhattan distance. The bound is the smaller of two limits on a new wire between the
+changed logic and a spare, less 15.78 um for the half-span of a cluster (12.00 + 3.78 um) and 8.8 um for the
+largest offset of a pin from its cell's centre among the masters in use (``Q`` of ``sg13g2_sdfrbp_1``).
 
 A change routed to a spare and back adds two wires of length L. Take 10% of the period, 0.727 ns, for them,
 0.346 ns a wire before the timer's 5% net derate. The worst case is Metal2's resistance with Metal3's
-capacitance (2.535 ohm and 0.183 fF per um in the platform's RC settings), driven by the weakest spare
-output, the rising ``o21ai_1`` at 10.6 kohm (the slope of its delay table at the slow corner between 39 and
-65 fF). Then
+capacitance (2.535 ohm and 0.183 fF per um in the platform's RC settings), with the capacitance raised by
+1.12 to the maximum RC at which sign-off judges the slow corner (0.205 fF per um). The wire is driven by the
+weakest spare output, the rising ``o21ai_1`` at 10.6 kohm (the slope of its delay table at the slow corner).
+Then
 
 .. math::
 
-   t(L) = R_\mathrm{d} c L + \frac{r c L^2}{2} = 1.938\ \mathrm{ps/um} \cdot L + 2.32 \cdot 10^{-4}\ \mathrm{ps/um^2} \cdot L^2
+   t(L) = R_\mathrm{d} c L + \frac{r c L^2}{2} = 2.173\ \mathrm{ps/um} \cdot L + 2.60 \cdot 10^{-4}\ \mathrm{ps/um^2} \cdot L^2
 
-which reaches 0.346 ns at L = 175 um. The wire's own RC is 7 ps of that.
+which reaches 0.346 ns at L = 156 um. The wire's own RC is 6 ps of that.
+
+This limit holds for wires that a spare drives. The wire from the changed logic to a spare's input is driven
+by an existing cell, which may be weaker: the rising ``nor4_1`` has 18.5 kohm, for which the same budget
+allows 91 um. A wire driven by an existing cell weaker than 10.6 kohm must be timed at the slow corner with
+maximum RC before the change is committed, as the procedure in Using the spares does for every change.
 
 The antenna rule of the technology LEF, which the flow and sign-off check, allows 200 times the gate area in
 cumulative metal on a net that reaches no diffusion, the same as rule Ant.b of the kit's deck. With the
-flow's 30% margin this is 140. The smallest spare input is ``buf_2``'s ``A`` with 0.2132 um\ :sup:`2`, so a
-0.20 um wire on Metal2 or Metal3 may be 140 x 0.2132 / 0.20 = 149 um long if all of it reaches the gate
-before the driver's diffusion does. The other inputs allow 158 um (flip-flop ``D``) to 304 um (``xnor2``).
-With a cluster's ``sg13g2_antennanp`` on the net (2.02 um\ :sup:`2` of diffusion) the LEF's ratio rises to
-about 40,000, so a diode removes the antenna limit and leaves the 175 um of the delay budget. Each cluster's
-diode waits on its low tie for a net whose new wire to a spare input is longer than 149 um.
+flow's 30% margin this is 140. The smallest input among the spare gates is ``buf_2``'s ``A`` with 0.2132
+um\ :sup:`2`, so a 0.20 um wire on Metal2 or Metal3 may be 140 x 0.2132 / 0.20 = 149 um long if all of it
+reaches the gate before the driver's diffusion does. The other gate inputs allow 158 um (flip-flop ``D``) to
+304 um (``xnor2``). The antenna limit is the smaller of the two, so the bound is 149.2 - 15.78 - 8.8 = 124.6
+um, rounded down to 124 um.
+
+The delay cell's input is smaller, 0.1092 um\ :sup:`2`, and allows 76 um. With a cluster's
+``sg13g2_antennanp`` on the net (2.02 um\ :sup:`2` of diffusion) the LEF's ratio rises to about 40,000, so a
+diode removes the antenna limit and leaves the 156 um of the delay budget. Each cluster's diode waits on its
+low tie for a net whose new wire is longer than the antenna length of the gate that it reaches.
 
 Ties, flip-flops and names
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Every spare input is tied by its own cluster's ties, each of which drives at most 7 pins, one under the
-Liberty fanout limit of 8, so that a change can take one more load from it. The outputs of the combinational
+Every spare input is tied by its own cluster's ties, each of which drives at most 7 pins, under the Liberty
+fanout limit of 8, so that a change can take one more load from it. Each tie net must keep at most 8 loads
+after a change, which the electrical check and the spare script confirm. The outputs of the combinational
 spares are left open, as the ``Q_N`` pins of the registers are. A cluster holds both constants because a spare
 taken into use often needs one on a pin that it does not use (a high on a NAND input, a low on a NOR input).
+Where a change needs a second high in one cluster, it takes it from the next cluster's ``tiehi``, or from a
+spare inverter whose input stays on the low tie.
 
 The spare flip-flop is the flow's scan cell, ``sg13g2_sdfrbp_1``, with ``D`` low. Its ``CLK`` is on the net of
 the ``clk`` port, ungated, so the clock tree takes it as a sink. Its ``RESET_B`` is on the clear net of the
 level, the net on the ``RESET_B`` pins of all registers but the synchronizer's when the spares are made (the
-OR with ``scan_en`` of section Reset pulses and selects). Its ``SCE`` is on ``scan_en``. The flip-flops are made before
-the chains are stitched, so the stitcher takes them into the chains by location like any register, every
-register stays scanned, and chain lengths stay within one of each other. After reset the flip-flop holds 0
-and loads 0 at every edge. A change that uses it rewires only ``D`` and ``Q``, and it moves ``RESET_B`` to the
-cluster's high tie if the new register has no reset.
+OR with ``scan_en`` of section Reset pulses and selects). Its ``SCE`` is on ``scan_en``. The flip-flops are
+made before the chains are stitched, so the stitcher takes them into the chains by location like any
+register, every register stays scanned, and chain lengths stay within one of each other. After reset the
+flip-flop holds 0 and loads 0 at every edge.
 
 The spares are made in the placement stage after global placement, and after the port and feedthrough
 buffers, before stitching. They are placed FIRM, so that no later legalization moves them, and every spare but
 the flip-flop is set dont-touch, so that repair never sizes, buffers or removes a cell whose output drives
-nothing. A dont-touch flip-flop stops the clock tree builder, so the flip-flops are not dont-touch. Their only
-timed paths are scan links to neighbours a few microns away, which repair has no cause to size. The names
-are ``spare_<column>_<row>_<kind>``, with the tile's column and row counted from 0 at the south-west tile and
-the kinds ``flop``, ``buf``, ``diode``, ``inv0``, ``inv1``, ``nand2``, ``nor2``, ``o21ai``, ``a21oi``,
-``a22oi``, ``xnor2``, ``tielo0``, ``tielo1`` and ``tiehi``. The tie nets are ``spare_<column>_<row>_low0``,
-``_low1`` and ``_high``. The hand-off names the spares by the prefix ``spare_``.
+nothing. A dont-touch flip-flop stops the clock tree builder, so the flip-flops are not dont-touch, and repair
+could resize one or buffer its scan link. The spare script therefore checks every spare's master, the
+flip-flops' included, against the placement stage, and reports each spare flip-flop's scan link, from its
+``Q`` to the next ``SCD``, failing above 150 um. The flip-flops stand among the registers of their scan bands,
+none in the east strip, so their links should be as short as their neighbours', but that is known only from
+the stitched layout.
 
-A project script checks the final DEF of each level: the counts by master against the tables, every master
-and place unchanged since the placement stage, and the distance bound for every placed cell outside the
-exempt regions.
+The names are ``spare_<column>_<row>_<kind>``, with the tile's column and row counted from 0 at the
+south-west tile and the kinds ``flop``, ``buf``, ``diode``, ``inv0``, ``inv1``, ``nand2``, ``nor2``,
+``o21ai``, ``a21oi``, ``a22oi``, ``xnor2`` or ``dly``, ``tielo0``, ``tielo1`` and ``tiehi``. The tie nets are
+``spare_<column>_<row>_low0``, ``_low1`` and ``_high``. The hand-off names the spares by the prefix
+``spare_``.
+
+The spare script reads the placed and the final DEF of each level and fails on any of the following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - item
+     - limit
+   * - cells by master
+     - the counts of section Kinds and counts, and 14 ``spare_*`` cells a cluster (1,526 in the partition,
+       2,352 in the spine)
+   * - masters and places
+     - unchanged since the placement stage, for every spare
+   * - distance
+     - at most 124 um for every placed cell outside the exempt regions
+   * - tie nets
+     - at most 8 loads each
+   * - scan links
+     - at most 150 um from each spare flip-flop's ``Q`` to the next ``SCD``
+   * - config parsers (spine)
+     - the remapped 1.1 change once, within 124 um of the box of ``u_config_parser_*`` and
+       ``u_config_tables``
 
 Cost
 ~~~~
 
-The figures come from the Liberty files (area, and leakage and clock pin energy at the typical corner) and
-from run 031 (placed cells, cell area and power).
+The figures come from the Liberty files (area, and leakage and clock pin energy at the typical corner), from
+the sign-off record of run 031 (cell area, timed endpoints and power), and from run 023 (utilization, and
+the registers of section Size).
 
 =================================== ======================== ========================
 figure                              partition                spine
 =================================== ======================== ========================
-cells, of which spare gates and     1,350 (990)              2,205 (1,617)
+cells, of which spare gates and     1,526 (1,090)            2,352 (1,680)
 flip-flops
-cell area                           15,673 um\ :sup:`2`      25,599 um\ :sup:`2`
-                                    (+1.9% of 808,892)       (+8.0% of 319,656)
-utilization, cells and macros over  63.2% to 64.2%           82.4% to 82.7%
+cell area                           19,080 um\ :sup:`2`      29,409 um\ :sup:`2`
+                                    (+2.4% of 808,892)       (+9.2% of 319,656)
+utilization, cells and macros over  63.2% to 64.4%           82.4% to 82.7%
 the core
-leakage                             0.18 uW                  0.30 uW
-clock power of the spare            0.31 mW (0.45% of 69.4   0.51 mW, 1.76 mW for the
-flip-flops                          mW)                      subsystem (0.56% of 314.6)
-clock sinks (registers of section   +90 to 6,155             +147 to 2,604
+leakage                             0.23 uW                  0.36 uW
+clock power of the spare            0.38 mW (0.55% of 69.4   0.59 mW, 2.11 mW for the
+flip-flops                          mW)                      subsystem (0.67% of 314.6)
+clock sinks (registers of section   +109 to 6,264            +168 to 2,772
 Size)
 =================================== ======================== ========================
 
-A cluster takes 174.14 um\ :sup:`2` and leaks 2.05 nW. Each spare flip-flop draws 2.9 uW in its clock pin's
-internal energy (0.021 pJ a cycle with ``D`` and ``Q`` low) and 0.6 uW in its pin's 2.9 fF at 137.5 MHz. The
-tree's extra buffers come on top, and the power check gives the whole figure. The partition's 58.9% of its
-rows rises to 60.0%.
+A cluster takes 174.14 um\ :sup:`2` and leaks 2.05 nW with the ``xnor2``, and 175.96 um\ :sup:`2` and 2.25
+nW with the delay cell. Each spare flip-flop draws 2.9 uW in its clock pin's internal energy (0.021 pJ a
+cycle with ``D`` and ``Q`` low) and 0.6 uW in its pin's 2.9 fF at 137.5 MHz. The tree's extra buffers come on
+top, and the power check gives the whole figure. The partition's cells fill 58.8% of its rows, 60.2% with the
+spares.
 
 Sign-off and project checks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1005,7 +1075,7 @@ No check that passes may fail because of the spares. Each check sees them as fol
    * - gate simulation
      - The same holds with ``scan_en`` at 0. The flip-flops start at random and clear at reset.
    * - structure, electrical
-     - Open outputs carry no net. Every input is tied, and a tie drives at most 7 pins.
+     - Open outputs carry no net. Every input is tied, and a tie drives at most 7 pins, 8 after a change.
    * - LVS, DRC
      - Kit cells in legal places, with open outputs as on every register's ``Q_N``.
    * - antenna
@@ -1016,30 +1086,64 @@ No check that passes may fail because of the spares. Each check sees them as fol
    * - floorplan and scan, scan shift
      - The flip-flops are stitched by the same code, so every register is in a chain, lengths differ by at
        most one, and the stitching record names them. Shift resets nothing, as for any register. No cluster
-       enters a bank's keep-out or the tie strip.
+       enters a bank's keep-out, the strip east of a bank or the tie strip.
    * - four-state reset, coverage, mutants
      - These read the RTL, which has no spares.
    * - timing, clocks, budgets, flat timing
-     - The spare flip-flops add sinks and short scan links to both trees. Run them again on the new layout.
+     - The spare flip-flops add sinks to both trees and scan links to the chains. Run them again on the new
+       layout.
+   * - capture timing
+     - The capture-pulse figures of section Reset pulses and selects (largest clear-tree slew and pulse
+       shortening) come from a build without spares. The spares add 109 clear sinks to each partition and
+       168 to the spine, so the project's capture timing measures them again on the first build with spares,
+       and that section takes the new figures.
    * - frozen
      - Not set for a release. A metal-only change sets it as in Using the spares.
    * - record
-     - Cell area, timed endpoints and power move more than 2% at the top, so the first sign-off run with
-       spares must be recorded (``--record``, as ``make signoff`` does).
+     - Cell area moves more than 2% at both levels (2.4% and 9.2%), and the top's timed endpoints by at
+       least 4.8% (the four checked pins of each spare flip-flop, on 13,937). Power moves under 1% (0.55% and
+       0.67%). The first sign-off run with spares must therefore be recorded (``--record``, as ``make
+       signoff`` does).
 
 Using the spares
 ~~~~~~~~~~~~~~~~
 
 A metal-only change starts from the released final database of the level that it changes. Map the new logic
-onto the spare kinds as in the table above, and take each spare from a cluster within 130 um of the logic
-that it joins. Move each used input from its tie to the change's net, connect the outputs, and for a new
-register rewire only the spare flip-flop's ``D`` and ``Q``, whose scan link stays. Where a new input wire is
-longer than 149 um, move the cluster's diode from its tie to that net. Destroy the wires of every net whose pins changed,
-route them incrementally and then in detail on Metal2 to Metal5, and check antennas, all without placing,
-moving, resizing or removing a cell, and without touching the fill. Only Via1 to Via4 and Metal2 to Metal5
-change (Metal1 only where the router patches a pin). Sign-off then takes ``[frozen]`` with the released
-database as its start and ``keep = ["base_layers", "clock_tree", "ports", "pins", "pin_order", "outline"]``,
-so the same cells stand in the same places with the same fill and the clock tree is the released one.
+onto the spare kinds as in the table above, and take each spare from a cluster within 124 um of the logic
+that it joins. Move each used input from its tie to the change's net and connect the outputs. A new register
+is a spare flip-flop whose scan link stays, wired as follows.
+
+- A register on the level's clear net rewires only ``D`` and ``Q``.
+- A register with no reset also moves ``RESET_B`` to a high tie.
+- A register with a set takes inverters on ``D`` and ``Q``, both of its cluster's inverters, and keeps its
+  ``RESET_B`` on the clear net. Its scan link stays on ``Q``.
+- A register on another reset moves ``RESET_B`` to that reset's net, for example the ``rst_n`` OR
+  ``scan_en`` of a stage of ``u_reset_sync``.
+
+A path that loses logic may need delay for hold at the fast corner. Take a delay cell from a cluster with an
+odd column and row sum, or the buffer and inverters of any cluster. The nearest delay cell can lie beyond the
+bound, up to 227 um away in the partition and 215 um in the spine, and a wire to it is timed as below.
+
+Each new wire longer than the antenna length of the gate that it reaches needs a diode. For a wire into a
+spare input (149 um for ``buf_2``, 76 um for the delay cell), move the cluster's diode from its tie to that
+net. For a wire that ends at an existing gate, whose antenna length is 140 times its gate area over 0.20 um
+(126 um for a ``buf_1`` input), take the diode of the cluster nearest that gate, because the driver's end
+already has the spare's own output diffusion.
+
+Destroy the wires of every net whose pins changed, route them incrementally and then in detail on Metal2 to
+Metal5, all without placing, moving, resizing or removing a cell, and without touching the fill. Then run
+``check_antennas`` with no margin. The change fails if it lists any net. The router may reroute neighbouring
+nets, and those are checked in the same way. Time the changed level at the slow corner with maximum RC, and
+at the fast corner for hold, before the change is committed.
+
+Sign-off then takes ``[frozen]`` with the released database as its start, ``keep = ["base_layers",
+"clock_tree", "ports", "pins", "pin_order", "outline"]`` and ``layers = ["Metal1", "TopVia1", "TopMetal1",
+"TopVia2", "TopMetal2"]``. The same cells then stand in the same places with the same fill, the clock tree is
+the released one, and only Via1 to Via4 and Metal2 to Metal5 may change. Metal1 is frozen because the router
+laid no Metal1 wire or patch in either released layout, where it reaches every pin by Via1 from Metal2. If
+the router needs a Metal1 patch for a spare's pin, ``frozen`` fails, and Metal1 leaves the list with a
+reason in ``[frozen]``. The run record of the trial change names the layers that changed.
+
 A change of the partition is a change of all four instances, and its abstract stays the same while its pins
 do.
 

@@ -237,3 +237,166 @@ specification carries every fix.
      - low
      - "Held in its launch cycle"; flags are sticky until reset or a valid clear.
      - wording only
+
+Review of the release 1.2 request
+---------------------------------
+
+The request for release 1.2 (new base layers with spare cells, the status-clear packet in the sources,
+closure on both cell Liberty revisions and a timed capture cycle) was reviewed before it was carried out, by
+a reviewer who hunted what would go wrong across the design if it were carried out as written. The request
+carries every fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - RB-1
+     - Spare flip-flops left out of the chains fail the project's scan check and break full scan, and a
+       dont-touch spare flip-flop stops the clock tree builder.
+     - serious
+     - Spare flip-flops are scan flip-flops stitched into the chains by location, on the clock tree, with
+       ``D`` tied, so that a metal-only use rewires only ``D`` and ``Q``.
+     - scan shift of both levels with the spares in the chains (run 036 and the closing run 038)
+   * - RB-2
+     - A distance bound over every cell fails at the top, whose tie strip and channel cells lie about 2.5 mm
+       from any place where the spine can hold a cluster.
+     - serious
+     - The distance is measured over each level's standard-cell area, and the tie strip and channels are
+       exempt, with the reason in the plan.
+     - the spare script on both final DEFs, seen to fail once (run 036)
+   * - RB-3
+     - Spare kinds taken from the 1.1 change's logic alone leave a metal-only change no hold buffer and no
+       antenna diode, and a spare gate reached over a few hundred micrometres breaks the antenna ratio.
+     - serious
+     - Every cluster holds a buffer and an antenna diode, and every second one a delay cell. The reach is
+       the smaller of a wire-delay bound and an antenna bound.
+     - the trial metal-only change through antenna and hold timing (run 037)
+   * - RB-4
+     - With a locked bench pending row of ``*``, any miss could be listed and the base layers handed off
+       open.
+     - serious
+     - Each level reaches SIGNOFF PASS, or OPEN on the partition's existing ``tool:`` mutation row alone.
+       A new row stands only after three different, well-founded attempts, or for a fault of the command.
+     - the closing run of release 1.2 (run 038)
+   * - RB-5
+     - With the 1.1 patches folded into the sources, the status-clear ECO stays in CI and ``make signoff``,
+       where its patches no longer apply and its ``[frozen]`` exceptions name cells that no longer exist,
+       and the claim that the layout is ready for metal-only changes is never tried.
+     - serious
+     - The ECO leaves CI, make and ``signoff/``, and release 1.1 is rebuilt from its commit. A trial
+       metal-only change on scratch copies of both levels, with ``[frozen]`` keeping ``base_layers``, goes
+       through the router, DRC, LVS, antenna and timing.
+     - the trial metal-only change (run 037)
+
+Review of the spare-cell plan
+-----------------------------
+
+The plan's section Spare cells was reviewed before the flow change by a reviewer with no part in it, who had
+the specification and the plan. The reviewer worked five cases through it: a new flip-flop at the far west
+corner of a partition, an inverter beside a parser, a hold buffer on a path that a change shortens, a spare
+under the partition grid's Metal5 straps, and a long new wire into a spare gate. The first and fourth held.
+The plan carries every fix below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - SR-1
+     - The reach sized both wires with the weakest spare output at nominal RC, but the wire into a spare is
+       driven by an existing cell (the rising ``nor4_1`` at 18.5 kohm allows 101 um), the slow corner is
+       signed off at maximum RC (175 um falls to 156 um), and the 19 um allowance left 3.2 um for a pin's
+       offset where ``sdfrbp_1``'s ``Q`` is 8.8 um from its centre.
+     - medium
+     - The bound is the smaller of the delay limit at maximum RC (156 um) and the antenna limit (149 um),
+       less 15.78 um of half-span and 8.8 um of pin offset, so 124 um. The delay limit is stated for
+       spare-driven wires, and a wire from an existing cell weaker than 10.6 kohm is timed at the slow,
+       maximum-RC corner before the change is committed.
+     - the spare script on both final DEFs (distance at most 124 um); the trial metal-only change, timed at
+       the slow corner with maximum RC (run record)
+   * - SR-2
+     - The plan said only the spine's corners lack clusters for a change of the 1.1 size, but every place
+       along its west and east edge columns has 22 to 25 clusters in reach, against 34 nor2 needed, and the
+       plan did not show the config parsers within reach.
+     - medium
+     - The text names the edge columns (22 to 26 clusters with the new grid). A target requires the
+       remapped 1.1 change once within the bound of the box of ``u_config_parser_*`` and
+       ``u_config_tables``. A rebuild of release 1.1 gives 89 clusters there, so it is likely met.
+     - the spare script on the placed and final spine DEFs (parser-region count)
+   * - SR-3
+     - Only new wires into spare inputs were protected. A spare's output wire to an existing gate (126 um
+       for a ``buf_1`` input) and the neighbours that the router reroutes had no antenna remedy.
+     - medium
+     - A new wire that ends at an existing gate and is longer than that gate's antenna length takes the
+       diode of the cluster nearest that gate. The change runs ``check_antennas`` with no margin after
+       routing and fails on any net listed, rerouted neighbours included.
+     - the trial metal-only change (run record)
+   * - SR-4
+     - Four spine clusters stood in the 30.5 um strip east of the bank halos, alone in their scan bands, so
+       their flip-flops' scan links were at least 723 um, and repair could buffer them or resize a
+       flip-flop that is not dont-touch. The plan called the links a few microns.
+     - medium
+     - No cluster stands in the strip, and the east column's tiles beside a bank aim at the core's east edge
+       (worst strip distance 107.3 um). The flip-flops stay free of dont-touch, and the spare script checks
+       every spare's master against the placement and fails on a scan link over 150 um.
+     - the spare script on both final DEFs (masters, scan links); scan shift of both levels
+   * - SR-5
+     - A register with no reset on a cluster's ``tiehi`` together with a gate used as an inverter gives the
+       tie 9 loads, over the Liberty limit of 8.
+     - low
+     - A second high comes from the next cluster's ``tiehi`` or from a spare inverter with its input on the
+       low tie. Each tie net keeps at most 8 loads after a change.
+     - the electrical check and the spare script's tie rule on the trial metal-only change (run record)
+   * - SR-6
+     - One cluster offers about 90 ps at the fast corner, under twice the 50 ps hold uncertainty, and a
+       west-edge register of the spine has one cluster in reach.
+     - low
+     - Clusters alternate on a checkerboard. Even ones hold ``xnor2_1`` and odd ones
+       ``dlygate4sd3_1`` (250 ps at the fast corner, with its 76 um antenna length). The kinds, counts and
+       row widths follow, and the spine still takes the 1.1 ``xnor2`` twice over (84 against 6).
+     - the spare script on both final DEFs (counts by master); hold timing at the fast corner in the trial
+       metal-only change (run record)
+   * - SR-7
+     - ``[frozen]`` had no ``layers`` entry, so a change on Metal1, TopMetal1 or TopMetal2 would pass
+       unseen.
+     - medium
+     - ``[frozen]`` freezes Metal1, TopVia1, TopMetal1, TopVia2 and TopMetal2. The released layouts hold no
+       Metal1 wire or patch. If the router needs one, Metal1 leaves the list with a reason.
+     - the trial metal-only change (run record, which names the layers that changed)
+   * - SR-8
+     - The capture-pulse figures were measured without spares, which add clear sinks to both levels.
+     - low
+     - A row of the check table has the clear-tree slew and pulse shortening measured again, and section
+       Reset pulses and selects updated.
+     - capture timing on the first build with spares
+   * - SR-9
+     - The plan counted 15 cells a cluster, 11 of them spare gates and flip-flops, where there are 14 and
+       10, said power moves more than 2%, and cited run 031 for figures that sections Size and Currents
+       give from other runs.
+     - low
+     - Every count and total follows from 14 and 10 on the new grids (1,526 and 1,090 in the partition,
+       2,352 and 1,680 in the spine). The record reason is cell area and endpoints, with power under 1%.
+       Each figure names its run.
+     - the spare script on both final DEFs (counts by master, ``spare_*`` totals); the record check of the
+       first sign-off run with spares
+   * - SR-10
+     - The plan called its tile counts the fewest within the bound, which smaller grids disproved.
+     - low
+     - The claim is gone. The grids (11 x 11 and 8 x 21) are chosen for 8 to 10 um in hand and for
+       capacity near the spine's logic.
+     - the spare script on both final DEFs (distance)
+   * - SR-11
+     - The procedure covered only a new register on the clear net or with no reset.
+     - low
+     - A set register is ``sdfrbp_1`` with inverters on ``D`` and ``Q``, and its scan link stays on ``Q``.
+       A register on another reset moves ``RESET_B`` to that reset's net.
+     - gate simulation and equivalence of the first change that adds such a register; not yet tried
