@@ -3,6 +3,7 @@
 include flow/flow.mk
 include scripts/checks.mk
 include scripts/timing.mk
+include scripts/capture.mk
 include scripts/handoff.mk
 
 SIGNOFF ?= signoff
@@ -57,7 +58,7 @@ test: ci
 # then the project's own checks on what it signed, and flat timing with the kit's later cell Liberty as an
 # analysis that fails only when it cannot run
 # Every step runs whatever an earlier one gave, and the target fails at the end if any step failed.
-SIGNOFF_STEPS := signoff-beam_port signoff-channelizer signoff-sources timing checks timing-kit
+SIGNOFF_STEPS := signoff-beam_port signoff-channelizer signoff-sources timing checks timing-kit timing-capture
 SIGNOFF_LOG := $(BUILD)/signoff/steps.txt
 
 signoff: flow-final views

@@ -706,8 +706,9 @@ slow library at the largest slew of the routed reset trees, 0.39 ns, and the tre
 to 0.15 ns, so ``rst_n`` must stay low for at least 0.82 ns in capture. The specification rounds this up to 1
 ns (section Corner cases), and the bench's pulse run holds it for 1.82 ns. The slews and the shortening were
 measured with the static timer on the routed netlists and parasitics of the build of run 026, whose final
-netlists are those of runs 023 and 029, at the slow corner with ``test_mode`` held high. The release of a
-capture pulse is timed by neither constraint mode, and its recovery at the registers is not checked here.
+netlists are those of runs 023 and 029, at the slow corner with ``test_mode`` held high. The capture
+constraints time the release of a capture pulse as recovery and removal at every clear, and the pulse's width
+at each clear against its cell's limit (Channelizer integration, section Scan capture).
 
 A change of ``test_mode`` while ``rst_n`` is low, once a rising edge has passed, changes no reset, because
 both arms of each select are low. Before that edge the pin register and the matching register still hold 1.

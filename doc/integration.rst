@@ -346,6 +346,101 @@ spare-cell set of a few generic kinds, such as ``nand2``, ``nor2``, inverters an
 need roughly twice as many gates once the complex cells are remapped onto them; that figure is an estimate,
 not a mapping that was run.
 
+Scan capture
+------------
+
+In capture (``test_mode`` high, ``scan_en`` low) every register takes functional data at the edges you give,
+and the resets of both levels follow ``rst_n`` through the test-mode selects, bypassing ``u_reset_sync`` and
+the partitions' pin registers. A low pulse on ``rst_n`` clears every register at once, and its release is
+timed at the next rising edge of ``clk`` as recovery and removal at each clear. The capture constraints,
+``constraints/channelizer_capture.sdc`` for the top and ``constraints/beam_port_capture.sdc`` for the
+partition, take the tester timing below at the subsystem's pins. Times count from the mean clock arrival, as
+in the other modes, and T is the capture period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 50 32
+
+   * - signal
+     - tester timing in capture
+     - in the constraints
+   * - ``clk``
+     - 25 MHz (T = 40 ns), the shift clock
+     - period 40 ns, uncertainty 0.22 ns for setup and 0.05 ns for hold
+   * - ``test_mode``
+     - high from the first shift of a test to its end, changed only while ``scan_en`` is high
+     - case analysis 1
+   * - ``scan_en``
+     - falls 0 to 10 ns after the last shift edge and rises 0 to 10 ns after the capture edge, so it is low at
+       least 30 ns before the capture edge and stays low past it
+     - case analysis 0; the capture check also times its own paths with these delays
+   * - ``rst_n``
+     - asserted and released at the falling edge of ``clk``, 1 ns either way, that is between T/2 - 1 ns and
+       T/2 + 1 ns (19 to 21 ns at 25 MHz); held high through captures that must not reset
+     - input delay T/2 + 1 ns max and T/2 - 1 ns min, no exception
+   * - ``rst_n`` pulse
+     - low for at least 1 ns, the specification's shortest capture pulse
+     - width of the pulse at every clear against the cell's limit
+   * - streams, ``scan_in``, ``scan_out``
+     - a quarter of the period outside, 10 ns at 25 MHz as in shift
+     - input and output delay T/4 max, 0 min
+
+The top keeps 2.5 ns of the reset path up to the partition pins, so the partition's capture constraints take
+the release up to T/2 + 3.5 ns after the mean arrival, and as early as T/2 - 1 ns. The top's share measured
+2.0 ns at the slow corner in run 035.
+
+``make timing-capture`` times capture flat over both levels at the slow and fast corners with both cell
+Liberty revisions, the layout platform's 0.1.3 and the kit's 0.1.4, on the flow's extraction or, with
+``TIMING_SOURCE=signoff``, on the sign-off command's. Each session reports the worst setup and hold of every
+path, recovery and removal from ``rst_n`` at every clear it reaches, the 1 ns pulse at those clears against
+the low-pulse limit of their cell at the slew of the pin, every path through the test-mode selects, and the
+changes of ``scan_en``. At 25 MHz a negative slack fails the target, as do a clear without a recovery or
+removal check, a select that carries a path but has none, and any input that the session cannot read. Run
+035 gave the following on the flow's extraction of the current layouts.
+
+============== ================ ================ =================== ================ ===========
+corner,        all paths        ``rst_n``        narrowest pulse     pulse slack      ``scan_en``
+Liberty        setup / hold     recovery /       at a clear (ns)     (ns)             setup / hold
+               (ns)             removal (ns)
+============== ================ ================ =================== ================ ===========
+slow, 0.1.3    +12.026 / +0.117 +12.026 /        0.931               +0.340           +15.880 /
+                                +19.253                                               +0.679
+fast, 0.1.3    +16.244 / +0.042 +16.244 /        0.969               +0.707           +24.641 /
+                                +19.074                                               +0.182
+slow, 0.1.4    +11.966 / +0.096 +11.966 /        0.930               +0.342           +15.408 /
+                                +19.205                                               +0.630
+fast, 0.1.4    +16.187 / +0.016 +16.187 /        0.969               +0.705           +24.317 /
+                                +19.043                                               +0.150
+============== ================ ================ =================== ================ ===========
+
+Of 27,244 asynchronous clears, 27,223 follow ``rst_n`` in capture and 21 are tied inactive. The worst
+recovery is at the far partition registers (``u_beam_nw/u_dct4_core.odd_pipe``), 6.2 ns of reset path from the
+pin at the slow corner. The 1 ns pulse reaches the synchronizer's clears 0.07 ns shorter and the partitions'
+slightly longer, and the tightest clear against its limit is one with a 0.40 ns slew at the top. Hold is
+lowest where it is in func and shift, between registers and from the ingress pins at the fast corner.
+
+At 137.5 MHz capture does not hold when a reset is released in the cycle. With ``rst_n`` held high it holds
+with the platform's cell Liberty, and with the kit's later revision the lane multiplier paths of the
+partitions miss by 0.187 ns at the slow corner, as they do in func (section Timing with the kit's later cell
+Liberty). The at-speed sessions keep the tester timing above with T = 7.2727 ns and search for the fastest
+passing period, which they time at the found period and 10 ps below it (run 035).
+
+============== ===================== ========================= ========================= ==================
+corner,        ``rst_n`` recovery    fastest clock with a      fastest clock with        paths between
+Liberty        at 137.5 MHz (ns)     release in the cycle      ``rst_n`` held high       registers at
+                                                                                         137.5 MHz (ns)
+============== ===================== ========================= ========================= ==================
+slow, 0.1.3    -4.338                15.95 ns (62.7 MHz)       137.5 MHz                 +0.148 / +0.117
+fast, 0.1.3    -0.120                7.52 ns (133.0 MHz)       137.5 MHz                 +2.673 / +0.042
+slow, 0.1.4    -4.397                16.07 ns (62.2 MHz)       7.46 ns (134.0 MHz)       **-0.187** / +0.096
+fast, 0.1.4    -0.177                7.63 ns (131.1 MHz)       137.5 MHz                 +2.651 / +0.029
+============== ===================== ========================= ========================= ==================
+
+Give at-speed captures with ``rst_n`` held high, and reset the subsystem in a capture at 25 MHz, or at up to
+60 MHz with this tester timing. Moving the release does not rescue 137.5 MHz at the slow corner, because
+recovery then needs it at the pin within 0.3 ns after the rising edge, which a tester edge of 1 ns either
+way cannot keep.
+
 Hand-off views
 --------------
 
@@ -377,8 +472,8 @@ that is missing or empty.
      - the top's parasitics for each corner. The partition's are in its own views, read once for each
        instance.
    * - SDC
-     - ``channelizer_func.sdc``, ``channelizer_shift.sdc``
-     - constraints for each mode
+     - ``channelizer_func.sdc``, ``channelizer_shift.sdc``, ``channelizer_capture.sdc``
+     - constraints for each mode, and for scan capture at 25 MHz (section Scan capture)
 
 For flat timing of the chip, read both netlists, link ``channelizer`` as the top of the block, and read the
 partition SPEF once for each of the four instances with its instance path.
@@ -417,11 +512,9 @@ These items rest on a model or were not analysed. Treat figures that depend on t
 - The typical corner is covered only by the Liberty views, which are abstract models. Flat timing of both
   levels was run at the slow and fast corners only.
 - The kit's fast SRAM view is characterized at 1.32 V and -55 C, the cells at -40 C.
-- The capture cycle (``scan_en`` low, ``test_mode`` high) is not a timed mode. Only func and shift are
-  timed, so the paths from ``rst_n`` straight to the resets in capture and the capture clock rate are
-  unchecked. A rough estimate from separate runs of the static timer puts the recovery of the farthest
-  partition registers up to 0.9 ns short at the slow corner when ``rst_n`` rises at the falling edge of a
-  137.5 MHz capture clock. Release ``rst_n`` early in the low phase, or capture with a slower clock.
+- Scan capture is timed flat at the slow and fast corners only, against the tester timing of section Scan
+  capture. The pulse width at the clears is computed from the timer's rise and fall arrivals and the cells'
+  Liberty tables, because the timer checks pulse width at clock pins only.
 - The budget check grounds coupling capacitance at each net, and no crosstalk analysis was run at either
   level.
 - Static IR drop assumes ideal sources at the ends of the TopMetal2 straps and the activity of one workload

@@ -33,13 +33,13 @@ define check_views
 	echo "views: $(1): all $(words $(2)) views present"
 endef
 
-# Views of one level: GDS, LEF, netlist, and Liberty and SPEF a corner, constraints a mode
+# Views of one level: GDS, LEF, netlist, and Liberty and SPEF a corner, constraints a mode and for scan capture
 # level_views: level
 define level_views
 $(1)_VIEW_FILES := $(BUILD)/$(1)/views/$(1).gds $(BUILD)/$(1)/views/$(1).lef $(BUILD)/$(1)/views/$(1).v \
     $(foreach corner,$(VIEWS_CORNERS),$(BUILD)/$(1)/views/$(1)_$(corner).lib) \
     $(foreach corner,$(VIEWS_CORNERS),$(BUILD)/$(1)/views/$(1)_$(corner).spef) \
-    $(foreach mode,$(VIEWS_MODES),$(BUILD)/$(1)/views/$(1)_$(mode).sdc)
+    $(foreach mode,$(VIEWS_MODES),$(BUILD)/$(1)/views/$(1)_$(mode).sdc) $(BUILD)/$(1)/views/$(1)_capture.sdc
 
 $(BUILD)/$(1)/views/$(1).gds: $(BUILD)/$(1)/final/final.gds
 	@mkdir -p $$(@D)
@@ -54,6 +54,13 @@ $(foreach mode,$(VIEWS_MODES),$(BUILD)/$(1)/views/$(1)_$(mode).sdc): \
 	@mkdir -p $$(@D)
 	FLOW_BLOCK=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_VIEW=sdc SDC_MODE=$$* \
 	$$(call run_pnr,$(FLOW_DIR)/lib/run_views.tcl,$$(@D)/$$*.log)
+
+# Scan capture has a constraint file of its own beside the level's, so that the stages do not depend on it
+$(BUILD)/$(1)/views/$(1)_capture.sdc: $(BUILD)/$(1)/final/final.odb $(FLOW_DIR)/lib/run_capture_view.tcl \
+    constraints/$(1)_capture.sdc
+	@mkdir -p $$(@D)
+	FLOW_BLOCK=$(1) FLOW_BUILD=$(BUILD)/$(1) \
+	$$(call run_pnr,$(FLOW_DIR)/lib/run_capture_view.tcl,$$(@D)/capture.log)
 
 $(1)-views: $$($(1)_VIEW_FILES)
 	$$(call check_views,$(1),$$($(1)_VIEW_FILES))

@@ -39,3 +39,4 @@ run,level,stage,wns_ns,tns_ns,hold_wns_ns,overflow_tracks,drc,area_um2,cells
 031,channelizer_clear_status,signoff,0.000,0.000,0.000,1,0,320292,18265
 032,beam_port,signoff-stopped,,,,3,,808892,47143
 033,all,release,,,,,,,
+035,flat,capture-timing,0.000,0.000,0.000,,,,

@@ -80,13 +80,14 @@ proc flat::unannotated {} {
 proc flat::load {mode corner} {
     variable root
     variable instances
-    if {$mode ni {func shift}} { error "timing: unknown mode $mode" }
+    if {$mode ni {func shift capture}} { error "timing: unknown mode $mode" }
     if {$corner ni {slow fast}} { error "timing: unknown corner $corner" }
     set top_netlist [input TIMING_TOP_NETLIST]
     set partition_netlist [input TIMING_PARTITION_NETLIST]
     set top_spef [input TIMING_TOP_SPEF]
     set partition_spef [input TIMING_PARTITION_SPEF]
-    set sdc [file join $root constraints channelizer.sdc]
+    set sdc [file join $root constraints [dict get {func channelizer.sdc shift channelizer.sdc
+        capture channelizer_capture.sdc} $mode]]
     set libraries [liberty_files $corner]
     foreach path [concat $libraries [list $sdc]] {
         if {![file readable $path]} { error "timing: missing input $path" }
