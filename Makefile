@@ -55,8 +55,8 @@ ci: model cases-check check-reset-x mutants flow-ci early-synth equiv-place
 test: ci
 
 # Whole sign-off: both levels to GDS with their views, the sign-off command at each level, partition first,
-# then the project's own checks on what it signed, and flat timing with the kit's later cell Liberty as an
-# analysis that fails only when it cannot run
+# then the project's own checks on what it signed, flat timing with the kit's later cell Liberty, and scan
+# capture with both revisions
 # Every step runs whatever an earlier one gave, and the target fails at the end if any step failed.
 SIGNOFF_STEPS := signoff-beam_port signoff-channelizer signoff-sources timing checks timing-kit timing-capture
 SIGNOFF_LOG := $(BUILD)/signoff/steps.txt

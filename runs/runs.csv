@@ -40,3 +40,5 @@ run,level,stage,wns_ns,tns_ns,hold_wns_ns,overflow_tracks,drc,area_um2,cells
 032,beam_port,signoff-stopped,,,,3,,808892,47143
 033,all,release,,,,,,,
 035,flat,capture-timing,0.000,0.000,0.000,,,,
+034,beam_port,final,0.000,0.000,0.000,,0,,47229
+034,channelizer,final,0.000,0.000,0.000,,0,,17395

@@ -99,27 +99,33 @@ endef
 
 $(foreach corner,slow fast,$(eval $(call timing_clocks,$(corner))))
 
-# Flat timing with the kit's later cell Liberty, an analysis beside sign-off
+# Flat timing with the kit's later cell Liberty
 # Sign-off, the flow and the sessions above read the layout platform's cells. These sessions read the kit's
-# later revision on the same layouts and parasitics, each in a folder of its own. A negative slack is a
-# finding of the analysis, not a failure of it: a session counts as run when it wrote its summary, and fails
-# when it stopped before that.
+# later revision on the same layouts and parasitics, each in a folder of its own, and the layouts must meet
+# both. A session passes when its log gives the verdict PASS and it wrote its summary. A negative slack, a
+# verdict missing from the log or a missing summary fails it.
 TIMING_KIT_BUILD ?= $(BUILD)/timing-kit
 
 define timing_kit_session
-$(TIMING_KIT_BUILD)/flat/$(1)_$(2).done: $(call timing_inputs,$(2))
-	rm -f $(TIMING_KIT_BUILD)/flat/$(1)_$(2)/summary.txt
+$(TIMING_KIT_BUILD)/flat/$(1)_$(2).pass: $(call timing_inputs,$(2))
+	rm -f $$@ $(TIMING_KIT_BUILD)/flat/$(1)_$(2)/summary.txt
 	-$$(call run_timing,scripts/flat_timing.tcl,$(1),$(2),$(TIMING_KIT_BUILD)/flat/$(1)_$(2).log,TIMING_BUILD=$(TIMING_KIT_BUILD) TIMING_CELL_LIBERTY=kit)
 	grep -q '^timing: \(PASS\|FAIL\) $(1) $(2)' $(TIMING_KIT_BUILD)/flat/$(1)_$(2).log
 	test -s $(TIMING_KIT_BUILD)/flat/$(1)_$(2)/summary.txt
+	grep -q '^timing: PASS $(1) $(2)$$$$' $(TIMING_KIT_BUILD)/flat/$(1)_$(2).log
 	touch $$@
 endef
 
 $(foreach mode,func shift,$(foreach corner,slow fast,$(eval $(call timing_kit_session,$(mode),$(corner)))))
 
-timing-kit: $(foreach session,$(TIMING_SESSIONS),$(TIMING_KIT_BUILD)/flat/$(session).done)
-	@echo "flat timing with the kit's cell Liberty, an analysis beside sign-off:"
-	@grep -h 'all paths' $(foreach session,$(TIMING_SESSIONS),$(TIMING_KIT_BUILD)/flat/$(session)/summary.txt)
+timing-kit-sessions: $(foreach session,$(TIMING_SESSIONS),$(TIMING_KIT_BUILD)/flat/$(session).pass)
+
+# Every session runs, and the summaries are read, whether or not one missed
+timing-kit:
+	$(MAKE) -k -f $(firstword $(MAKEFILE_LIST)) timing-kit-sessions; status=$$?; \
+	echo "flat timing with the kit's cell Liberty:"; \
+	grep -h 'all paths' $(foreach session,$(TIMING_SESSIONS),$(TIMING_KIT_BUILD)/flat/$(session)/summary.txt) || status=1; \
+	exit $$status
 
 timing-spef: $(foreach corner,slow fast,$(TIMING_TOP_SPEF_$(corner)) $(TIMING_PARTITION_SPEF_$(corner)))
 
@@ -140,4 +146,4 @@ timing-clean:
 	rm -rf $(TIMING_BUILD)/flat $(TIMING_BUILD)/budgets $(TIMING_BUILD)/clocks $(TIMING_BUILD)/spef \
 	    $(TIMING_BUILD)/bus_plan.rst
 
-.PHONY: timing-kit timing-spef timing-flat timing-budgets timing-clocks timing timing-clean
+.PHONY: timing-kit timing-kit-sessions timing-spef timing-flat timing-budgets timing-clocks timing timing-clean

@@ -16,7 +16,7 @@ repair_design {*}$::flow::repair_options
 
 # Repair setup with 0.15 ns in hand and hold with 0.03 ns
 # Sign-off read the top's setup 0.15 ns below the flow's final figure in the closing run (+0.655 against
-# +0.801 ns), and its hold within 5 ps.
+# +0.801 ns), and its hold within 5 ps. Both cell revisions are held to these margins.
 set ::flow::repair_options [list -setup_margin 0.15]
 flow::hook eco
 repair_timing -setup {*}$::flow::repair_options

@@ -50,12 +50,31 @@ proc flow::read_lefs {} {
     foreach lef $::design(macro_lefs) { read_lef $lef }
 }
 
+# Corners that routed timing repair meets
+# Sign-off reads the layout platform's cells. The kit's own copy is a later revision whose cells are 3 to 5%
+# slower, and the layouts must meet both, so the routing and final stages also time the slow and fast corners
+# with that revision. The clock tree stage keeps the platform's corners alone, because with the kit's loaded
+# the tree builder filled its leaves to the fanout limit and left no room for the SRAM clock pins.
+set flow::repair_corners {slow fast kit_slow kit_fast}
+
+# Liberty of a corner, cells first
+# A corner named kit_CORNER reads the kit's revision of that corner's cells beside the same macros.
+proc flow::liberty_files {corner} {
+    if {[regexp {^kit_(.+)$} $corner -> base]} {
+        set cells [file join [file dirname [flow::env SRAM_DIR]] sg13g2_stdcell lib $::design(cells_$base)]
+    } else {
+        set base $corner
+        set cells [file join $::flow::platform lib $::design(cells_$corner)]
+    }
+    if {![file readable $cells]} { error "flow: missing Liberty $cells" }
+    concat [list $cells] $::design(macro_libs_$base)
+}
+
 # Read Liberty for the slow and fast corners, or for the corners given
 proc flow::read_liberty_files {{corners {slow fast}}} {
     define_corners {*}$corners
     foreach corner $corners {
-        read_liberty -corner $corner [file join $::flow::platform lib $::design(cells_$corner)]
-        foreach lib $::design(macro_libs_$corner) { read_liberty -corner $corner $lib }
+        foreach lib [flow::liberty_files $corner] { read_liberty -corner $corner $lib }
     }
 }
 

@@ -7,7 +7,7 @@ flow::begin final
 
 # Open the clocked layout, port delays on the built tree
 set ::clock_tree_built 1
-flow::open_stage route {slow fast typ}
+flow::open_stage route [linsert $::flow::repair_corners 1 typ]
 set_propagated_clock [all_clocks]
 
 # Extract the routed wires and time with them
@@ -18,8 +18,8 @@ write_spef [flow::path final final.spef]
 read_spef [flow::path final final.spef]
 
 # Repair the routed layout where it misses, and extract it again
-# A layout that meets timing and limits at every corner is written as routed.
-set misses [eco::misses {slow typ fast}]
+# A layout that meets timing and limits at every corner of both cell revisions is written as routed.
+set misses [eco::misses [linsert $::flow::repair_corners 1 typ]]
 if {[llength $misses]} {
     flow::step "eco: [join $misses {, }]"
     source [file join $::flow::root flow $::flow::block eco.tcl]
@@ -28,7 +28,7 @@ if {[llength $misses]} {
 }
 
 # Report each corner
-foreach corner {slow typ fast} {
+foreach corner [linsert $::flow::repair_corners 1 typ] {
     report_checks -path_delay max -corner $corner -group_path_count 10 -digits 3 > [flow::path final setup_$corner.rpt]
     report_checks -path_delay min -corner $corner -group_path_count 10 -digits 3 > [flow::path final hold_$corner.rpt]
     flow::step [format "%s: setup %.3f ns, hold %.3f ns" $corner [worst_slack -max -corner $corner] \

@@ -7,7 +7,7 @@ flow::begin route
 
 # Open the clocked layout, port delays on the built tree
 set ::clock_tree_built 1
-flow::open_stage cts
+flow::open_stage cts $::flow::repair_corners
 set_propagated_clock [all_clocks]
 
 # Leave room on the lower layers
