@@ -995,10 +995,16 @@ buffers, before stitching. They are placed FIRM, so that no later legalization m
 the flip-flop is set dont-touch, so that repair never sizes, buffers or removes a cell whose output drives
 nothing. A dont-touch flip-flop stops the clock tree builder, so the flip-flops are not dont-touch, and repair
 could resize one or buffer its scan link. The spare script therefore checks every spare's master, the
-flip-flops' included, against the placement stage, and reports each spare flip-flop's scan link, from its
-``Q`` to the next ``SCD``, failing above 150 um. The flip-flops stand among the registers of their scan bands,
-none in the east strip, so their links should be as short as their neighbours', but that is known only from
-the stitched layout.
+flip-flops' included, against the placement stage.
+
+The stitcher keeps the chains' ends on the block's own registers, and places each spare flip-flop in its own
+chain between the two neighbours nearest to it, judged by the longer of its two links, so chain lengths stay
+balanced. Band order alone put spare flip-flops at band turns and chain ends, with links of up to 1,804 um
+at the top. The spine's south and north tile rows lie 540 to 573 um from the nearest register, so no chain
+can pass their clusters closely, and a first limit of 150 um on every spare link could not be met there. The
+spare script therefore requires every spare flip-flop to be linked in and out, through repair buffers and
+inverter pairs, by no link longer than the longest that the stitch makes between two of the block's own
+registers.
 
 The names are ``spare_<column>_<row>_<kind>``, with the tile's column and row counted from 0 at the
 south-west tile and the kinds ``flop``, ``buf``, ``diode``, ``inv0``, ``inv1``, ``nand2``, ``nor2``,
@@ -1024,7 +1030,8 @@ The spare script reads the placed and the final DEF of each level and fails on a
    * - tie nets
      - at most 8 loads each
    * - scan links
-     - at most 150 um from each spare flip-flop's ``Q`` to the next ``SCD``
+     - every spare flip-flop linked in and out, by no link longer than the longest between two of the
+       block's own registers
    * - config parsers (spine)
      - the remapped 1.1 change once, within 124 um of the box of ``u_config_parser_*`` and
        ``u_config_tables``

@@ -347,7 +347,9 @@ The plan carries every fix below.
      - medium
      - No cluster stands in the strip, and the east column's tiles beside a bank aim at the core's east edge
        (worst strip distance 107.3 um). The flip-flops stay free of dont-touch, and the spare script checks
-       every spare's master against the placement and fails on a scan link over 150 um.
+       every spare's master against the placement. A spare flip-flop goes between its nearest chain
+       neighbours, and no spare link may be longer than the longest between the block's own registers (a
+       first limit of 150 um could not be met where the spine has no register within 540 um, run 036).
      - the spare script on both final DEFs (masters, scan links); scan shift of both levels
    * - SR-5
      - A register with no reset on a cluster's ``tiehi`` together with a gate used as an inverter gives the

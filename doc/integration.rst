@@ -346,6 +346,42 @@ spare-cell set of a few generic kinds, such as ``nand2``, ``nor2``, inverters an
 need roughly twice as many gates once the complex cells are remapped onto them; that figure is an estimate,
 not a mapping that was run.
 
+Spare cells
+-----------
+
+Both levels carry spare cells from release 1.2 on, so that a later change of logic can be made in the metal
+layers alone, on the same base layers. The spares stand in clusters of 14 cells on a regular grid over each
+level's standard-cell area: a scan flip-flop, a ``buf_2``, an antenna diode, two inverters, a ``nand2``, a
+``nor2``, an ``o21ai``, an ``a21oi``, an ``a22oi``, and an ``xnor2`` or, in every second cluster, a delay
+cell (``dlygate4sd3_1``, about 0.25 ns at the fast corner) for hold, with the cluster's own tie cells. The
+plan (Channelizer design, section Spare cells) derives the kinds from the release 1.1 change, the grid and
+the reach, and gives the procedure for a metal-only change.
+
+================================== ============================ ============================
+figure (run 036)                   partition (each instance)    spine
+================================== ============================ ============================
+tiles, clusters                    11 x 11, 109                 8 x 21, 168
+spare gates and flip-flops         1,090 (2.24% of 48,681       1,680
+                                   placed cells)
+cells with ties and diodes         1,526                        2,352
+largest distance from a cell to    115.7 um (bound 124 um)      113.2 um (bound 124 um)
+the nearest cluster
+cell area of the spares            19,084 um\ :sup:`2`          29,415 um\ :sup:`2`
+================================== ============================ ============================
+
+Every spare's instance name begins with ``spare_``, as ``spare_<column>_<row>_<kind>``, and its tie nets are
+``spare_<column>_<row>_low0``, ``_low1`` and ``_high``. The views of each level list them
+(``BLOCK_spares.csv``: instance, master, role, cluster, place, orientation and the tie net on its inputs).
+Their inputs are tied and their outputs left open. The spare flip-flops are clocked by ``clk`` through the
+tree, cleared with the level's other registers, and in the scan chains like any register, so the chain
+lengths include them (1,566 flip-flops in each partition chain). In functional mode they hold 0, and
+equivalence and the testbench see nothing of them. The spares are placed FIRM and, but for the flip-flops,
+marked dont-touch, so keep them so in any later repair of your own.
+
+The cells in the top's tie strip and the channels between the partitions (646 in run 036) are not within
+reach of a cluster. They are ties, diodes, lockup latches and clock, scan and hold buffers, which a change of
+logic does not alter.
+
 Scan capture
 ------------
 
@@ -474,6 +510,9 @@ that is missing or empty.
    * - SDC
      - ``channelizer_func.sdc``, ``channelizer_shift.sdc``, ``channelizer_capture.sdc``
      - constraints for each mode, and for scan capture at 25 MHz (section Scan capture)
+   * - spare list
+     - ``channelizer_spares.csv``, ``beam_port_spares.csv``
+     - every spare cell with its master, cluster, place and tie net (section Spare cells)
 
 For flat timing of the chip, read both netlists, link ``channelizer`` as the top of the block, and read the
 partition SPEF once for each of the four instances with its instance path.

@@ -88,7 +88,8 @@ $$($(1)_B)/power/inputs.sha: $$($(1)_B)/scan/scan.odb $$($(1)_SETTINGS) $(FLOW_D
 $$($(1)_B)/power/power.odb: $$($(1)_B)/power/inputs.sha
 	FLOW_BLOCK=$(1) FLOW_BUILD=$$($(1)_B) $$(call run_pnr,$(FLOW_DIR)/lib/run_power.tcl,$$(@D)/power.log)
 
-$$($(1)_B)/place/inputs.sha: $$($(1)_B)/power/power.odb $$($(1)_SETTINGS) $(FLOW_LIBRARY) $(FLOW_DIR)/lib/run_place.tcl $(FLOW_DIR)/lib/scan.tcl $(5) FLOW_FORCE
+$$($(1)_B)/place/inputs.sha: $$($(1)_B)/power/power.odb $$($(1)_SETTINGS) $(FLOW_LIBRARY) $(FLOW_DIR)/lib/run_place.tcl $(FLOW_DIR)/lib/scan.tcl \
+    $(FLOW_DIR)/lib/spares.tcl $(5) FLOW_FORCE
 	$$(call hash_inputs,$$(filter-out FLOW_FORCE,$$^),$(FLOW_STRICT))
 
 $$($(1)_B)/place/place.odb: $$($(1)_B)/place/inputs.sha
@@ -147,7 +148,7 @@ $$($(1)_B)/report.txt: $$($(1)_B)/final/final.odb
 	  echo "global route overflow: $$$$(grep GRT-9038 $$($(1)_B)/route/route.log | tail -1 | sed 's/.*Overflow: //')"; \
 	  echo "router violations: $$$$(grep DRT-0199 $$($(1)_B)/route/route.log | tail -1 | sed 's/.*= //')"; \
 	  echo "final check markers: $$$$(grep -c . $$($(1)_B)/final/drc.rpt || true)"; \
-	  grep 'flow: \(eco\|slow\|typ\|fast\):' $$($(1)_B)/final/final.log; } > $$@
+	  grep 'flow: \(eco\|slow\|typ\|fast\|kit_slow\|kit_fast\):' $$($(1)_B)/final/final.log; } > $$@
 	cat $$@
 
 $(1)-synth: $$($(1)_B)/synth/synth.v

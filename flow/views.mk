@@ -33,13 +33,15 @@ define check_views
 	echo "views: $(1): all $(words $(2)) views present"
 endef
 
-# Views of one level: GDS, LEF, netlist, and Liberty and SPEF a corner, constraints a mode and for scan capture
+# Views of one level: GDS, LEF, netlist, Liberty and SPEF a corner, constraints a mode and for scan capture,
+# and the spare list
 # level_views: level
 define level_views
 $(1)_VIEW_FILES := $(BUILD)/$(1)/views/$(1).gds $(BUILD)/$(1)/views/$(1).lef $(BUILD)/$(1)/views/$(1).v \
     $(foreach corner,$(VIEWS_CORNERS),$(BUILD)/$(1)/views/$(1)_$(corner).lib) \
     $(foreach corner,$(VIEWS_CORNERS),$(BUILD)/$(1)/views/$(1)_$(corner).spef) \
-    $(foreach mode,$(VIEWS_MODES),$(BUILD)/$(1)/views/$(1)_$(mode).sdc) $(BUILD)/$(1)/views/$(1)_capture.sdc
+    $(foreach mode,$(VIEWS_MODES),$(BUILD)/$(1)/views/$(1)_$(mode).sdc) $(BUILD)/$(1)/views/$(1)_capture.sdc \
+    $(BUILD)/$(1)/views/$(1)_spares.csv
 
 $(BUILD)/$(1)/views/$(1).gds: $(BUILD)/$(1)/final/final.gds
 	@mkdir -p $$(@D)
@@ -61,6 +63,10 @@ $(BUILD)/$(1)/views/$(1)_capture.sdc: $(BUILD)/$(1)/final/final.odb $(FLOW_DIR)/
 	@mkdir -p $$(@D)
 	FLOW_BLOCK=$(1) FLOW_BUILD=$(BUILD)/$(1) \
 	$$(call run_pnr,$(FLOW_DIR)/lib/run_capture_view.tcl,$$(@D)/capture.log)
+
+# Spare cells of the level: instance, master, place and tie nets
+$(BUILD)/$(1)/views/$(1)_spares.csv: $(BUILD)/$(1)/final/final.odb scripts/spares.py $(FLOW_DIR)/$(1)/setup.tcl
+	$$(PYTHON) scripts/spares.py list $(1) --build $(BUILD) --def $(BUILD)/$(1)/final/final.def --out $$@
 
 $(1)-views: $$($(1)_VIEW_FILES)
 	$$(call check_views,$(1),$$($(1)_VIEW_FILES))

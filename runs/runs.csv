@@ -42,3 +42,5 @@ run,level,stage,wns_ns,tns_ns,hold_wns_ns,overflow_tracks,drc,area_um2,cells
 035,flat,capture-timing,0.000,0.000,0.000,,,,
 034,beam_port,final,0.000,0.000,0.000,,0,,47229
 034,channelizer,final,0.000,0.000,0.000,,0,,17395
+036,beam_port,final,0.000,0.000,0.000,,0,,48681
+036,channelizer,final,0.000,0.000,0.000,1,0,,20718

@@ -20,6 +20,13 @@ scan-shift-channelizer:
 
 scan-shift: scan-shift-beam_port scan-shift-channelizer
 
-checks: check-reset-x scan-shift
+# Spare cells of each level's final layout against its settings, and unchanged since placement
+spares-check-%:
+	$(PYTHON) scripts/spares.py check $* --build $(BUILD) --def $(BUILD)/$*/final/final.def \
+	    --placed $(BUILD)/$*/place/place.def
 
-.PHONY: check-reset-x scan-shift-beam_port scan-shift-channelizer scan-shift checks
+spares-check: spares-check-beam_port spares-check-channelizer
+
+checks: check-reset-x scan-shift spares-check
+
+.PHONY: check-reset-x scan-shift-beam_port scan-shift-channelizer scan-shift spares-check checks

@@ -70,6 +70,40 @@ set power(macro_strap_pitch) 20.0
 # Placement
 set place(density) 0.62
 
+# Spare cells
+# The core is cut into equal tiles, and each tile gets one cluster at the legal place nearest to its centre,
+# or none where placement is blocked throughout. Each row of a cluster is listed from the bottom, west to
+# east, as name, master and the tie net that holds its inputs. Odd clusters, by column and row, hold a delay
+# cell in place of the xnor2.
+set spare(prefix) spare_
+set spare(rows) {
+    {flop sg13g2_sdfrbp_1 low0 buf sg13g2_buf_2 low0 tielo0 sg13g2_tielo low0 diode sg13g2_antennanp low0}
+    {inv0 sg13g2_inv_1 low0 inv1 sg13g2_inv_1 low0 nand2 sg13g2_nand2_1 low0 nor2 sg13g2_nor2_1 low1
+     o21ai sg13g2_o21ai_1 low1 a21oi sg13g2_a21oi_1 high a22oi sg13g2_a22oi_1 high xnor2 sg13g2_xnor2_1 low1
+     tielo1 sg13g2_tielo low1 tiehi sg13g2_tiehi high}
+}
+set spare(odd) {xnor2 {dly sg13g2_dlygate4sd3_1 low1}}
+set spare(area) core
+set spare(tiles) {11 11}
+set spare(strips) 0
+set spare(tie_fanout) 8
+set spare(clock) clk
+set spare(enable) scan_en
+
+# Targets of the spare check on the final layout
+set spare(exempt) {}
+# Spare gates and flip-flops, ties and diodes aside, must be at least 1% of the placed cells.
+set spare(share) 0.01
+set spare(targets) {
+    sg13g2_sdfrbp_1 109 sg13g2_inv_1 218 sg13g2_nand2_1 109 sg13g2_nor2_1 109 sg13g2_o21ai_1 109
+    sg13g2_a21oi_1 109 sg13g2_a22oi_1 109 sg13g2_xnor2_1 55 sg13g2_dlygate4sd3_1 54 sg13g2_buf_2 109
+    sg13g2_antennanp 109 sg13g2_tielo 218 sg13g2_tiehi 109
+}
+# The bound is the antenna length of a buf_2 input, 149 um, less the cluster's half-span and the largest pin
+# offset.
+set spare(distance) manhattan
+set spare(bound) 124.0
+
 # Buffer the west end of every feedthrough
 # The east end already has a buffer, so the 1.2 mm between them stays inside the 2.5 ns through budget and
 # the west neighbour's port sees one buffer pin, as the 10 fF port load assumes.

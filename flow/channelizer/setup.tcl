@@ -89,6 +89,49 @@ set place(density) 0.55
 set place(port_buffers) -outputs
 set place(port_buffer) sg13g2_buf_4
 
+# Spare cells
+# The spine, east of the partitions, is cut into equal tiles, and each tile gets one cluster at the legal
+# place nearest to its centre, or none where placement is blocked throughout. Each row of a cluster is
+# listed from the bottom, west to east, as name, master and the tie net that holds its inputs. Odd clusters,
+# by column and row, hold a delay cell in place of the xnor2.
+set spare(prefix) spare_
+set spare(rows) {
+    {flop sg13g2_sdfrbp_1 low0 buf sg13g2_buf_2 low0 tielo0 sg13g2_tielo low0 diode sg13g2_antennanp low0}
+    {inv0 sg13g2_inv_1 low0 inv1 sg13g2_inv_1 low0 nand2 sg13g2_nand2_1 low0 nor2 sg13g2_nor2_1 low1
+     o21ai sg13g2_o21ai_1 low1 a21oi sg13g2_a21oi_1 high a22oi sg13g2_a22oi_1 high xnor2 sg13g2_xnor2_1 low1
+     tielo1 sg13g2_tielo low1 tiehi sg13g2_tiehi high}
+}
+set spare(odd) {xnor2 {dly sg13g2_dlygate4sd3_1 low1}}
+set spare(area) {east_of beam_port}
+set spare(tiles) {8 21}
+# Keep clusters out of the strips between the bank keep-outs and the core's east edge, whose scan bands
+# hold no other register, and set those tiles' clusters against the east edge.
+set spare(strips) 1
+set spare(tie_fanout) 8
+set spare(clock) clk
+set spare(enable) scan_en
+
+# Targets of the spare check on the final layout
+set spare(exempt) {
+    channels soft_blockages "the tie strip and the channels between the partitions hold only ties, diodes,
+        lockup latches and clock, scan and hold buffers"
+}
+# The clusters within the bound of the configuration logic must hold the remapped 1.1 change once.
+set spare(region) {u_config_parser_* u_config_tables.*}
+set spare(region_targets) {
+    sg13g2_nor2_1 34 sg13g2_inv_1 49 sg13g2_o21ai_1 24 sg13g2_nand2_1 23 sg13g2_a21oi_1 9 sg13g2_a22oi_1 8
+    sg13g2_xnor2_1 3 sg13g2_buf_2 5 sg13g2_sdfrbp_1 4
+}
+set spare(targets) {
+    sg13g2_sdfrbp_1 168 sg13g2_inv_1 336 sg13g2_nand2_1 168 sg13g2_nor2_1 168 sg13g2_o21ai_1 168
+    sg13g2_a21oi_1 168 sg13g2_a22oi_1 168 sg13g2_xnor2_1 84 sg13g2_dlygate4sd3_1 84 sg13g2_buf_2 168
+    sg13g2_antennanp 168 sg13g2_tielo 336 sg13g2_tiehi 168
+}
+# The bound is the antenna length of a buf_2 input, 149 um, less the cluster's half-span and the largest pin
+# offset.
+set spare(distance) manhattan
+set spare(bound) 124.0
+
 # Routing
 set route(adjustments) {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set route(congestion_iterations) 100

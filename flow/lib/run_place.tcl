@@ -3,6 +3,7 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] checks.tcl]
 source [file join [file dirname [info script]] scan.tcl]
+source [file join [file dirname [info script]] spares.tcl]
 flow::begin place
 
 flow::open_stage power
@@ -26,6 +27,9 @@ if {[info exists place(end_buffers)]} {
         flow::buffer_port_ends $pattern $cell
     }
 }
+
+# Put spare clusters on the block's grid, before the stitch so that it takes their flip-flops
+spares::create
 
 # Stitch the chains by the placement
 if {[info exists scan(plan)]} {

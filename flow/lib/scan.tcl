@@ -100,8 +100,19 @@ proc scan::drive_port {port source buffer place} {
 proc scan::order {flops chains band pin} {
     lassign [scan::port_place $pin] pin_x pin_y
     set ranked [lsort -integer -index 0 [lmap inst $flops { list [scan::distance $inst $pin_x $pin_y] $inst }]]
-    set ends [lmap entry [lrange $ranked 0 [expr {2 * $chains - 1}]] { lindex $entry 1 }]
-    set middle [lmap entry [lrange $ranked [expr {2 * $chains}] end] { lindex $entry 1 }]
+
+    # End the chains on the block's own registers, since an end's link to the pins or a partition is long
+    set ends {}
+    set middle {}
+    foreach entry $ranked {
+        set inst [lindex $entry 1]
+        if {[llength $ends] < 2 * $chains && !([info exists ::spare(prefix)]
+                && [string match "$::spare(prefix)*" [$inst getName]])} {
+            lappend ends $inst
+        } else {
+            lappend middle $inst
+        }
+    }
     set step [flow::dbu $band]
     set keyed {}
     foreach inst $middle {
@@ -115,10 +126,50 @@ proc scan::order {flops chains band pin} {
     for {set chain 0} {$chain < $chains} {incr chain} {
         set from [expr {round($chain * $share)}]
         set to [expr {round(($chain + 1) * $share) - 1}]
-        lappend result [concat [list [lindex $ends [expr {2 * $chain}]]] [lrange $ordered $from $to] \
-            [list [lindex $ends [expr {2 * $chain + 1}]]]]
+        lappend result [scan::insert_spares [concat [list [lindex $ends [expr {2 * $chain}]]] \
+            [lrange $ordered $from $to] [list [lindex $ends [expr {2 * $chain + 1}]]]]]
     }
     return $result
+}
+
+# Move a chain's spare flip-flops to the cheapest places in it
+# In band order a spare flip-flop can fall at a band's turn, across a bank or at a share's edge, where its
+# links run for hundreds of microns. Each one keeps its chain, so the lengths stay balanced, and goes between
+# the two neighbours nearest to it, judged by the longer of its two links and then by the wire it adds. The
+# chain's ends stay where they are.
+proc scan::insert_spares {members} {
+    if {![info exists ::spare(prefix)] || [llength $members] < 3} { return $members }
+    set chain {}
+    set spares {}
+    foreach inst [lrange $members 1 end-1] {
+        if {[string match "$::spare(prefix)*" [$inst getName]]} {
+            lappend spares $inst
+        } else {
+            lappend chain $inst
+        }
+    }
+    set chain [concat [lrange $members 0 0] $chain [lrange $members end end]]
+    foreach inst $chain { set place($inst) [$inst getLocation] }
+    foreach spare $spares {
+        lassign [$spare getLocation] x y
+        set best {}
+        set at 1
+        for {set index 0} {$index < [llength $chain] - 1} {incr index} {
+            lassign $place([lindex $chain $index]) ax ay
+            lassign $place([lindex $chain $index+1]) bx by
+            set from [expr {abs($ax - $x) + abs($ay - $y)}]
+            set to [expr {abs($bx - $x) + abs($by - $y)}]
+            set cost [list [expr {max($from, $to)}] [expr {$from + $to - abs($ax - $bx) - abs($ay - $by)}]]
+            if {$best eq "" || [lindex $cost 0] < [lindex $best 0]
+                || ([lindex $cost 0] == [lindex $best 0] && [lindex $cost 1] < [lindex $best 1])} {
+                set best $cost
+                set at [expr {$index + 1}]
+            }
+        }
+        set chain [linsert $chain $at $spare]
+        set place($spare) [list $x $y]
+    }
+    return $chain
 }
 
 # Scan flip-flops of the block
