@@ -5,6 +5,7 @@ include scripts/checks.mk
 include scripts/timing.mk
 include scripts/capture.mk
 include scripts/handoff.mk
+include eco/spares.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 8

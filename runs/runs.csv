@@ -44,3 +44,4 @@ run,level,stage,wns_ns,tns_ns,hold_wns_ns,overflow_tracks,drc,area_um2,cells
 034,channelizer,final,0.000,0.000,0.000,,0,,17395
 036,beam_port,final,0.000,0.000,0.000,,0,,48681
 036,channelizer,final,0.000,0.000,0.000,1,0,,20718
+037,both,spare-trial,0.000,0.000,0.000,,0,,
