@@ -88,4 +88,19 @@ doc-images: $(BUILD)/beam_port/images/final.png $(BUILD)/channelizer/images/fina
 	    IMAGE_WIDTH=$${picture#*:} klayout -zz -r scripts/doc_images.py || exit 1; \
 	done
 
-.PHONY: model cases cases-check unit bench mutants early-synth ci test signoff signoff-sources doc-images
+# Pictures of both routed levels with their spare cells marked
+$(BUILD)/%/images/spares.png: $(BUILD)/%/final/final.odb scripts/spare_image.tcl
+	@mkdir -p $(@D)
+	FLOW_BLOCK=$* FLOW_BUILD=$(BUILD)/$* SPARE_IMAGE_DEF=$(BUILD)/$*/final/final.def SPARE_IMAGE=$@ \
+	QT_QPA_PLATFORM=offscreen $(VIEWER_EXE) -gui -threads $(THREADS) -no_splash -exit scripts/spare_image.tcl \
+	    2>&1 | tee $(@D)/spares.log
+	test -s $@
+
+doc-images-spares: $(BUILD)/beam_port/images/spares.png $(BUILD)/channelizer/images/spares.png
+	for picture in beam_port:480 channelizer:800; do \
+	    level=$${picture%:*}; \
+	    IMAGE_SOURCE=$(BUILD)/$$level/images/spares.png IMAGE_TARGET=doc/images/$${level}_spares.png \
+	    IMAGE_WIDTH=$${picture#*:} klayout -zz -r scripts/doc_images.py || exit 1; \
+	done
+
+.PHONY: doc-images-spares model cases cases-check unit bench mutants early-synth ci test signoff signoff-sources doc-images
