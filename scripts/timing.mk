@@ -118,11 +118,33 @@ endef
 
 $(foreach mode,func shift,$(foreach corner,slow fast,$(eval $(call timing_kit_session,$(mode),$(corner)))))
 
+# Partition budgets and clock levels with the same revision, from its own functional sessions
+KIT_SETTINGS := TIMING_BUILD=$(TIMING_KIT_BUILD) TIMING_CELL_LIBERTY=kit
+
+$(TIMING_KIT_BUILD)/budgets/slow.pass: $(call timing_inputs,slow) $(TIMING_TOP_DEF) $(TIMING_PARTITION_DEF) \
+    scripts/check_budgets.tcl
+	$(call run_timing,scripts/check_budgets.tcl,func,slow,$(TIMING_KIT_BUILD)/budgets/slow.log,$(KIT_SETTINGS)) && touch $@
+
+$(TIMING_KIT_BUILD)/budgets/fast.pass: $(call timing_inputs,fast) scripts/check_budgets.tcl
+	$(call run_timing,scripts/check_budgets.tcl,func,fast,$(TIMING_KIT_BUILD)/budgets/fast.log,$(KIT_SETTINGS)) && touch $@
+
+define timing_kit_clocks
+$(TIMING_KIT_BUILD)/clocks/$(1).pass: $(call timing_inputs,$(1)) scripts/clock_levels.tcl
+	$$(call run_timing,scripts/clock_levels.tcl,func,$(1),$(TIMING_KIT_BUILD)/clocks/$(1).log,$(KIT_SETTINGS)) && touch $$@
+endef
+
+$(foreach corner,slow fast,$(eval $(call timing_kit_clocks,$(corner))))
+
 timing-kit-sessions: $(foreach session,$(TIMING_SESSIONS),$(TIMING_KIT_BUILD)/flat/$(session).pass)
 
+timing-kit-budgets: $(foreach corner,slow fast,$(TIMING_KIT_BUILD)/budgets/$(corner).pass \
+    $(TIMING_KIT_BUILD)/clocks/$(corner).pass)
+
 # Every session runs, and the summaries are read, whether or not one missed
+# The budgets and clock levels read the functional sessions' bus tables, so they run after them.
 timing-kit:
 	$(MAKE) -k -f $(firstword $(MAKEFILE_LIST)) timing-kit-sessions; status=$$?; \
+	$(MAKE) -k -f $(firstword $(MAKEFILE_LIST)) timing-kit-budgets || status=1; \
 	echo "flat timing with the kit's cell Liberty:"; \
 	grep -h 'all paths' $(foreach session,$(TIMING_SESSIONS),$(TIMING_KIT_BUILD)/flat/$(session)/summary.txt) || status=1; \
 	exit $$status
@@ -146,4 +168,4 @@ timing-clean:
 	rm -rf $(TIMING_BUILD)/flat $(TIMING_BUILD)/budgets $(TIMING_BUILD)/clocks $(TIMING_BUILD)/spef \
 	    $(TIMING_BUILD)/bus_plan.rst
 
-.PHONY: timing-kit timing-kit-sessions timing-spef timing-flat timing-budgets timing-clocks timing timing-clean
+.PHONY: timing-kit timing-kit-sessions timing-kit-budgets timing-spef timing-flat timing-budgets timing-clocks timing timing-clean
