@@ -432,50 +432,47 @@ path, recovery and removal from ``rst_n`` at every clear it reaches, the 1 ns pu
 the low-pulse limit of their cell at the slew of the pin, every path through the test-mode selects, and the
 changes of ``scan_en``. At 25 MHz a negative slack fails the target, as do a clear without a recovery or
 removal check, a select that carries a path but has none, and any input that the session cannot read. Run
-035 gave the following on the flow's extraction of the current layouts.
+038, the closing run of release 1.2, gave the following on the sign-off command's extraction.
 
 ============== ================ ================ =================== ================ ===========
 corner,        all paths        ``rst_n``        narrowest pulse     pulse slack      ``scan_en``
 Liberty        setup / hold     recovery /       at a clear (ns)     (ns)             setup / hold
                (ns)             removal (ns)
 ============== ================ ================ =================== ================ ===========
-slow, 0.1.3    +12.026 / +0.117 +12.026 /        0.931               +0.340           +15.880 /
-                                +19.253                                               +0.679
-fast, 0.1.3    +16.244 / +0.042 +16.244 /        0.969               +0.707           +24.641 /
-                                +19.074                                               +0.182
-slow, 0.1.4    +11.966 / +0.096 +11.966 /        0.930               +0.342           +15.408 /
-                                +19.205                                               +0.630
-fast, 0.1.4    +16.187 / +0.016 +16.187 /        0.969               +0.705           +24.317 /
-                                +19.043                                               +0.150
+slow, 0.1.3    +11.394 / +0.181 +11.394 /        0.869               +0.223           +15.916 /
+                                +19.421                                               +0.264
+fast, 0.1.3    +15.910 / +0.043 +15.910 /        0.943               +0.677           +24.537 /
+                                +19.198                                               +0.116
+slow, 0.1.4    +11.339 / +0.167 +11.339 /        0.868               +0.225           +15.400 /
+                                +19.361                                               +0.210
+fast, 0.1.4    +15.841 / +0.049 +15.841 /        0.943               +0.673           +24.182 /
+                                +19.155                                               +0.076
 ============== ================ ================ =================== ================ ===========
 
-Of 27,244 asynchronous clears, 27,223 follow ``rst_n`` in capture and 21 are tied inactive. The worst
-recovery is at the far partition registers (``u_beam_nw/u_dct4_core.odd_pipe``), 6.2 ns of reset path from the
-pin at the slow corner. The 1 ns pulse reaches the synchronizer's clears 0.07 ns shorter and the partitions'
-slightly longer, and the tightest clear against its limit is one with a 0.40 ns slew at the top. Hold is
-lowest where it is in func and shift, between registers and from the ingress pins at the fast corner.
+Of 27,848 asynchronous clears, 27,827 follow ``rst_n`` in capture, the spare flip-flops among them, and 21
+are tied inactive. The worst recovery is at the far partition registers (``u_beam_sw/u_dct4_core.odd_second``)
+at the slow corner. The tightest clear against its limit is one at the top with a slew of about 0.4 ns.
+Hold is lowest where it is in func and shift, between registers at the fast corner.
 
 At 137.5 MHz capture does not hold when a reset is released in the cycle. With ``rst_n`` held high it holds
-with the platform's cell Liberty, and with the kit's later revision the lane multiplier paths of the
-partitions miss by 0.187 ns at the slow corner, as they do in func (section Timing with the kit's later cell
-Liberty). The at-speed sessions keep the tester timing above with T = 7.2727 ns and search for the fastest
-passing period, which they time at the found period and 10 ps below it (run 035).
+at both corners with both revisions. The at-speed sessions keep the tester timing above with T = 7.2727 ns
+and search for the fastest passing period, which they time at the found period and 10 ps below it (run
+038).
 
 ============== ===================== ========================= ========================= ==================
 corner,        ``rst_n`` recovery    fastest clock with a      fastest clock with        paths between
 Liberty        at 137.5 MHz (ns)     release in the cycle      ``rst_n`` held high       registers at
                                                                                          137.5 MHz (ns)
 ============== ===================== ========================= ========================= ==================
-slow, 0.1.3    -4.338                15.95 ns (62.7 MHz)       137.5 MHz                 +0.148 / +0.117
-fast, 0.1.3    -0.120                7.52 ns (133.0 MHz)       137.5 MHz                 +2.673 / +0.042
-slow, 0.1.4    -4.397                16.07 ns (62.2 MHz)       7.46 ns (134.0 MHz)       **-0.187** / +0.096
-fast, 0.1.4    -0.177                7.63 ns (131.1 MHz)       137.5 MHz                 +2.651 / +0.029
+slow, 0.1.3    -4.970                17.22 ns (58.1 MHz)       137.5 MHz                 +0.428 / +0.181
+fast, 0.1.3    -0.453                8.18 ns (122.2 MHz)       137.5 MHz                 +2.672 / +0.043
+slow, 0.1.4    -5.025                17.33 ns (57.7 MHz)       137.5 MHz                 +0.150 / +0.167
+fast, 0.1.4    -0.522                8.32 ns (120.2 MHz)       137.5 MHz                 +2.647 / +0.049
 ============== ===================== ========================= ========================= ==================
 
 Give at-speed captures with ``rst_n`` held high, and reset the subsystem in a capture at 25 MHz, or at up to
-60 MHz with this tester timing. Moving the release does not rescue 137.5 MHz at the slow corner, because
-recovery then needs it at the pin within 0.3 ns after the rising edge, which a tester edge of 1 ns either
-way cannot keep.
+57 MHz with this tester timing. No place of the release within the cycle rescues 137.5 MHz at the slow
+corner, where recovery misses by 5 ns.
 
 Hand-off views
 --------------
@@ -520,25 +517,24 @@ partition SPEF once for each of the four instances with its instance path.
 Timing with the kit's later cell Liberty
 ----------------------------------------
 
-This is an analysis beside sign-off, not part of it. Sign-off, the flow and the flat timing above read the
-layout platform's cell Liberty, revision 0.1.3. The kit ships revision 0.1.4, whose cells are 3 to 5%
-slower. If your chip is timed with that revision, expect the following on the layouts of release 1.0.1
-(run 029, ``make timing-kit`` on the sign-off extraction; run 026 gave the same setup on release 1.0):
+Sign-off, the flow and the flat timing above read the layout platform's cell Liberty, revision 0.1.3. The kit
+ships revision 0.1.4, whose cells are 3 to 5% slower. From release 1.2 on, the routing and final stages
+repair both levels against the slow and fast corners of both revisions, and ``make timing-kit`` times both
+levels flat with revision 0.1.4 on the sign-off extraction and fails on a miss. Run 038 gives, in ns:
 
-============== ========================= =========================
-mode, corner   setup (ns)                hold (ns)
-============== ========================= =========================
-func, slow     -0.096                    +0.107
-func, fast     +2.429                    +0.043
-shift, slow    +17.805                   +0.152
-shift, fast    +19.055                   +0.043
-============== ========================= =========================
+============== ======================= ======================= ======================= =======================
+mode, corner   setup, 0.1.3            hold, 0.1.3             setup, 0.1.4            hold, 0.1.4
+============== ======================= ======================= ======================= =======================
+func, slow     +0.428                  +0.181                  +0.150                  +0.167
+func, fast     +2.346                  +0.043                  +2.322                  +0.049
+shift, slow    +17.892                 +0.241                  +17.854                 +0.214
+shift, fast    +19.035                 +0.043                  +19.011                 +0.049
+============== ======================= ======================= ======================= =======================
 
-Setup misses only inside the partitions, on the transform core's lane multipliers
-(``u_dct4_core.g_bus.g_side[0].twiddle_cos[1]`` to ``g_lane[6].product_first[34]`` and its neighbours, the
-same in all four instances). No path between the levels or at the subsystem's ports is within 0.9 ns. A
-routed repair of the partition against the later revision closed its own paths by sizing up four cells
-(+0.027 ns alone). That repair is not part of this release; ask for it if you sign off with revision 0.1.4.
+In release 1.0.1 the later revision missed setup by 0.096 ns at slow on the transform core's lane
+multipliers (``twiddle_cos`` to ``product_first``), whose product adders had been sized against revision
+0.1.3 alone (runs 026 and 034). The partition budgets and clock levels pass with the same layouts. The
+kit's fast SRAM view is characterized at -55 C, the cells at -40 C.
 
 What was not checked
 --------------------

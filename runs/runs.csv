@@ -45,3 +45,5 @@ run,level,stage,wns_ns,tns_ns,hold_wns_ns,overflow_tracks,drc,area_um2,cells
 036,beam_port,final,0.000,0.000,0.000,,0,,48681
 036,channelizer,final,0.000,0.000,0.000,1,0,,20718
 037,both,spare-trial,0.000,0.000,0.000,,0,,
+038,beam_port,signoff,0.000,0.000,0.000,2,0,827911,48817
+038,channelizer,signoff,0.000,0.000,0.000,1,0,358535,21465
