@@ -47,3 +47,4 @@ run,level,stage,wns_ns,tns_ns,hold_wns_ns,overflow_tracks,drc,area_um2,cells
 037,both,spare-trial,0.000,0.000,0.000,,0,,
 038,beam_port,signoff,0.000,0.000,0.000,2,0,827911,48817
 038,channelizer,signoff,0.000,0.000,0.000,1,0,358535,21465
+039,all,release,,,,,,,
