@@ -708,7 +708,10 @@ ns (section Corner cases), and the bench's pulse run holds it for 1.82 ns. The s
 measured with the static timer on the routed netlists and parasitics of the build of run 026, whose final
 netlists are those of runs 023 and 029, at the slow corner with ``test_mode`` held high. The capture
 constraints time the release of a capture pulse as recovery and removal at every clear, and the pulse's width
-at each clear against its cell's limit (Channelizer integration, section Scan capture).
+at each clear against its cell's limit (Channelizer integration, section Scan capture). On the layouts of
+release 1.2, with the spare flip-flops among the clears, the 1 ns pulse arrives no narrower than 0.868 ns,
+and the tightest clear needs 0.729 ns at a slew of 0.43 ns with the kit's later cell Liberty (run 038), so
+the 1 ns minimum still holds.
 
 A change of ``test_mode`` while ``rst_n`` is low, once a rising edge has passed, changes no reset, because
 both arms of each select are low. Before that edge the pin register and the matching register still hold 1.
@@ -1145,12 +1148,12 @@ nets, and those are checked in the same way. Time the changed level at the slow 
 at the fast corner for hold, before the change is committed.
 
 Sign-off then takes ``[frozen]`` with the released database as its start, ``keep = ["base_layers",
-"clock_tree", "ports", "pins", "pin_order", "outline"]`` and ``layers = ["Metal1", "TopVia1", "TopMetal1",
-"TopVia2", "TopMetal2"]``. The same cells then stand in the same places with the same fill, the clock tree is
-the released one, and only Via1 to Via4 and Metal2 to Metal5 may change. Metal1 is frozen because the router
-laid no Metal1 wire or patch in either released layout, where it reaches every pin by Via1 from Metal2. If
-the router needs a Metal1 patch for a spare's pin, ``frozen`` fails, and Metal1 leaves the list with a
-reason in ``[frozen]``. The run record of the trial change names the layers that changed.
+"clock_tree", "ports", "pins", "pin_order", "outline"]`` and ``layers = ["TopVia1", "TopMetal1", "TopVia2",
+"TopMetal2"]``. The same cells then stand in the same places with the same fill, the clock tree is the
+released one, and only Metal1 to Metal5 and Via1 to Via4 may change. The router lays no Metal1 wire, but the
+trial change showed it placing new Via1 cuts at pins whose access point it moved, and a Via1's lower
+enclosure lies on Metal1, so a metal-only change here also needs the Metal1 mask (run 037). The run record of
+a change names the layers that changed.
 
 A change of the partition is a change of all four instances, and its abstract stays the same while its pins
 do.

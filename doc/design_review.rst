@@ -371,15 +371,16 @@ The plan carries every fix below.
      - ``[frozen]`` had no ``layers`` entry, so a change on Metal1, TopMetal1 or TopMetal2 would pass
        unseen.
      - medium
-     - ``[frozen]`` freezes Metal1, TopVia1, TopMetal1, TopVia2 and TopMetal2. The released layouts hold no
-       Metal1 wire or patch. If the router needs one, Metal1 leaves the list with a reason.
+     - ``[frozen]`` freezes TopVia1, TopMetal1, TopVia2 and TopMetal2. Metal1 left the list after the trial
+       change, where the router placed new Via1 cuts at pins, whose lower enclosure is on Metal1.
      - the trial metal-only change (run record, which names the layers that changed)
    * - SR-8
      - The capture-pulse figures were measured without spares, which add clear sinks to both levels.
      - low
      - A row of the check table has the clear-tree slew and pulse shortening measured again, and section
        Reset pulses and selects updated.
-     - capture timing on the first build with spares
+     - capture timing on the first build with spares (run 038: narrowest pulse 0.868 ns at a clear
+       against 0.729 ns)
    * - SR-9
      - The plan counted 15 cells a cluster, 11 of them spare gates and flip-flops, where there are 14 and
        10, said power moves more than 2%, and cited run 031 for figures that sections Size and Currents
