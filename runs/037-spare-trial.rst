@@ -150,3 +150,29 @@ rest were left out, and so were the scan shift and reset checks of ``scripts/che
 with the released partition's views and its GDS merged with the released partition, so the two changes were
 never signed off together. The clone's scan link was not shifted. The spare inverters' Metal1 enclosures were
 judged by ``frozen`` only, and no mask-by-mask comparison of the GDS was made.
+
+On the release 1.2 layouts
+--------------------------
+
+After the closing run 038, ``make spare-trial`` and ``make spare-trial-signoff`` ran once more on that run's
+build (commit ``d2bc6cf``), where a signed-off run of the partition stands. In the partition the script
+cloned ``u_dct4_core.g_lane[2].product_second[14]`` into ``spare_0_1_flop``, and at the top it put
+``spare_0_9_inv0`` and ``spare_0_9_inv1`` on ``u_config_parser_3.entry_first[4]``. Both levels passed all
+twelve checks, the top's ``lvs`` among them (11 of 11 items, the partition's item now served by its
+sign-off run).
+
+================================= ======================================= =======================================
+figure                            beam_port                               channelizer
+================================= ======================================= =======================================
+cells added, removed, resized,    0, 0, 0, 0                              0, 0, 0, 0
+moved
+nets rerouted                     4                                       4
+layers changed                    Metal2 to Metal4, Via1 to Via3          Metal2 to Metal4, Via1 to Via3
+supply nets, fill, pins,          unchanged                               unchanged
+blockages
+antenna, router markers, DRC      0, 0, 0                                 0, 0, 0
+script's setup / hold, released   +0.119 / +0.083 ns, unchanged           +0.815 / +0.063 ns, unchanged
+and trial
+sign-off checks                   12 of 12 pass                           12 of 12 pass
+sign-off setup / hold             +0.115 / +0.083 ns, as released         +0.650 / +0.058 ns, as released
+================================= ======================================= =======================================
