@@ -1039,6 +1039,17 @@ The spare script reads the placed and the final DEF of each level and fails on a
      - the remapped 1.1 change once, within 124 um of the box of ``u_config_parser_*`` and
        ``u_config_tables``
 
+A metal-only change gives the script its list of used spare pins with ``--used`` (a CSV file with the
+columns ``instance``, ``master``, ``pin`` and ``net``). It has one row for each spare pin that the change
+moved off its tie or connected, outputs included. Each listed pin must be on exactly its listed net. Every
+other pin is checked as above, so a spare pin that the change took into use without listing it fails, and so
+does a row that names no spare. A tie may drive the spare pins listed onto its net, and other pins only if
+the tie is listed itself, with 8 loads at most. With a list, the ``Q`` of a spare flip-flop that is not
+listed must reach scan inputs alone. The script then reports the spares used and left of each kind, and in
+the spine whether the clusters near the config parsers still hold the remapped 1.1 change without the used
+ones. The same list passed to the spare list view adds the columns ``used`` and ``used_pins`` (each used pin
+with its net), and passed to the spare picture as ``SPARE_IMAGE_USED`` rings the used spares in red.
+
 Cost
 ~~~~
 

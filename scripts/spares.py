@@ -298,10 +298,72 @@ def pin_net(layout, inst, pin):
     return net if net is not None and len(layout["nets"][net]) > 1 else None
 
 
+# Read a change's list of used spare pins, as master and net by instance and pin
+def read_used(file):
+    if not Path(file).is_file():
+        raise Unreadable(f"no used list {file}")
+    used = {}
+    with open(file, newline="") as handle:
+        reader = csv.reader(handle)
+        header = next(reader, None)
+        if header != ["instance", "master", "pin", "net"]:
+            raise Unreadable(f"{file}: header {header}, not instance,master,pin,net")
+        for row in reader:
+            if len(row) != 4 or not all(row):
+                raise Unreadable(f"{file}: unparsed row {row}")
+            inst, master, pin, net = (value.replace("\\", "") for value in row)
+            if (inst, pin) in used:
+                raise Unreadable(f"{file}: {inst}/{pin} listed twice")
+            used[(inst, pin)] = (master, net)
+    return used
+
+
+# Rows of a used list that name no spare pin, and listed pins that are not on their listed net
+def used_faults(used, layout, spares, macros):
+    rows = []
+    pins = []
+    for (inst, pin), (master, net) in sorted(used.items()):
+        if inst not in spares:
+            rows.append(f"{inst} is no spare")
+        elif master != spares[inst]["master"]:
+            rows.append(f"{inst} is a {spares[inst]['master']}, listed as {master}")
+        elif macros[master]["pins"].get(pin, {"use": "POWER"})["use"] in ("POWER", "GROUND"):
+            rows.append(f"{master} has no signal pin {pin}")
+        elif pin_net(layout, inst, pin) != net:
+            pins.append(f"{inst}/{pin} is on {pin_net(layout, inst, pin) or 'no net'}, listed on {net}")
+    return rows, pins
+
+
+# Loads at the far end of a flip-flop's Q, through repair buffers and inverters
+def q_loads(layout, name):
+    found = []
+    queue = [(pin_net(layout, name, "Q"), name)]
+    while queue:
+        net, driver = queue.pop()
+        for inst, pin in layout["nets"].get(net, []) if net else []:
+            if inst == driver:
+                continue
+            master = layout["components"][inst]["master"] if inst != "PIN" else ""
+            if re.match(r"sg13g2_(buf|dlygate)", master) and pin == "A":
+                queue.append((pin_net(layout, inst, "X"), inst))
+            elif master.startswith("sg13g2_inv") and pin == "A":
+                queue.append((pin_net(layout, inst, "Y"), inst))
+            else:
+                found.append((inst, pin))
+    return found
+
+
+def scan_load(layout, inst, pin):
+    if pin == "SCD":
+        return True
+    return inst != "PIN" and pin == "D" and layout["components"][inst]["master"].startswith("sg13g2_dll")
+
+
 # Tie nets of a spare, and faults in its connections
 # Each tie drives exactly the inputs of its own cluster that the settings give it, gates drive nothing, and
-# a flip-flop has its clock, reset, scan enable, scan input and output connected.
-def connections(name, spare, layout, macros, spares, settings):
+# a flip-flop has its clock, reset, scan enable, scan input and output connected. Pins in a change's used list
+# are left to that list, and a tie in the list may drive more than its own cluster's inputs.
+def connections(name, spare, layout, macros, spares, settings, used=None):
     prefix = f"{settings['prefix']}{spare['cluster']}_"
     nets = []
     faults = []
@@ -316,6 +378,11 @@ def connections(name, spare, layout, macros, spares, settings):
         loads = {member for member in layout["nets"][net] if member[0] != name}
         if len(loads) > settings["tie_fanout"]:
             faults.append(f"tie net {net} has {len(loads)} loads, more than {settings['tie_fanout']}")
+        if used:
+            expected = {key for key in expected if key not in used}
+            expected |= {key for key, (_, listed) in used.items() if listed == net and key[0] != name}
+            if (name, TIES[spare["master"]]) in used:
+                expected |= loads
         if loads != expected:
             extra = sorted(loads - expected)[:2]
             lost = sorted(expected - loads)[:2]
@@ -324,10 +391,16 @@ def connections(name, spare, layout, macros, spares, settings):
     for pin, info in macros[spare["master"]]["pins"].items():
         if info["use"] in ("POWER", "GROUND"):
             continue
+        if used and (name, pin) in used:
+            continue
         net = pin_net(layout, name, pin)
         if spare["role"] == "flop" and pin in FREE_PINS | {"Q"}:
             if net is None:
                 faults.append(f"{name}/{pin} is open")
+            elif pin == "Q" and used is not None:
+                loads = [f"{inst}/{load}" for inst, load in q_loads(layout, name) if not scan_load(layout, inst, load)]
+                if loads:
+                    faults.append(f"{name}/Q drives {' '.join(loads[:2])} beside its scan link")
         elif info["direction"] == "OUTPUT":
             if net is not None:
                 faults.append(f"{name}/{pin} is on net {net}")
@@ -360,6 +433,8 @@ def check(args, macros, settings):
     spares = spare_cells(layout, settings, macros)
     placed_spares = spare_cells(placed, settings, macros)
     say(f"{len(spares)} spares and ties in {args.layout}, {len(placed_spares)} in {args.placed}")
+    used = read_used(args.used) if args.used else None
+    taken = {inst for inst, _ in used or {} if inst in spares}
 
     # Counts by kind, and whole clusters
     counts = {}
@@ -437,21 +512,7 @@ def check(args, macros, settings):
     # block's own registers (at a band's turn, across a bank or to a chain's end). Clusters in parts of the
     # spine with no register near them can't be linked more closely than that.
     def following(name):
-        found = []
-        queue = [pin_net(layout, name, "Q")]
-        while queue:
-            net = queue.pop()
-            for inst, pin in layout["nets"].get(net, []) if net else []:
-                if inst in ("PIN", name):
-                    continue
-                master = layout["components"][inst]["master"]
-                if pin == "SCD" or master.startswith("sg13g2_dll") and pin == "D":
-                    found.append(inst)
-                elif re.match(r"sg13g2_(buf|dlygate)", master) and pin == "A":
-                    queue.append(pin_net(layout, inst, "X"))
-                elif master.startswith("sg13g2_inv") and pin == "A":
-                    queue.append(pin_net(layout, inst, "Y"))
-        return found
+        return [inst for inst, pin in q_loads(layout, name) if scan_load(layout, inst, pin)]
 
     def preceding(name):
         net = layout["pins"].get((name, "SCD"))
@@ -509,23 +570,47 @@ def check(args, macros, settings):
         x1, y1 = min(b[0] for b in boxes), min(b[1] for b in boxes)
         x2, y2 = max(b[2] for b in boxes), max(b[3] for b in boxes)
         held = {}
+        held_used = {}
         reached = 0
         for cluster, (x, y) in zip(clusters, centres):
             if max(x1 - x, 0, x - x2) + max(y1 - y, 0, y - y2) > settings["bound"]:
                 continue
             reached += 1
-            for spare in clusters[cluster].values():
+            for cell, spare in clusters[cluster].items():
                 held[spare["master"]] = held.get(spare["master"], 0) + 1
+                if f"{settings['prefix']}{cluster}_{cell}" in taken:
+                    held_used[spare["master"]] = held_used.get(spare["master"], 0) + 1
         short = [f"{master} {held.get(master, 0)} of {target}" for master, target in settings["region_targets"].items()
                  if held.get(master, 0) < target]
         results.record(not short, "region", f"{reached} clusters within {settings['bound']:.0f} um of "
                        f"x {x1:.0f}..{x2:.0f}, y {y1:.0f}..{y2:.0f}; short: {', '.join(short) or 'none'}")
 
+        # Report the region's spares less those that the change uses
+        if used is not None:
+            left = {master: count - held_used.get(master, 0) for master, count in held.items()}
+            short = [f"{master} {left.get(master, 0)} of {target}"
+                     for master, target in settings["region_targets"].items() if left.get(master, 0) < target]
+            say(f"region without the {sum(held_used.values())} used spares in it: the rule "
+                f"{'no longer holds, short: ' + ', '.join(short) if short else 'still holds'}")
+
+    # Used pins: each row names a spare's pin, on exactly the listed net
+    if used is not None:
+        rows, pins = used_faults(used, layout, spares, macros)
+        results.record(not rows, "used.list", f"{len(used)} pins of {len({inst for inst, _ in used})} cells listed, "
+                       f"{len(rows)} rows that name no spare pin {'; '.join(rows[:3])}")
+        results.record(not pins, "used.pins", f"{len(pins)} not on their listed net {'; '.join(pins[:3])}")
+
     # Connections: ties drive what the settings give them, outputs of gates and diodes open
     faults = []
     for name, spare in sorted(spares.items()):
-        faults.extend(connections(name, spare, layout, macros, spares, settings)[1])
+        faults.extend(connections(name, spare, layout, macros, spares, settings, used)[1])
     results.record(not faults, "ties", f"{len(faults)} faults {'; '.join(faults[:3])}")
+
+    # Report the spares used and left by kind
+    if used is not None:
+        for master, target in sorted(settings["targets"].items()):
+            count = sum(spares[inst]["master"] == master for inst in taken)
+            say(f"{master}: {count} used, {counts.get(master, 0) - count} left of {target} planned")
 
     # Unchanged since placement: every spare's master, and the place of every fixed one
     missing = sorted(set(placed_spares) - set(spares))
@@ -546,21 +631,30 @@ def check(args, macros, settings):
 
 
 def write_list(args, macros, settings):
+    used = read_used(args.used) if args.used else None
     layout = read_def(args.layout, macros)
     spares = spare_cells(layout, settings, macros)
     if not spares:
         raise Unreadable(f"no spare in {args.layout}")
+    if used is not None:
+        faults = sum(used_faults(used, layout, spares, macros), [])
+        if faults:
+            raise Unreadable(faults[0])
     rows = []
     for name, spare in sorted(spares.items()):
-        nets, faults = connections(name, spare, layout, macros, spares, settings)
+        nets, faults = connections(name, spare, layout, macros, spares, settings, used)
         if faults:
             raise Unreadable(faults[0])
         rows.append([name, spare["master"], spare["role"], spare["cluster"], f"{spare['x']:.3f}", f"{spare['y']:.3f}",
                      spare["orient"], " ".join(nets) or "open"])
+        if used is not None:
+            pins = [f"{pin}={net}" for (inst, pin), (_, net) in sorted(used.items()) if inst == name]
+            rows[-1] += ["yes" if pins else "no", " ".join(pins)]
     Path(args.out).parent.mkdir(parents=True, exist_ok=True)
     with open(args.out + ".new", "w", newline="") as handle:
         writer = csv.writer(handle)
-        writer.writerow(["instance", "master", "role", "cluster", "x_um", "y_um", "orient", "tie_net"])
+        writer.writerow(["instance", "master", "role", "cluster", "x_um", "y_um", "orient", "tie_net"]
+                        + (["used", "used_pins"] if used is not None else []))
         writer.writerows(rows)
     os.replace(args.out + ".new", args.out)
     say(f"{args.level}: {len(rows)} spares and ties listed in {args.out}")
@@ -575,6 +669,7 @@ def main():
     parser.add_argument("--placed", help="placed DEF, for the check")
     parser.add_argument("--build", default="build", help="build folder, where the partition's LEF lies")
     parser.add_argument("--out", help="CSV file, for the list")
+    parser.add_argument("--used", help="used spare pins of a change (instance,master,pin,net)")
     args = parser.parse_args()
     try:
         settings = read_settings(args.level, args.build)
