@@ -1135,12 +1135,15 @@ onto the spare kinds as in the table above, and take each spare from a cluster w
 that it joins. Move each used input from its tie to the change's net and connect the outputs. A new register
 is a spare flip-flop whose scan link stays, wired as follows.
 
-- A register on the level's clear net rewires only ``D`` and ``Q``.
+- A register on the level's clear net rewires only ``D``, ``Q`` and ``Q_N``.
 - A register with no reset also moves ``RESET_B`` to a high tie.
 - A register with a set takes inverters on ``D`` and ``Q``, both of its cluster's inverters, and keeps its
   ``RESET_B`` on the clear net. Its scan link stays on ``Q``.
 - A register on another reset moves ``RESET_B`` to that reset's net, for example the ``rst_n`` OR
   ``scan_en`` of a stage of ``u_reset_sync``.
+
+The ``Q_N`` of a register, spare or existing, may feed new logic. It is 1 after reset, and the scan link
+stays on ``Q``.
 
 A path that loses logic may need delay for hold at the fast corner. Take a delay cell from a cluster with an
 odd column and row sum, or the buffer and inverters of any cluster. The nearest delay cell can lie beyond the
@@ -1168,6 +1171,178 @@ a change names the layers that changed.
 
 A change of the partition is a change of all four instances, and its abstract stays the same while its pins
 do.
+
+Release 1.2.1: clearing the partitions' flags
+---------------------------------------------
+
+In release 1.2.1 a valid clear packet also clears the partitions' flags (status bits 9 to 11) of all four
+beams, by the rules of the Channelizer interface document, sections Configuration packets and Status word.
+The spine marks the first status word launched after the clear with bit 12 of the sub-band bus, and each
+partition clears its flags in the cycle in which it sends that word. No port, pin or outline changes. The
+RTL patch (``eco/clear_flags/rtl.patch``) is made from the spares of the release 1.2 layouts of both
+levels, in the metal layers alone, as section Using the spares describes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 48
+
+   * - level
+     - register
+     - next state
+   * - spine
+     - ``u_config_tables.clear_mark`` (new)
+     - set by a valid clear, cleared by the next status launch unless a clear completes in it
+   * - spine
+     - ``u_config_tables.status_launch_word[12]`` and ``status_word[12]`` (new)
+     - ``clear_mark``, then ``status_launch_word[12]``, as the word's other bits
+   * - spine
+     - ``u_crossbar.cross_data[o][12]``, one for each output
+     - ``status_word[12]`` in the status slot, as bits 11:0
+   * - partition
+     - ``u_egress.status_held[12]`` (new)
+     - bit 12 of the pin register, loaded with bits 11:0
+   * - partition
+     - ``u_ingress.underrun_flag``, ``overrun_flag`` and ``control_overflow_flag``
+     - cleared when a marked word is sent, unless the flag's event falls in the same cycle
+
+Bits 11:0 of ``status_launch_word`` and ``status_word`` load at every edge, with no enable, on the ungated
+clock, and the netlist holds them as plain flip-flops with a reset. Bit 12 of each does the same, so the
+spare flip-flops, whose ``CLK`` is on the ``clk`` net, need no enable logic to stand for them.
+
+The logic below is an estimate, made by mapping the patch by hand onto the release 1.2 netlists and reusing
+the nets that they hold next to these registers. The ECO run's own figures replace it. In the spine
+``clear_mark`` takes one ``o21ai`` on its own ``Q_N``, the status launch and the existing NOR of the four
+parsers' clear outputs. The next two registers are wired in line with no gate. Each output's bit 12 takes
+an ``a21oi`` that adds the status term to its existing select tree, and an inverter. In the partition
+``status_held[12]`` takes an ``a22oi`` and an inverter on the load selects of bits 11:0. A ``nand2`` of the
+status send and ``status_held[12]`` with an inverter gives the clear, and each flag takes a ``nor2`` of its
+own ``Q_N`` and the clear into the ``nand2b`` that it already has.
+
+========== ============= =========================================== ========================================
+level      flip-flops    gates                                       clusters within 124 um of the logic's
+                                                                     box
+========== ============= =========================================== ========================================
+spine      3             9 (1 o21ai, 4 a21oi, 4 inv)                 12, in x 2,699 to 2,926 um and y 877 to
+                                                                     1,002 um
+partition  1             7 (1 a22oi, 1 nand2, 3 nor2, 2 inv)         4, in x 1,177 to 1,227 um and y 593 to
+                                                                     700 um
+========== ============= =========================================== ========================================
+
+A cluster holds one flip-flop, so the spine's registers come from three clusters, and the partition's
+``nor2`` take three of its four. The counts above are measured to the bounding box of the changed logic,
+and a cluster in reach of the box can still be too far from a pin that it joins. The spares are therefore
+assigned net by net. Each new net takes its spares from the clusters nearest to the pins that it joins,
+nearest first, and each of its new wires is checked against the limits of section Reach, the 156 um of the
+delay budget and the antenna length of the gate that it reaches. A wire longer than that antenna length
+takes a diode as section Using the spares describes. Every new net is then timed at the slow corner with
+maximum RC. The partition's clear net needs this most, because it runs from its inverter to three ``nor2``
+in three clusters. If its timing falls short, it is driven from a ``buf_2`` instead.
+
+The new registers are on each level's clear net and keep their scan links. Two spine links run from one
+spare flip-flop straight to another in a different cluster, so time them for hold at the fast corner and
+add a delay cell or a ``buf_2`` where they fall short.
+
+Sign-off holds TopVia1 and the layers above at both levels. Metal1 is never held, because a Via1 cut that
+the router adds at a moved pin access point changes the Metal1 mask (section Using the spares). Try the
+change first with Metal5 and Via4 held as well, because Metal5 carries the partition's grid. The trial on
+the release 1.2 layouts (run 037) changed Metal1 to Metal4 and Via1 to Via3, with its wires on Metal2 to
+Metal4 and Metal1 only in the Via1 enclosures. Release Metal5 and Via4 only if the router can't finish, and
+let the run record name the layers that changed.
+
+The change is verified as follows.
+
+- The reference model and the testbench take the new rules. A new testbench run, ``flags``, holds a part
+  for each rule and for each finding of the change's review that asks for a case, as the table below lists.
+  The ``clear`` run keeps its cases, and its expected words change where a partition flag is now reported
+  once after a clear.
+- Two more cases, ``flags_old_partitions`` and ``flags_old_spine``, run the testbench on a top built with
+  one level's RTL from release 1.2, a release 1.2.1 spine with release 1.2 partitions and the reverse, with
+  the model set to match (``make eco-clear_flags-mixed``). On both, the partitions' flags stay set through
+  every clear. The generator checks that a release 1.2.1 part would show fewer flags in the same words, and
+  each case fails on the release 1.2.1 top.
+- The model's own check runs the controller's confirmation procedure of the interface document (section
+  Configuration packets) on its status words. It finds the marked word by the rule of ``c + 15`` for a check
+  word in each cycle from ``F - 8`` to ``F - 3``, finds bits 6 to 8 of that word zero when no switch event
+  follows the clear, repeats the clear once when one does, ends after one clear on a partition that keeps
+  overrunning, and tells both mixed parts by the deliberate underrun.
+- The unit benches of ``ingress`` and ``egress`` cover a clear with and without an event in the same cycle
+  on each flag, and show no mark at the egress. The switch benches cover the mark of ``config_tables`` for
+  a clear before, in and after a launch cycle.
+- Coverage and mutants run on the patched RTL at both levels. Every mutant of the mark and of the
+  partitions' clear must be killed, at the top or in the unit benches. Three terms can't be reached in the
+  system. The underrun and overrun flags' events in their clearing cycle need the event in a control slot,
+  because a status word is sent only there. An underrun is raised only in a sample slot, and at 8
+  multipliers so is an overrun, because the buffer never holds two samples at the start of a control slot.
+  ``clear_mark``'s term for a clear in a launch cycle needs a clear in an even cycle, which never happens at
+  8 multipliers. The unit benches drive these inputs directly and kill their mutants. A mutant of these
+  terms that survives the top bench is named in the run record with this reason.
+- ``signoff/beam_port_clear_flags.toml`` and ``signoff/channelizer_clear_flags.toml`` run every check on the
+  changed layouts, the top's with the changed partition. Each takes ``[frozen]`` with the released final DEF
+  as its start, ``keep = ["base_layers", "clock_tree", "ports", "pins", "pin_order", "outline"]`` and the
+  held layers above. Equivalence and the ``rtl`` check take the patched RTL, with each used spare
+  flip-flop matched to the register that it stands for.
+- The change then runs through the project steps of ``make signoff`` on the changed layouts of both
+  levels. These are flat timing, the partition budgets, the clock levels and capture timing, each with
+  both cell Liberty revisions, then scan shift, the four-state reset check on the patched RTL, the top's
+  supply entries and the spare script. The partition's new wires lie in its feedthrough band (568.45 to
+  698.69 um), 36 to 86 um from the east edge of its core, where the router may move the east pair's feedthroughs that
+  carry the west pair's sub-band buses, so flat timing decides for those nets. The spare script takes the
+  change's list of used spares and checks every other spare as before. For the rule of the config parsers
+  it counts only spares whose inputs are still tied.
+- The goals are 0 cells added, removed, resized and moved at both levels, and a bound on the nets rerouted
+  at each level. The bound is the ECO's own count of nets whose pins change, diodes and delay cells
+  included, plus an allowance of as many again for neighbour nets that the router moves. Run 037 moved no
+  neighbour net (its 4 rerouted nets at each level all had pins that changed), so it gives no figure for
+  the allowance. By the estimate above the ECO's count is about 35 in the spine (10 new nets, 13 existing
+  ones that the change taps or whose loads it moves, and up to 12 tie nets) and about 26 in the partition
+  (10, 8 and up to 8). The configurations take the bound from the ECO run's count, and the run record lists
+  every neighbour net that the router moved, each checked for antennas and timed as the changed nets are.
+
+At 8 multipliers ``F + 6`` is a sample slot, in which a partition can raise an underrun or an overrun, and
+``F + 7`` a control slot, in which it can raise only a control overflow. A control slot never starts with
+a full buffer and a sample slot never with a full queue, so no flag can be raised in both cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - run and part
+     - what it shows
+   * - ``flags``, flags on every beam
+     - underrun, overrun and control overflow on every beam, with the switch's truncation, all reported in the
+       marked word, and each shown again only after a new event
+   * - ``flags``, events on the way
+     - events from the clear to ``F + 6``, among them an overrun between the last word before the clear and
+       the marked word's arrival, all appear in the marked word
+   * - ``flags``, events in ``F + 6`` and ``F + 7``
+     - an underrun and an overrun in ``F + 6`` appear in the marked word and are cleared, and a control
+       overflow in ``F + 7``, also on the beam of that underrun, stands and appears in the next word
+   * - ``flags``, check word from ``F - 8`` to ``F - 3``
+     - the check word presented in each of these cycles, one frame each, so that the clear completes in
+       ``F - 2``, ``F``, ``F``, ``F + 2``, ``F + 2`` and ``F + 4``, and an underrun on another beam shows
+       that the marked word reaches the egress port in ``F + 9`` for the first three and ``F + 521`` for the
+       last three, the first egress status word at or after ``c + 15``
+   * - ``flags``, consecutive clears
+     - marked words in four consecutive frames, and second clears that complete in ``F + 4`` and ``F + 6`` of
+       the word that the first one marked, so that the partitions clear in ``F + 7`` and again one frame
+       later (an overrun in ``F + 300`` shows in the second marked word only)
+   * - ``flags``, persistent overrun
+     - a beam that overruns in every sample slot across two clears shows its overrun in the word after each
+       marked word, from events of ``F + 7`` on, while bits 6 to 8 of each marked word are zero
+   * - ``flags``, a clear's own words
+     - three clears on consecutive cycles that fill the forwarding queue, which drops the header of a fourth
+   * - ``flags``, reset after a clear
+     - resets asserted in cycles ``t + 1``, ``L``, ``F + 3`` and ``F + 6`` of a clear that completes in
+       ``t = F - 2``, each followed by an overrun that status words 0 and 1 of the next run show, a reset
+       while a mark waits for its launch and one while the marked word is in the partition, and a clear sent
+       during a reset (the ``clear`` run holds a clear that is open when reset asserts)
+   * - ``flags``, negative samples
+     - negative straight-through sub-band samples, with bit 12 set, reach every partition while partition
+       flags are set and no clear is sent, and the flags show in two unmarked words and in the marked word
+       after them
+   * - ``flags_old_partitions`` and ``flags_old_spine``
+     - on each mixed part, flags on every beam, a deliberate underrun, and clears in consecutive frames, with
+       every partition flag kept in status words 0 to 3
 
 Budgets at the partition boundary
 ---------------------------------

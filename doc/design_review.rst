@@ -403,3 +403,122 @@ The plan carries every fix below.
      - A set register is ``sdfrbp_1`` with inverters on ``D`` and ``Q``, and its scan link stays on ``Q``.
        A register on another reset moves ``RESET_B`` to that reset's net.
      - gate simulation and equivalence of the first change that adds such a register; not yet tried
+
+Review of the release 1.2.1 change
+----------------------------------
+
+The change of release 1.2.1 (a clear packet also clears the partitions' flags, made from the spare cells of
+release 1.2) was reviewed in two steps. Three faults were found in the request before it was taken up (RC-1
+to RC-3). The specification and the plan of the change were then given to a reviewer with no part in it, who
+worked the clear packet's own words in the forwarding queue, an overrun in the cycle in which the marked word
+arrives, a clear completing in a launch cycle, a clear in the last frame before reset, the west pair's marked
+words through the east pair's feedthroughs and a sample with bit 12 set in a sample slot. All six held, and
+the reviewer found RC-4 to RC-14 in the procedure, the wording and the plan. The specification and the plan
+carry every fix below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - RC-1
+     - A partition that clears its flags when the marked word arrives loses an overrun raised between the
+       last egress status word before the clear and that arrival, up to a frame, while the controller's
+       check reads success.
+     - high
+     - The partition reports its flags in the marked word and clears them at the end of the cycle in which
+       it sends that word. An event in that cycle stands.
+     - ``test=flags``, overruns between word 0's send cycle and the next marked word
+   * - RC-2
+     - The partition's ``tool:`` mutation row names the configuration ``beam_port``, so it does not cover
+       the change's configuration, whose mutants draw survivor 15 again.
+     - medium
+     - ``beam_port_clear_flags`` has a row of its own with the same reason and stand-in.
+     - the change's sign-off runs (``signoff/pending``)
+   * - RC-3
+     - The spare check fails on every used spare (an output on a net, an input off its tie).
+     - medium
+     - The check takes the change's list of used spare pins and checks every other spare as before.
+     - the spare check on both changed levels, seen to fail on six bad lists
+   * - RC-4
+     - With a release 1.2.1 spine and release 1.2 partitions, or a source that keeps overrunning, bits 9 to
+       11 stay set in the word after the marked one, and a procedure that repeats the clear until they are
+       zero never ends.
+     - medium
+     - A clear is confirmed by bits 6 to 8 of the first word that shows it, as in release 1.1. Bits 9 to 11
+       set in the next word are events from the marked word's send cycle on, which the controller logs.
+     - ``test=flags``, an overrun across two clears; the two mixed-release runs
+   * - RC-5
+     - The procedure said that all six flags count from the clear, but bits 9 to 11 of the marked word
+       report every partition event up to ``F + 6``, before or after the clear, and count again only from
+       ``F + 7``, up to 516 cycles after it.
+     - low
+     - The specification says so, and the controller logs bits 9 to 11 of the marked word as the
+       partitions' report.
+     - ``test=flags``, events while the marked word is on its way
+   * - RC-6
+     - The mark is not visible at the egress, so a controller one cycle off in its estimate of the clear's
+       completion reads the wrong word, a frame off.
+     - low
+     - A port rule names the marked word: the first egress status word at or after ``c + 15``, for a check
+       word presented at the ingress port in cycle ``c`` with no earlier word waiting.
+     - ``test=flags``, the check word swept from ``F - 8`` to ``F - 3``; the model's procedure check
+   * - RC-7
+     - New partition wires lie in the feedthrough band near the east edge, where the router may move the
+       east pair's feedthroughs that carry the west pair's buses, but the plan ran only the sign-off
+       command on the change, and its reroute bounds left no room for neighbour nets.
+     - medium
+     - ``make signoff`` runs every project step on the changed layouts (flat timing, budgets and clock
+       levels with both Liberty revisions, capture, scan shift, four-state reset, spares). The reroute
+       bound allows for neighbour nets.
+     - the closing run of release 1.2.1
+   * - RC-8
+     - The plan said the trial changed Metal2 to Metal4 only, while its own procedure needs new Via1 cuts
+       with Metal1 enclosures.
+     - low
+     - Metal1 to Metal4 and Via1 to Via3 change, and Metal1 is never held.
+     - the layer report of the change at each level
+   * - RC-9
+     - The plan wired registers' ``Q_N``, which the procedure for using spares did not allow.
+     - low
+     - The procedure allows ``Q_N`` as a new load's source. It is 1 after reset, and the scan link stays
+       on ``Q``.
+     - equivalence and ``rtl`` on both changed levels
+   * - RC-10
+     - Reach was measured to the bounding box of the logic, not to each net, so a spare could be 181 um
+       from the pin that it joins, and a clear net fanning out to three clusters could pass 229 um.
+     - low
+     - Spares are assigned per net, nearest first, and every new wire is checked against the delay and
+       antenna lengths and timed at the slow corner with maximum RC.
+     - the change's own timing and antenna reports; sign-off slack and antenna checks
+   * - RC-11
+     - The underrun flag's event in its clearing cycle and ``clear_mark``'s clear in a launch cycle can't
+       occur in the system at 8 multipliers, so their mutants can't be killed by the top bench.
+     - low
+     - The unit benches drive these inputs directly, and such a survivor is named with this reason.
+     - the unit benches of ``ingress``, ``egress`` and the switch on the patched copy
+   * - RC-12
+     - The specification said that a clear completing while the frame's word is on its way leaves the
+       partitions' flags, which is false when an earlier clear marked that word.
+     - low
+     - The exception is stated.
+     - ``test=flags``, consecutive clears with the second between ``L`` and ``F + 6``
+   * - RC-13
+     - One name stood for both the beam and the sub-band input registers, a sample's bit 12 was not ruled
+       out as a mark, and the rule that no flag can be raised before ``t + 2`` held only for the switch.
+     - low
+     - The registers are named apart, only a word with ``valid`` and ``control`` both 1 carries a mark, and
+       the ``t + 2`` rule names the switch's flags.
+     - ``test=flags``, negative samples with bit 12 set between unmarked words
+   * - RC-14
+     - Cases were missing from the plan: an event at ``F + 6``, a reset between the clear and the send,
+       negative samples with a flag set and no clear, mixed releases, the controller's procedure, the
+       spares left near the parsers, and whether the status registers load every cycle.
+     - low
+     - The plan's verification table lists each of them. The status registers load every cycle, so the
+       spare flip-flops need no enable.
+     - ``test=flags`` and the mixed-release runs; the spare check's count of spares left

@@ -67,7 +67,7 @@ control-overflow flag.
 
 Ingress timing, for a word presented at the subsystem's ingress port in cycle ``c``:
 
-- ``u_ingress_station`` holds it in cycle ``c + 1`` and the partition's input register in cycle ``c + 2``
+- ``u_ingress_station`` holds it in cycle ``c + 1`` and the partition's beam input register in cycle ``c + 2``
   (the beam ingress bus has a latency of 1);
 - a sample can be taken by a sample slot in cycle ``c + 3`` or later;
 - a control word can be sent upstream in a control slot in cycle ``c + 3`` or later.
@@ -76,8 +76,8 @@ Egress
 ~~~~~~
 
 The egress stream carries one sample in every sample slot from slot 0 on. It carries the frame's status
-word in the first control slot after the cycle in which the status word is in the partition's input
-register, and nothing in the other control slots. A word sent in the slot of cycle ``c`` is in the partition's output register in
+word in the first control slot after the cycle in which the status word is in the partition's sub-band
+input register, and nothing in the other control slots. A word sent in the slot of cycle ``c`` is in the partition's output register in
 cycle ``c + 1`` and at the subsystem's egress port, after ``u_egress_station``, in cycle ``c + 2``.
 
 Sub-band streams
@@ -198,8 +198,8 @@ bus                 path                                                        
 sub-band upstream   partition output register, spine receive register, write staging,       3
                     bank write
 sub-band downstream bank read (address), read data register, crossbar register, launch      4
-                    register, partition input register
-beam ingress        ``u_ingress_station``, partition input register                         1
+                    register, partition sub-band input register
+beam ingress        ``u_ingress_station``, partition beam input register                    1
 beam egress         partition output register, ``u_egress_station``                         1
 =================== ======================================================================= =========
 
@@ -207,7 +207,7 @@ A word that a partition sends upstream in the slot of cycle ``c`` (sample or con
 partition's output register in cycle ``c + 1``, in the spine's receive register in cycle ``c + 2``, in
 the write staging register in cycle ``c + 3``, and written to its bank at the edge that ends cycle
 ``c + 3``. The spine presents the bank read address for position ``k`` of block ``m`` in the cycle of its
-own slot ``32 (m + 5) + k``, the macro samples it at the edge that ends that cycle, and the partition's input register loads the sample
+own slot ``32 (m + 5) + k``, the macro samples it at the edge that ends that cycle, and the partition's sub-band input register loads the sample
 four edges later, so it holds the sample in that cycle plus 5. Both levels run identical slot generators from the same release edge, so positions
 line up for every beam.
 
@@ -315,6 +315,17 @@ whatever the beam order. A clear is accepted while a commit is pending and in th
 completes or takes effect. It changes neither the pending commit, the tables nor the configuration number,
 and it raises no flag. Clears that complete in the same cycle act as one.
 
+From release 1.2.1 a valid clear also clears the partitions' three flags (status bits 9, 10 and 11) of all
+four beams, with no new port. The switch marks the first status word that it launches after the clear's
+completion cycle ``t``, which is the word that first shows the clear, by setting bit 12 of that word on all
+four downstream streams (section Status word). A clear that completes in a launch cycle ``L`` marks the
+next word, because word ``L`` still shows the switch's flags from before the clear. The clears that complete
+from one launch cycle up to the cycle before the next all mark the same word, so they act as one. Each
+partition reports its flags in the marked word as in any other and clears them at the end of the cycle in
+which it sends that word, that is, loads it into its egress output register. A flag raised in that cycle
+stands and appears in the next status word. The egress status word has no bit 12, so the mark is not seen
+at the egress port.
+
 A clear header opens a packet whatever its bits 7:0, and those bits are checked, with the check word, only
 when the packet completes. A clear that completes with a wrong check word or with header bits 7:0 not zero
 is a bad packet: it raises bad packet and clears nothing. A clear that a header cuts off before its check
@@ -327,23 +338,55 @@ other packet until the status word that first shows the clear (section Status wo
 finds bits 6 to 8 all zero in it. A flag set in that word means that the clear failed or that a new event
 followed it, and the controller repeats the clear. Because a clear removes every beam's switch flags, a
 controller should send one only when no other beam has a packet in flight, or it may hide that packet's
-fault. Release 1.0 and 1.0.1 parts reject opcode 4 as a bad packet when the header arrives, so ``C00``,
-``3FF`` sets bits 6 and 7 there and clears nothing. The status word does not identify the release, and a
-test that used opcode 4 as an undefined opcode must use 5, 6 or 7 from release 1.1 on.
+fault.
+
+From release 1.2.1 you confirm a clear in the same way, by bits 6 to 8 of the first status word that shows
+it, and you repeat it only for those bits. That word is the marked one. Its bits 9 to 11 are each
+partition's report of every event up to the cycle before the partition sends it, whether the event came
+before the clear or after it, so log them as such. At 8 multipliers that is cycle ``F + 6``, where ``F`` is
+the read-side frame start after which the marked word is launched (section Status word). The partition
+clears its flags as it sends the marked word, and bits 9 to 11 count again from that send cycle, ``F + 7``,
+which can be up to 516 cycles after the clear. The next status word is the first to show them. A bit of 9
+to 11 set there is an event from cycle ``F + 7`` on and not a failed clear, because a clear that completed
+can't fail to clear the partitions of a release 1.2.1 part. Log it, and don't repeat the clear for it.
+
+You can tell which egress status word is the marked one from the cycle ``c`` in which the clear's check
+word is presented at the ingress port. At 8 multipliers, with no earlier control word waiting in that
+beam's forwarding queue, the clear completes in cycle ``c + 6`` for an odd ``c`` and ``c + 7`` for an even
+``c``, and the marked word is the first egress status word at or after cycle ``c + 15``, on every beam. A
+source that keeps to the control-word rule of section Ingress never leaves an earlier word waiting at 8
+multipliers, because each control word leaves the queue 3 or 4 cycles after it is presented. The word
+after the marked one, 512 cycles later, is the first whose bits 9 to 11 count from cycle ``F + 7``.
+
+Release 1.0 and 1.0.1 parts reject opcode 4 as a bad packet when the header arrives, so ``C00``, ``3FF``
+sets bits 6 and 7 there and clears nothing. Release 1.1 and 1.2 parts clear bits 6 to 8 and keep bits 9 to
+11 until reset. So does a part that pairs a release 1.2.1 spine with release 1.2 partitions, because the
+partitions ignore bit 12, and a part that pairs a release 1.2 spine with release 1.2.1 partitions, because
+the spine never sets it. The status word identifies neither the release nor a mixed part, and a test that
+used opcode 4 as an undefined opcode must use 5, 6 or 7 from release 1.1 on.
+
+A part whose partitions keep their flags can be found with a deliberate underrun. Hold back a beam's
+samples for a few slots after its first sample since reset, so that bit 9 is set, then send samples at the
+slot rate again and send a clear. In the word after the one that the rule above names as marked, bit 9 is
+still set on a partition that keeps its flags (release 1.1 or 1.2, or either mixed part) and clear on a
+release 1.2.1 part.
 
 Control words are counted from the first control word since reset. The parser drops a packet that is still
-open when reset asserts, a clear among them, and the reset clears every flag.
+open when reset asserts, a clear among them, and the reset clears every flag. From release 1.2.1 the reset
+also clears the mark in the spine and in every partition, so a clear whose marked word has not been sent
+when reset asserts leaves nothing behind.
 
 Status word
 ~~~~~~~~~~~
 
 The switch sends one status word per frame on every downstream stream. It is launched in the first control
 slot after the read-side frame start ``F`` and follows the same four-edge path as the samples, so it is in
-the partition's input register in that control slot's cycle plus 5. The partition forwards it to its egress stream in its next
+the partition's sub-band input register in that control slot's cycle plus 5. The partition forwards it to its egress stream in its next
 control slot and ORs its own flags into it. The switch's flags (bits 6 to 8) are sticky until reset or a
-valid clear packet, and the partition's (bits 9 to 11) until reset only: a clear does not reach the
-partitions, which release 1.1 leaves unchanged. After a clear, bits 6 to 8 therefore count from the clear
-and bits 9 to 11 from reset.
+valid clear packet. In releases 1.1 and 1.2 the partition's flags (bits 9 to 11) are sticky until reset
+only, because a clear does not reach the partitions, so after a clear bits 6 to 8 count from the clear and
+bits 9 to 11 from reset. From release 1.2.1 the partition's flags are sticky until reset or until the
+partition sends a marked status word, as below.
 
 A status word takes the switch's flags held in its launch cycle ``L``. A word launched in or before the
 clear's completion cycle ``t`` shows the flags from before the clear. A word launched after ``t`` shows them
@@ -351,7 +394,34 @@ cleared, apart from flags raised in cycles ``t`` to ``L - 1``. The first status 
 one launched after the first read-side frame start ``F`` with ``F >= t``, and it reaches the egress port in
 cycle ``F + 9``. At 8 multipliers, the top's count, words arrive and packets complete only in odd cycles and
 status words are launched only in even ones, so a clear never completes in a launch cycle, and the first
-cycle in which a flag can be raised after a clear is ``t + 2``.
+cycle in which a switch flag can be raised after a clear is ``t + 2``. A partition's flags keep their own
+slots: at 8 multipliers an underrun or an overrun is raised only in a sample slot (odd cycles) and a control
+overflow only in a control slot (even cycles), so a control overflow can be raised in cycle ``t + 1``.
+
+From release 1.2.1 the first status word to show a clear also carries the mark, bit 12 on the sub-band
+bus. Only a downstream word with ``valid`` and ``control`` both 1 carries a mark. Bit 12 of a sample is
+a data bit, set in many negative samples, and never clears a flag. The marked word is in the partition's sub-band
+input register in cycle ``L + 5``, and the partition sends it in its first control slot after that cycle,
+which is cycle ``L + 6``, or ``F + 7``, at 8 multipliers. The partition ORs into it the flags that it holds
+in that cycle, which hold every event since its previous clear or reset up to cycle ``F + 6``, before the
+clear or after it. It clears them at the end of the cycle, so its flags count again from cycle ``F + 7``.
+An event in cycle ``F + 7`` stands and appears in the next word. At 8 multipliers cycle ``F + 7`` is a
+control slot, so only a control overflow can fall in it. Every flag raised after a partition
+sent its last status word before the clear therefore appears in a later word. A partition that cleared its
+flags when the marked word reached its sub-band input register would lose the events since its previous
+word, up to a frame of them.
+
+The word after the marked one is the first to show the partition's flags as they count from cycle
+``F + 7``. A frame is 512 cycles at 8 multipliers, so that word is launched in cycle ``F + 513`` and
+reaches the egress port in cycle ``F + 521``. Its bits 6 to 8 cover the events of cycles ``t`` to
+``F + 512``, and its bits 9 to 11 those of cycles ``F + 7`` to ``F + 518``.
+
+A clear that completes in cycle ``L`` or later, while that frame's word is on its way, does not mark that
+word. The word shows the switch's flags from before the clear, and the next frame's word carries the mark.
+The partitions keep their flags as they send that frame's word, unless an earlier clear marked it. In that
+case they clear their flags in cycle ``F + 7`` for the earlier clear and again one frame later for the
+later one. When clears complete in consecutive frames, each frame's word is marked, and each reports the
+partition's events since the word before it.
 
 ======= ====================================================== ==========================================
 bits    field                                                  cleared by
@@ -360,12 +430,18 @@ bits    field                                                  cleared by
 6       bad packet (any beam)                                  reset, or a clear packet on any beam
 7       truncated (any beam)                                   reset, or a clear packet on any beam
 8       commit pending rejected a packet (any beam)            reset, or a clear packet on any beam
-9       underrun (this beam, set in the partition)             reset only
-10      overrun (this beam, set in the partition)              reset only
-11      control overflow (this beam, set in the partition)     reset only
+9       underrun (this beam, set in the partition)             reset, and from release 1.2.1 a clear
+                                                               packet on any beam when the partition
+                                                               sends the marked word
+10      overrun (this beam, set in the partition)              as bit 9
+11      control overflow (this beam, set in the partition)     as bit 9
+12      clear mark (sub-band bus only, from release 1.2.1)     set in the first word launched after a
+                                                               valid clear, and in no other
 ======= ====================================================== ==========================================
 
-On the sub-band bus the status word uses data bits 11:0, and bits 15:12 are zero.
+On the sub-band bus the status word uses data bits 12:0 from release 1.2.1 and bits 11:0 before it, and
+the bits above are zero. Bits 11:9 are zero there too, because each partition adds its own flags. The
+egress status word keeps bits 11:0 and has no mark.
 
 Ports
 -----
@@ -472,12 +548,18 @@ These rules settle what the sections above leave open.
   does not make room.
 - At 5 to 7 multipliers the skipped slot is the first sample slot in which the elastic buffer holds a
   sample, that is, the slot that would otherwise have taken the first sample.
-- A partition flag is set at the end of its event cycle: the slot for an underrun, and the write cycle
-  (the input register's cycle) for an overrun or a control overflow. It appears in status words sent in
-  a later control slot.
+- A partition flag is set at the end of its event cycle. That is the slot for an underrun, and for an
+  overrun or a control overflow the write cycle, in which the word is in the partition's beam input
+  register. The flag appears in status words sent in a later control slot, in every one of them before
+  release 1.2.1, and from release 1.2.1 in each up to and including the first marked word. A flag set in
+  the cycle in which a marked word is sent is not in that word and stands, so it appears in the next.
 - The configuration number and the switch's flags in a status word are those held in its launch cycle
   ``L``, so an event in cycle ``e`` is included when ``e`` is before ``L``, unless a valid clear completes
   in a cycle ``t`` with ``e < t < L``. An event in the clear's own cycle (``e = t``) is included.
+- From release 1.2.1 the word launched in cycle ``L`` is marked when a valid clear completed in a cycle
+  ``t`` with ``L' <= t < L``, where ``L'`` is the previous launch cycle, or in any cycle since reset before
+  the first launch. At 8 multipliers a clear never completes in a launch cycle. At other counts a clear in
+  cycle ``L`` marks the next word.
 - A header with opcode 0, 5, 6 or 7 is rejected as a bad packet when it arrives and opens no packet, so
   payload words after it count as truncated. A clear header (opcode 4) opens a packet like any valid
   header, whatever its bits 7:0.
