@@ -369,12 +369,15 @@ def connections(name, spare, layout, macros, spares, settings, used=None):
     faults = []
     if spare["role"] == "tie":
         net = pin_net(layout, name, TIES[spare["master"]])
-        if net is None:
-            return nets, [f"{name} drives nothing"]
         expected = {(prefix + cell, pin) for cell, (master, tie) in spare["variant"].items()
                     if tie == spare["tie"] and master not in TIES
                     for pin, info in macros[master]["pins"].items()
                     if info["direction"] == "INPUT" and info["use"] == "SIGNAL" and pin not in FREE_PINS}
+        if net is None:
+            # A change may take every input that a tie held, and the tie then drives nothing
+            if used and expected and all(key in used for key in expected):
+                return nets, []
+            return nets, [f"{name} drives nothing"]
         loads = {member for member in layout["nets"][net] if member[0] != name}
         if len(loads) > settings["tie_fanout"]:
             faults.append(f"tie net {net} has {len(loads)} loads, more than {settings['tie_fanout']}")
