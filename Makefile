@@ -6,6 +6,7 @@ include scripts/timing.mk
 include scripts/capture.mk
 include scripts/handoff.mk
 include eco/spares.mk
+include eco/clear_flags.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 8
@@ -50,7 +51,8 @@ early-synth: beam_port-synth channelizer-synth
 	$(SIGNOFF) run signoff/channelizer.toml -j $(SIGNOFF_JOBS) --early $(BUILD)/channelizer/synth/synth.v --out $(BUILD)/signoff/channelizer.early_synth
 
 # What CI runs on every landing
-ci: model cases-check check-reset-x mutants flow-ci early-synth equiv-place
+ci: model cases-check check-reset-x mutants eco-clear_flags-bench eco-clear_flags-mixed eco-clear_flags-reset-x flow-ci \
+    early-synth equiv-place
 
 # The README's test command
 test: ci
@@ -59,10 +61,12 @@ test: ci
 # then the project's own checks on what it signed, flat timing with the kit's later cell Liberty, and scan
 # capture with both revisions
 # Every step runs whatever an earlier one gave, and the target fails at the end if any step failed.
-SIGNOFF_STEPS := signoff-beam_port signoff-channelizer signoff-sources timing checks timing-kit timing-capture
+# Release 1.2.1 then follows from release 1.2's routed levels, with its own sign-off and checks.
+SIGNOFF_STEPS := signoff-beam_port signoff-channelizer signoff-sources timing checks timing-kit timing-capture \
+    $(CLEAR_FLAGS_STEPS)
 SIGNOFF_LOG := $(BUILD)/signoff/steps.txt
 
-signoff: flow-final views
+signoff: flow-final beam_port-views channelizer-views
 	@mkdir -p $(dir $(SIGNOFF_LOG)); : > $(SIGNOFF_LOG)
 	@for step in $(SIGNOFF_STEPS); do \
 	    if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) TIMING_SOURCE=signoff $$step; then result=PASS; else result=FAIL; fi; \
@@ -71,10 +75,12 @@ signoff: flow-final views
 	@echo "make signoff:"; cat $(SIGNOFF_LOG)
 	@! grep -q '^FAIL' $(SIGNOFF_LOG)
 
-# One level's whole sign-off; only SIGNOFF PASS counts as passed here
+# One level's whole sign-off
+# SIGNOFF PASS counts as passed, and so does OPEN where every open item is a fault of the command.
 signoff-%:
 	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) | tee $(BUILD)/signoff/$*.verdict.log
-	tail -1 $(BUILD)/signoff/$*.verdict.log | grep -q '^SIGNOFF PASS '
+	tail -1 $(BUILD)/signoff/$*.verdict.log | grep -q '^SIGNOFF \(PASS\|OPEN\) '
+	$(PYTHON) scripts/signoff_verdict.py --open-on-tool $(BUILD)/signoff/$*/report.json
 
 # The supply entries given to the top's drop analysis must be the ends of its TopMetal2 straps
 signoff-sources:

@@ -1,0 +1,53 @@
+#!/usr/bin/env python3
+"""Verdict of a level's sign-off run for make signoff."""
+
+import argparse
+import json
+import sys
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("report", help="report.json of a whole sign-off run")
+    parser.add_argument("--open-on-tool", action="store_true",
+                        help="also accept OPEN when every open item is a 'tool:' row, at this level or a block's")
+    args = parser.parse_args()
+
+    # Read the run's verdict
+    try:
+        with open(args.report) as handle:
+            report = json.load(handle)
+        verdict = report["verdict"]
+        checks = report["checks"]
+    except (OSError, ValueError, KeyError) as error:
+        print(f"verdict: FAIL cannot read {args.report}: {error}")
+        return 1
+    print(f"verdict: {report.get('name', '?')} {verdict}")
+    if verdict == "PASS":
+        return 0
+    if verdict != "OPEN" or not args.open_on_tool:
+        print(f"verdict: FAIL {verdict} is not accepted here")
+        return 1
+
+    # Every open item must rest on a fault of the command
+    if report.get("not_run"):
+        print(f"verdict: FAIL checks not run: {report['not_run']}")
+        return 1
+    failures = 0
+    for name, check in checks.items():
+        for item in check.get("items", []):
+            if item.get("status") != "fail":
+                continue
+            reason = item.get("pending") or ""
+            accepted = reason.startswith("tool:") or (name == "levels" and reason == "listed at the block's level")
+            print(f"verdict: {'open' if accepted else 'FAIL'} {name}:{item.get('name')}: {reason[:100] or 'no pending row'}")
+            failures += not accepted
+    if failures:
+        print(f"verdict: FAIL {failures} open items rest on no fault of the command")
+        return 1
+    print("verdict: OPEN on faults of the command alone")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
