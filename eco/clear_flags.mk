@@ -40,8 +40,11 @@ $(CLEAR_FLAGS_SRC)/cases.pass: $(CLEAR_FLAGS_SRC)/patched $(CLEAR_FLAGS_DIR)/cas
 	touch $@
 
 # Unit benches of the patched units
-# The reset select bench reads the reset logic of the patched synthesized netlists.
-CLEAR_FLAGS_UNIT := SIM_RUN=$(abspath tools/sim_run) NETLIST_DIR=$(abspath $(CLEAR_FLAGS_B))
+# The reset select bench reads the reset logic of release 1.2's synthesized netlists, since the change leaves
+# the reset network as it is: no cell changes, and the spare flip-flops that it takes were on their neighbours'
+# resets from release 1.2. The patched synthesis maps the reset logic with other cells (a nand2b_2, which the
+# bench has no model for), and the layout holds none of them.
+CLEAR_FLAGS_UNIT := SIM_RUN=$(abspath tools/sim_run) NETLIST_DIR=$(abspath $(BUILD))
 
 eco-clear_flags-unit: $(CLEAR_FLAGS_SRC)/patched
 	$(CLEAR_FLAGS_UNIT) $(MAKE) -C $(CLEAR_FLAGS_SRC)/tests/unit/stream all
@@ -216,8 +219,10 @@ eco-clear_flags-sources:
 eco-clear_flags-checks: eco-clear_flags-reset-x eco-clear_flags-unit eco-clear_flags-mixed eco-clear_flags-scan \
     eco-clear_flags-spares eco-clear_flags-sources
 
-CLEAR_FLAGS_STEPS := eco-clear_flags-layout eco-clear_flags-top-views signoff-beam_port_clear_flags signoff-channelizer_clear_flags \
-    eco-clear_flags-timing eco-clear_flags-checks eco-clear_flags-timing-kit eco-clear_flags-timing-capture
+# The patched copy and its cases come first, since the change's sign-off runs the copy's bench.
+CLEAR_FLAGS_STEPS := eco-clear_flags-src eco-clear_flags-layout eco-clear_flags-top-views \
+    signoff-beam_port_clear_flags signoff-channelizer_clear_flags eco-clear_flags-timing eco-clear_flags-checks \
+    eco-clear_flags-timing-kit eco-clear_flags-timing-capture
 
 .PHONY: eco-clear_flags-timing eco-clear_flags-timing-kit eco-clear_flags-timing-capture eco-clear_flags-scan \
     eco-clear_flags-spares eco-clear_flags-sources eco-clear_flags-checks
