@@ -204,12 +204,9 @@ eco-clear_flags-scan:
 	    -record $(BUILD)/channelizer/place/place.log -partition-record $(BUILD)/beam_port/place/place.log \
 	    channelizer $(CLEAR_FLAGS_B)/channelizer/final/final.v $(CLEAR_FLAGS_B)/beam_port/views/beam_port.v
 
-# Spares of each changed level, the used ones against the change's list
-eco-clear_flags-spares-%:
-	$(PYTHON) scripts/spares.py check $* --build $(BUILD) --def $(CLEAR_FLAGS_B)/$*/final/final.def \
-	    --placed $(BUILD)/$*/place/place.def --used $(CLEAR_FLAGS_B)/$*/used.csv
-
-eco-clear_flags-spares: $(foreach level,$(CLEAR_FLAGS_LEVELS),eco-clear_flags-spares-$(level))
+# Spares of each changed level, the used ones against the change's list: make spares-check SPARES_CHANGE=clear_flags
+eco-clear_flags-spares:
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) spares-check SPARES_CHANGE=clear_flags
 
 # Supply entries of the changed top's drop analysis
 eco-clear_flags-sources:

@@ -21,9 +21,15 @@ scan-shift-channelizer:
 scan-shift: scan-shift-beam_port scan-shift-channelizer
 
 # Spare cells of each level's final layout against its settings, and unchanged since placement
+# SPARES_CHANGE names a metal-only change under eco/ (clear_flags): its changed layouts are checked instead,
+# the spares that it used against its list of used spare pins.
+SPARES_CHANGE ?=
+SPARES_FINAL = $(if $(SPARES_CHANGE),$(BUILD)/eco/$(SPARES_CHANGE)/$*,$(BUILD)/$*)/final/final.def
+SPARES_USED = $(if $(SPARES_CHANGE),--used $(BUILD)/eco/$(SPARES_CHANGE)/$*/used.csv)
+
 spares-check-%:
-	$(PYTHON) scripts/spares.py check $* --build $(BUILD) --def $(BUILD)/$*/final/final.def \
-	    --placed $(BUILD)/$*/place/place.def
+	$(PYTHON) scripts/spares.py check $* --build $(BUILD) --def $(SPARES_FINAL) \
+	    --placed $(BUILD)/$*/place/place.def $(SPARES_USED)
 
 spares-check: spares-check-beam_port spares-check-channelizer
 
