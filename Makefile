@@ -82,6 +82,17 @@ signoff-%:
 	tail -1 $(BUILD)/signoff/$*.verdict.log | grep -q '^SIGNOFF \(PASS\|OPEN\) '
 	$(PYTHON) scripts/signoff_verdict.py --open-on-tool $(BUILD)/signoff/$*/report.json
 
+# Report excerpts of sign-off runs for doc/signoff/: RUN names the run and commit, NAMES the runs' folders
+# under build/signoff/ (each with NAME.verdict.log beside it)
+SIGNOFF_EXCERPTS ?= beam_port_clear_flags channelizer_clear_flags
+doc-signoff:
+	@test -n "$(RUN)" || { echo "doc-signoff: set RUN, for example RUN='run 041 (make signoff on 960997f)'"; exit 1; }
+	for name in $(SIGNOFF_EXCERPTS); do \
+	    $(PYTHON) scripts/signoff_excerpt.py --log $(BUILD)/signoff/$$name.verdict.log \
+	        --report $(BUILD)/signoff/$$name/report.json --title "Sign-off of $$name" --run "$(RUN)" \
+	        --out doc/signoff/$$name.rst || exit 1; \
+	done
+
 # The supply entries given to the top's drop analysis must be the ends of its TopMetal2 straps
 signoff-sources:
 	$(PYTHON) scripts/power_sources.py --check $(BUILD)/channelizer/final/final.def signoff/channelizer.toml
@@ -109,4 +120,4 @@ doc-images-spares: $(BUILD)/beam_port/images/spares.png $(BUILD)/channelizer/ima
 	    IMAGE_WIDTH=$${picture#*:} klayout -zz -r scripts/doc_images.py || exit 1; \
 	done
 
-.PHONY: doc-images-spares model cases cases-check unit bench mutants early-synth ci test signoff signoff-sources doc-images
+.PHONY: doc-signoff doc-images-spares model cases cases-check unit bench mutants early-synth ci test signoff signoff-sources doc-images
