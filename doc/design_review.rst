@@ -475,13 +475,16 @@ carry every fix below.
      - ``make signoff`` runs every project step on the changed layouts (flat timing, budgets and clock
        levels with both Liberty revisions, capture, scan shift, four-state reset, spares). The reroute
        bound allows for neighbour nets.
-     - the closing run of release 1.2.1
+     - the closing run of release 1.2.1 (run 041)
    * - RC-8
      - The plan said the trial changed Metal2 to Metal4 only, while its own procedure needs new Via1 cuts
        with Metal1 enclosures.
      - low
-     - Metal1 to Metal4 and Via1 to Via3 change, and Metal1 is never held.
-     - the layer report of the change at each level
+     - Metal1 is never held by the ``[frozen]`` table, since a new Via1 cut has its enclosure on Metal1.
+       The masks that change are taken from the XOR of each layer of the two GDS, where a Via1 enclosure
+       inside a released Metal1 pin leaves the merged mask as it was.
+     - the route and mask reports of the change at each level (run 040): Metal1 unchanged at both, Via1 to
+       Via3 and Metal2 to Metal4 changed at both, Via4 and Metal5 in the partition by one removed wire
    * - RC-9
      - The plan wired registers' ``Q_N``, which the procedure for using spares did not allow.
      - low

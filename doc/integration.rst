@@ -346,6 +346,61 @@ spare-cell set of a few generic kinds, such as ``nand2``, ``nor2``, inverters an
 need roughly twice as many gates once the complex cells are remapped onto them; that figure is an estimate,
 not a mapping that was run.
 
+Release 1.2.1: the partitions' flags and a clear
+------------------------------------------------
+
+From release 1.2.1 a valid clear packet clears the partitions' flags (status bits 9 to 11: underrun,
+overrun and control overflow) of all four beams as well as the switch's (bits 6 to 8), so that you no longer
+need a reset, which drops every open packet and the configuration, to clear them. Nothing changes at the
+ports. The switch carries the clear to the partitions in bit 12 of the first downstream status word that it
+launches after the clear, on the sub-band bus between the spine and the partitions, and each partition
+clears its flags once it has sent that marked word on its egress stream; the egress status word keeps bits
+11:0 as they were and has no bit 12. The Channelizer interface document, sections Configuration packets and
+Status word, gives the cycles: which egress status word is the marked one, from which cycle bits 9 to 11
+count again (up to 516 cycles after the clear), and how to confirm a clear. In short, read bits 6 to 8 of the
+marked word to confirm it, log bits 9 to 11 of the marked word as events up to its send, and take a bit of 9
+to 11 set in a later word as a new event, not a failed clear.
+
+The status word does not tell the releases apart, nor a mixed part. A part built from a release 1.2.1 spine
+with release 1.2 partitions, or from a release 1.2 spine with release 1.2.1 partitions, clears bits 6 to 8
+only, as release 1.1 and 1.2 do. Combine the partition and the top of the same release: the top's views of
+release 1.2.1 are made with the partition's views of release 1.2.1. The interface document gives a test with
+a deliberate underrun that tells a part whose partitions keep their flags.
+
+The change was made in the metal layers alone, on the base layers of release 1.2, from the spare cells
+(runs 040 and 041): no cell was added, removed, moved or resized, the fill stayed, and the outline, pins, pin
+order, supply straps and clock tree are those of release 1.2. The masks that change, from the XOR of each
+layer of the released and the changed GDS:
+
+=================================== ======================================================================
+level                               masks that change
+=================================== ======================================================================
+partition (all four instances)      Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4, Metal5
+top, the partitions aside           Via1, Metal2, Via2, Metal3, Via3, Metal4
+the merged subsystem                Via1 to Via4 and Metal2 to Metal5: eight masks
+=================================== ======================================================================
+
+Metal1 and all layers below it, and TopVia1 to TopMetal2, are unchanged at both levels. In the partition,
+Metal5 and Via4 change only by the removal of one net's Metal5 run and its two Via4 cuts; no Metal5 shape is
+added and the Metal5 supply straps stay.
+
+``make views`` builds the views of release 1.2.1 beside those of release 1.2, in
+``build/eco/clear_flags/beam_port/views/`` and ``build/eco/clear_flags/channelizer/views/``, with the same file
+names. Both LEF abstracts are byte-identical to release 1.2's. The GDS, netlists, Liberty and SPEF files
+carry the change. The partition's mode and capture SDC files take another register as the clock reference
+of their port delays, since the register nearest the tree's mean arrival is found on the new extraction; the
+top's SDC files are unchanged. Each spare list marks the spares that the change took with the nets that they
+now join. The change used 21 spares in each partition (one scan flip-flop, 13 gates, a buffer and six
+antenna diodes) and 20 in the spine (three scan flip-flops, ten gates, two buffers and five diodes), and left
+1,505 and 2,332; the spine's parser region still holds the spares for a change of the release 1.1 size twice
+over (section Spare cells).
+
+Timing is that of release 1.2 in the sign-off runs of release 1.2.1 (run 041): setup +0.650 ns and hold
++0.058 ns at the subsystem with the partitions by their views, and flat func setup +0.428 ns at slow and
+hold +0.043 ns at fast (+0.150 and +0.049 ns with the kit's later Liberty). The bus stages move by 0.022 ns
+at most, the budgets by 0.010 ns (the generated tables above come from that run), and scan capture passes as
+before (section Scan capture). Static IR drop and power are within 0.1% of release 1.2's.
+
 Spare cells
 -----------
 

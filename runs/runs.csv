@@ -48,3 +48,10 @@ run,level,stage,wns_ns,tns_ns,hold_wns_ns,overflow_tracks,drc,area_um2,cells
 038,beam_port,signoff,0.000,0.000,0.000,2,0,827911,48817
 038,channelizer,signoff,0.000,0.000,0.000,1,0,358535,21465
 039,all,release,,,,,,,
+040,beam_port_clear_flags,eco,0.000,0.000,0.000,,0,827911,48817
+040,channelizer_clear_flags,eco,0.000,0.000,0.000,,0,358535,21465
+041,beam_port,signoff,0.000,0.000,0.000,2,0,827911,48817
+041,channelizer,signoff,0.000,0.000,0.000,1,0,358535,21465
+041,beam_port_clear_flags,signoff,0.000,0.000,0.000,,0,827911,48817
+041,channelizer_clear_flags,signoff,0.000,0.000,0.000,,0,358535,21465
+042,all,release,,,,,,,

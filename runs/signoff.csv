@@ -15,6 +15,22 @@ beam_port,setup_slack_ns,0.115026
 beam_port,synth_cells,40892
 beam_port,timed_endpoints,31574
 beam_port,wire_length_um,2.27522e+06
+beam_port_clear_flags,bench_beam_samples_per_kcycle,500
+beam_port_clear_flags,bench_cycles,3207
+beam_port_clear_flags,bench_steady_from_ns,8051
+beam_port_clear_flags,bench_steady_to_ns,22596
+beam_port_clear_flags,cell_area_um2,827911
+beam_port_clear_flags,core_area_um2,1.5848e+06
+beam_port_clear_flags,die_area_um2,1.60458e+06
+beam_port_clear_flags,excepted_endpoints,0
+beam_port_clear_flags,exceptions,1
+beam_port_clear_flags,hold_slack_ns,0.083409
+beam_port_clear_flags,period_ns,7.2727
+beam_port_clear_flags,power_mw,70.4887
+beam_port_clear_flags,setup_slack_ns,0.118042
+beam_port_clear_flags,synth_cells,39963
+beam_port_clear_flags,timed_endpoints,31576
+beam_port_clear_flags,wire_length_um,2.27691e+06
 channelizer,bench_beam_samples_per_kcycle,500
 channelizer,bench_cycles,3207
 channelizer,bench_steady_from_ns,8051
@@ -32,3 +48,20 @@ channelizer,setup_slack_ns,0.650352
 channelizer,synth_cells,11977
 channelizer,timed_endpoints,14461
 channelizer,wire_length_um,1.53474e+06
+channelizer_clear_flags,bench_beam_samples_per_kcycle,500
+channelizer_clear_flags,bench_cycles,3207
+channelizer_clear_flags,bench_steady_from_ns,8051
+channelizer_clear_flags,bench_steady_to_ns,22596
+channelizer_clear_flags,cell_area_um2,358535
+channelizer_clear_flags,core_area_um2,8.64285e+06
+channelizer_clear_flags,die_area_um2,8.68811e+06
+channelizer_clear_flags,excepted_endpoints,32
+channelizer_clear_flags,exceptions,3
+channelizer_clear_flags,hold_slack_ns,0.058169
+channelizer_clear_flags,max_delays_ns,46.8327
+channelizer_clear_flags,period_ns,7.2727
+channelizer_clear_flags,power_mw,321.697
+channelizer_clear_flags,setup_slack_ns,0.650191
+channelizer_clear_flags,synth_cells,11980
+channelizer_clear_flags,timed_endpoints,14467
+channelizer_clear_flags,wire_length_um,1.53709e+06
