@@ -6,7 +6,6 @@ include scripts/timing.mk
 include scripts/capture.mk
 include scripts/handoff.mk
 include eco/spares.mk
-include eco/clear_flags.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 8
@@ -51,8 +50,7 @@ early-synth: beam_port-synth channelizer-synth
 	$(SIGNOFF) run signoff/channelizer.toml -j $(SIGNOFF_JOBS) --early $(BUILD)/channelizer/synth/synth.v --out $(BUILD)/signoff/channelizer.early_synth
 
 # What CI runs on every landing
-ci: model cases-check check-reset-x mutants eco-clear_flags-bench eco-clear_flags-mixed eco-clear_flags-reset-x flow-ci \
-    early-synth equiv-place
+ci: model cases-check check-reset-x mutants flow-ci early-synth equiv-place
 
 # The README's test command
 test: ci
@@ -61,9 +59,7 @@ test: ci
 # then the project's own checks on what it signed, flat timing with the kit's later cell Liberty, and scan
 # capture with both revisions
 # Every step runs whatever an earlier one gave, and the target fails at the end if any step failed.
-# Release 1.2.1 then follows from release 1.2's routed levels, with its own sign-off and checks.
-SIGNOFF_STEPS := signoff-beam_port signoff-channelizer signoff-sources timing checks timing-kit timing-capture \
-    $(CLEAR_FLAGS_STEPS)
+SIGNOFF_STEPS := signoff-beam_port signoff-channelizer signoff-sources timing checks timing-kit timing-capture
 SIGNOFF_LOG := $(BUILD)/signoff/steps.txt
 
 signoff: flow-final beam_port-views channelizer-views
@@ -84,7 +80,7 @@ signoff-%:
 
 # Report excerpts of sign-off runs for doc/signoff/: RUN names the run and commit, NAMES the runs' folders
 # under build/signoff/ (each with NAME.verdict.log beside it)
-SIGNOFF_EXCERPTS ?= beam_port_clear_flags channelizer_clear_flags
+SIGNOFF_EXCERPTS ?= beam_port channelizer
 doc-signoff:
 	@test -n "$(RUN)" || { echo "doc-signoff: set RUN, for example RUN='run 041 (make signoff on 960997f)'"; exit 1; }
 	for name in $(SIGNOFF_EXCERPTS); do \

@@ -57,7 +57,8 @@
       "+test=commit",
       "+test=reset",
       "+test=pulse",
-      "+test=clear"
+      "+test=clear",
+      "+test=flags"
     ],
     "instance": "dut.u_beam_nw"
   },

@@ -365,7 +365,9 @@ The status word does not tell the releases apart, nor a mixed part. A part built
 with release 1.2 partitions, or from a release 1.2 spine with release 1.2.1 partitions, clears bits 6 to 8
 only, as release 1.1 and 1.2 do. Combine the partition and the top of the same release: the top's views of
 release 1.2.1 are made with the partition's views of release 1.2.1. The interface document gives a test with
-a deliberate underrun that tells a part whose partitions keep their flags.
+a deliberate underrun that tells a part whose partitions keep their flags. The bench cases of both mixed
+parts (``flags_old_partitions``, ``flags_old_spine``) are in commit ``960997f``, whose
+``make eco-clear_flags-mixed`` builds each mixed top and runs its case.
 
 The change was made in the metal layers alone, on the base layers of release 1.2, from the spare cells
 (runs 040 and 041): no cell was added, removed, moved or resized, the fill stayed, and the outline, pins, pin
@@ -384,7 +386,7 @@ Metal1 and all layers below it, and TopVia1 to TopMetal2, are unchanged at both 
 Metal5 and Via4 change only by the removal of one net's Metal5 run and its two Via4 cuts; no Metal5 shape is
 added and the Metal5 supply straps stay.
 
-``make views`` builds the views of release 1.2.1 beside those of release 1.2, in
+In commit ``960997f``, ``make views`` builds the views of release 1.2.1 beside those of release 1.2, in
 ``build/eco/clear_flags/beam_port/views/`` and ``build/eco/clear_flags/channelizer/views/``, with the same file
 names. Both LEF abstracts are byte-identical to release 1.2's. The GDS, netlists, Liberty and SPEF files
 carry the change. The partition's mode and capture SDC files take another register as the clock reference

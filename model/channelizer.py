@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 # Channelizer cycle model
 
+import bisect
 import os
 import sys
 from collections import deque
@@ -28,6 +29,10 @@ FLAG_OVERRUN = 1 << 10
 FLAG_CONTROL_OVERFLOW = 1 << 11
 
 OPCODE_WORDS = {1: 3, 2: 4, 3: 2, 4: 2}
+
+# Releases of either level; a release 1.2 level ignores the clear mark
+RELEASE = "1.2.1"
+RELEASES = ("1.2", "1.2.1")
 
 
 def buffer_depth(multipliers):
@@ -213,6 +218,8 @@ class Epoch:
     start_tick: int
     cycles: int
     multipliers: int
+    spine: str = RELEASE
+    partitions: str = RELEASE
     egress: np.ndarray = None
     slot_cycles: np.ndarray = None
     samples: list = None
@@ -220,6 +227,7 @@ class Epoch:
     skipped_slot: list = None
     partition_flags: list = None
     partition_counts: list = None
+    partition_events: list = None
     upstream_words: list = field(default_factory=list)
     packets: list = field(default_factory=list)
     commits: list = field(default_factory=list)
@@ -254,11 +262,13 @@ def simulate_ingress(epoch, words):
     epoch.skipped_slot = [None] * BEAMS
     epoch.partition_flags = [{} for _ in range(BEAMS)]
     epoch.partition_counts = [{} for _ in range(BEAMS)]
+    epoch.partition_events = [{} for _ in range(BEAMS)]
     slot = 0
 
     def raise_flag(cycle, beam, bit):
         epoch.partition_flags[beam].setdefault(bit, cycle)
         epoch.partition_counts[beam][bit] = epoch.partition_counts[beam].get(bit, 0) + 1
+        epoch.partition_events[beam].setdefault(bit, []).append(cycle)
 
     for c in range(cycles):
         for b in range(BEAMS):
@@ -384,6 +394,7 @@ def simulate_switch_control(epoch):
     # tables and status word of each frame
     sample = np.zeros(epoch.cycles, dtype=bool)
     sample[slot_cycles] = True
+    previous_launch = -1
     for j, start in enumerate(frame_starts):
         done = [commit for commit in epoch.commits if commit["frame_start"] is not None
                 and commit["frame_start"] <= start]
@@ -398,9 +409,13 @@ def simulate_switch_control(epoch):
             if cleared <= cycle < launch:
                 flags |= bit
         word = (len(done) % 64) | flags
+
+        # The first word launched after a clear carries the mark, also for a clear in the previous launch cycle
+        marked = epoch.spine != "1.2" and any(previous_launch <= t < launch for t in epoch.clears)
+        previous_launch = launch
         send = next_control_slot(sample, launch + 5)
         epoch.status.append({"frame": j, "frame_start": start, "launch": launch, "send": send,
-                             "egress": send + 2, "switch_word": word})
+                             "egress": send + 2, "switch_word": word, "marked": marked})
 
 
 def simulate_datapath(epoch):
@@ -444,20 +459,29 @@ def simulate_egress(epoch):
     sent = epoch.slot_cycles + 2
     keep = sent < cycles
     words[sent[keep]] = (1 << 13) | (epoch.outputs[:, :keep.sum()].T & 0xFFF)
+
+    # A partition clears its flags at the end of the cycle in which it sends a marked word, so an event in
+    # that cycle counts in the next word
+    counted_from = -1
     for status in epoch.status:
-        if status["egress"] >= cycles:
-            continue
-        for b in range(BEAMS):
-            flags = 0
-            for bit, cycle in epoch.partition_flags[b].items():
-                if cycle < status["send"]:
-                    flags |= bit
-            words[status["egress"], b] = (3 << 12) | status["switch_word"] | flags
+        if status["send"] >= cycles:
+            break
+        if status["egress"] < cycles:
+            for b in range(BEAMS):
+                flags = 0
+                for bit, events in epoch.partition_events[b].items():
+                    first = bisect.bisect_left(events, counted_from)
+                    if first < len(events) and events[first] < status["send"]:
+                        flags |= bit
+                words[status["egress"], b] = (3 << 12) | status["switch_word"] | flags
+        if status["marked"] and epoch.partitions != "1.2":
+            counted_from = status["send"]
     epoch.egress = words
 
 
-def simulate_epoch(words, multipliers, start_tick=0):
-    epoch = Epoch(start_tick=start_tick, cycles=len(words), multipliers=multipliers)
+def simulate_epoch(words, multipliers, start_tick=0, spine=RELEASE, partitions=RELEASE):
+    epoch = Epoch(start_tick=start_tick, cycles=len(words), multipliers=multipliers, spine=spine,
+                  partitions=partitions)
     simulate_ingress(epoch, words)
     simulate_switch_control(epoch)
     simulate_datapath(epoch)
@@ -508,6 +532,8 @@ class Result:
                             for c in epoch.commits],
                 "packets": [(epoch.tick(p["cycle"]), p["beam"], p["outcome"]) for p in epoch.packets],
                 "clears": [epoch.tick(t) for t in epoch.clears],
+                "marked_status": [epoch.tick(s["egress"]) for s in epoch.status
+                                  if s["marked"] and s["egress"] < epoch.cycles],
                 "partition_flags": [{FLAG_NAMES[bit]: epoch.tick(c) for bit, c in flags.items()}
                                     for flags in epoch.partition_flags],
             })
@@ -518,15 +544,17 @@ def as_lines(stimulus):
     return np.array([int(line) for line in stimulus], dtype=np.int64)
 
 
-def run_detailed(stimulus, multipliers):
+def run_detailed(stimulus, multipliers, spine=RELEASE, partitions=RELEASE):
     check_multipliers(multipliers)
+    if spine not in RELEASES or partitions not in RELEASES:
+        raise ValueError(f"releases {spine} and {partitions}: each must be one of {', '.join(RELEASES)}")
     lines = as_lines(stimulus)
     rst_n = (lines >> 56) & 1
     words = np.stack([(lines >> (14 * b)) & 0x3FFF for b in range(BEAMS)], axis=1)
     egress = np.zeros((len(lines), BEAMS), dtype=np.int64)
     epochs = []
     for start, cycles in reset_epochs(rst_n):
-        epoch = simulate_epoch(words[start:start + cycles], multipliers, start)
+        epoch = simulate_epoch(words[start:start + cycles], multipliers, start, spine, partitions)
         egress[start:start + cycles] = epoch.egress
         epochs.append(epoch)
     expected = np.zeros(len(lines), dtype=np.int64)
@@ -535,8 +563,8 @@ def run_detailed(stimulus, multipliers):
     return Result(expected=expected, epochs=epochs, multipliers=multipliers)
 
 
-def run(stimulus, multipliers):
-    return run_detailed(stimulus, multipliers).expected
+def run(stimulus, multipliers, spine=RELEASE, partitions=RELEASE):
+    return run_detailed(stimulus, multipliers, spine, partitions).expected
 
 
 # stimulus construction
@@ -613,7 +641,7 @@ def main(argv):
         info = dict(line.strip().split("=", 1) for line in open(os.path.join(directory, "info.txt")) if "=" in line)
         stimulus = read_hex(os.path.join(directory, "stimulus.hex"))
         expected = read_hex(os.path.join(directory, "expected.hex"))
-        result = run(stimulus, int(info["multipliers"]))
+        result = run(stimulus, int(info["multipliers"]), info.get("spine", RELEASE), info.get("partitions", RELEASE))
         if len(expected) != len(result):
             print(f"{directory}: {len(expected)} expected lines for {len(result)} stimulus lines")
             return 1

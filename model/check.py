@@ -609,6 +609,151 @@ def check_clear():
                                           (0, "applied"), (3, "applied")], f"{outcomes}")
 
 
+def check_partition_clear():
+    section("partition flags and the clear mark")
+    for multipliers in (8, 6):
+        ticks = 3400 if multipliers == 8 else 4600
+        builder, zero, sources, first_ticks = straight_through(multipliers, [0, 0, 0, 0], ticks, 81, stagger=False)
+        cycles = ticks - zero
+        slots = slot_cycles(multipliers, cycles)
+        launches = [first_control_slot(multipliers, slots[s] + 1) for s in range(160, len(slots), 256)]
+        sends = [first_control_slot(multipliers, launch + 6) for launch in launches]
+
+        # control overflow on beam 3 before status 0
+        builder.words[zero + 100:zero + 112, 3] = 0
+        builder.control(3, zero + 100, [0x123] * 12, spacing=1)
+
+        # A clear completing in a launch cycle marks the next word. At 8 multipliers no clear completes in a launch
+        # cycle, so the clear completes in the cycle after launch 1; at 6 the first launch that a clear can meet is 2.
+        k = 1 if multipliers == 8 else 2
+        target = launches[k] if multipliers == 6 else launches[k] + 1
+        presented = next(p for p in range(launches[k] - 40, launches[k])
+                         if completion_cycle(multipliers, p) == target and not builder.words[zero + p, 0] >> 12 & 1)
+        builder.words[zero + presented - 2, 0] = 0
+        builder.control(0, zero + presented - 2, clear())
+
+        # A control overflow on beam 1 in the cycle in which the marked word is sent
+        # At 6 multipliers the queue only fills in the cycle after a sample slot, which this send cycle is not.
+        drop = sends[k + 1]
+        if multipliers == 8:
+            builder.words[zero + drop - 8:zero + drop - 1, 1] = 0
+            builder.control(1, zero + drop - 8, [0x0F0] * 7, spacing=1)
+        result = ch.run_detailed(builder.lines(), multipliers)
+        epoch = result.epochs[0]
+        expected = result.expected
+
+        check(f"{multipliers} multipliers: clear completes in cycle {target}, launch {k} in cycle {launches[k]}",
+              epoch.clears == [target])
+        if multipliers == 8:
+            check(f"{multipliers} multipliers: control overflow on beam 1 in the send cycle {drop} of status {k + 1}",
+                  drop in epoch.partition_events[1].get(ch.FLAG_CONTROL_OVERFLOW, []))
+
+        # Every status word shows the events since the last marked word was sent, that send cycle included
+        words = [status_words(expected, b) for b in range(4)]
+        follows = True
+        counted_from = -1
+        for j, launch in enumerate(launches[:len(words[0])]):
+            for b in range(4):
+                want = 0
+                for bit, events in epoch.partition_events[b].items():
+                    if any(counted_from <= e < sends[j] for e in events):
+                        want |= bit
+                follows &= words[b][j][1] & 0xE00 == want
+            if any((launches[j - 1] if j else -1) <= t < launch for t in epoch.clears):
+                counted_from = sends[j]
+        check(f"{multipliers} multipliers: partition flags follow the events and the marked word", follows)
+        overflow = [[bool(words[b][j][1] & ch.FLAG_CONTROL_OVERFLOW) for j in range(k + 3)] for b in (1, 3)]
+        check(f"{multipliers} multipliers: overflow kept up to the marked status {k + 1}",
+              overflow[1] == [True] * (k + 2) + [False], f"{overflow[1]}")
+        if multipliers == 8:
+            check(f"{multipliers} multipliers: overflow in the send cycle of status {k + 1} shown in status {k + 2} only",
+                  overflow[0] == [False] * (k + 2) + [True], f"{overflow[0]}")
+
+
+def check_controller():
+    section("controller's clear procedure")
+    multipliers = 8
+    ticks = 2400
+    frame = 1
+
+    def part(offset, late_event=False, probe=False):
+        """Straight-through traffic with flags on every level and a clear whose check word is presented on beam 0
+        in cycle F + offset of the given frame."""
+        builder, zero, _, _ = straight_through(multipliers, [0, 0, 0, 0], ticks, 91, stagger=False)
+        cycles = ticks - zero
+        start = slot_cycles(multipliers, cycles)[160 + 256 * frame]
+        presented = start + offset
+        place_ending(builder, 1, zero + 150, [0x2AA])
+
+        # beam 2 overruns from cycle 500 to the end, beam 3 underruns once for the probe
+        for c in range(500, cycles - 1, 2):
+            builder.words[zero + c, 2] = ch.beam_word(1, 0, 100)
+        if probe:
+            builder.words[zero + 301:zero + 307, 3] = 0
+        builder.words[zero + presented - 2:zero + presented + 1, 0] = 0
+        builder.words[zero + presented - 2, 0] = ch.beam_word(1, 1, clear()[0])
+        builder.words[zero + presented, 0] = ch.beam_word(1, 1, clear()[1])
+        if late_event:
+            place_ending(builder, 3, zero + presented + 2, [0x155])
+        return builder, zero, presented
+
+    def procedure(builder, zero, presented, spine=ch.RELEASE, partitions=ch.RELEASE):
+        """The clear as a controller confirms it from the ports: the marked word is the first egress status word
+        at or after cycle c + 15, and bits 6 to 8 of it must be zero, or the clear is sent once more."""
+        attempts = []
+        for attempt in range(2):
+            result = ch.run_detailed(builder.lines(), multipliers, spine, partitions)
+            words = [status_words(result.expected, b) for b in range(4)]
+            index = next(j for j, (tick, _) in enumerate(words[0]) if tick - zero >= presented + 15)
+            confirmed = words[0][index][1] & 0x1C0 == 0
+            attempts.append({"presented": presented, "marked": index, "egress": words[0][index][0] - zero,
+                             "words": [[value for _, value in beam] for beam in words], "result": result,
+                             "confirmed": confirmed})
+            if confirmed:
+                break
+            presented = words[0][index][0] - zero + 21
+            place_ending(builder, 0, zero + presented, clear())
+        return attempts
+
+    # Sweep the check word over F - 8 to F - 3
+    for offset in range(-8, -2):
+        builder, zero, presented = part(offset)
+        attempts = procedure(builder, zero, presented)
+        first = attempts[0]
+        epoch = first["result"].epochs[0]
+        marked = [j for j, status in enumerate(epoch.status) if status["marked"]]
+        start = epoch.frame_starts[frame]
+        completes = presented + (6 if presented % 2 else 7)
+        words = first["words"]
+        index = first["marked"]
+        due = start + 9 if offset <= -6 else start + 521
+        detail = (f"c = F{offset:+d}, clear in cycle {epoch.clears} (F{epoch.clears[0] - start:+d}), marked word at egress "
+                  f"F{first['egress'] - start:+d}, {len(attempts)} clear(s), beam 2 after it {words[2][index + 1]:03x}")
+        passed = (epoch.clears == [completes] and marked == [index] and first["egress"] == due and len(attempts) == 1
+                  and words[0][index - 1] & ch.FLAG_TRUNCATED and words[2][index + 1] & ch.FLAG_OVERRUN
+                  and all(words[b][index] & 0x1000 == 0 for b in range(4)))
+        check("port rule finds the marked word, one clear confirms it despite a persistent overrun", passed, detail)
+
+    # A switch event after the clear shows in the marked word, and the clear is sent once more
+    builder, zero, presented = part(-8, late_event=True)
+    attempts = procedure(builder, zero, presented)
+    check("new truncation after the clear: bits 6 to 8 set in the marked word, confirmed by one repeat",
+          [a["confirmed"] for a in attempts] == [False, True],
+          " then ".join(f"{a['words'][0][a['marked']]:03x}" for a in attempts))
+
+    # A deliberate underrun tells a mixed part from a release 1.2.1 part
+    for spine, partitions in ((ch.RELEASE, ch.RELEASE), (ch.RELEASE, "1.2"), ("1.2", ch.RELEASE)):
+        builder, zero, presented = part(-8, probe=True)
+        first = procedure(builder, zero, presented, spine, partitions)[0]
+        after = first["words"][3][first["marked"] + 1]
+        kept = spine != ch.RELEASE or partitions != ch.RELEASE
+        check(f"probe on a part with a release {spine} spine and release {partitions} partitions: underrun "
+              f"{'kept' if kept else 'cleared'} after the marked word, the clear confirmed",
+              bool(after & ch.FLAG_UNDERRUN) == kept and first["confirmed"]
+              and first["words"][3][first["marked"]] & ch.FLAG_UNDERRUN, f"{first['words'][3][first['marked']]:03x} "
+              f"then {after:03x}")
+
+
 def check_reset():
     section("reset")
     multipliers = 8
@@ -643,7 +788,8 @@ def main():
     start = time.time()
     steps = [check_tables, check_core, check_perfect_reconstruction, check_ranges, check_error_bound,
              check_slots, check_straight_through, check_ingress_flags, check_commit_rules,
-             check_guards_and_shift, check_packets, check_clear, check_reset]
+             check_guards_and_shift, check_packets, check_clear, check_partition_clear, check_controller,
+             check_reset]
     for step in steps:
         try:
             step()

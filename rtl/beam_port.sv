@@ -49,7 +49,8 @@ module beam_port #(
   logic        rx_frame;
   logic [15:0] rx_data;
   logic        status_strobe;
-  logic [11:0] status_word;
+  logic [12:0] status_word;
+  logic        flags_clear;
   logic [15:0] tx_data;
   logic        tx_frame;
   logic [11:0] egress_data;
@@ -134,6 +135,7 @@ module beam_port #(
     .control_ready        (control_ready),
     .control_word         (control_word),
     .control_pop          (control_pop),
+    .flags_clear          (flags_clear),
     .underrun_flag        (underrun_flag),
     .overrun_flag         (overrun_flag),
     .control_overflow_flag(control_overflow_flag)
@@ -299,6 +301,7 @@ module beam_port #(
     .underrun_flag        (underrun_flag),
     .overrun_flag         (overrun_flag),
     .control_overflow_flag(control_overflow_flag),
+    .flags_clear          (flags_clear),
     .beam_out_valid       (beam_out_valid),
     .beam_out_control     (beam_out_control),
     .beam_out_data        (beam_out_data)

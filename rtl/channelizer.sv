@@ -69,7 +69,7 @@ module channelizer (
   logic [31:0][15:0] active_routing;
   logic [3:0][31:0][1:0] schedule_column;
   logic              status_valid;
-  logic [11:0]       status_word;
+  logic [12:0]       status_word;
 
   logic [3:0][1:0]  read_bank;
   logic [3:0][3:0]  read_pair;

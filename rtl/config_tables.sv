@@ -19,7 +19,7 @@ module config_tables (
   output logic [31:0][7:0]      active_schedule,
   output logic [31:0][15:0]     active_routing,
   output logic                  status_valid,
-  output logic [11:0]           status_word
+  output logic [12:0]           status_word
 );
 
   // Straight through: output o reads bank o, group 0 covers 0 to 31 from source 0, the rest are empty.
@@ -51,7 +51,8 @@ module config_tables (
   logic        pending_flag;
   logic        status_due;
   logic        status_launch_valid;
-  logic [11:0] status_launch_word;
+  logic [12:0] status_launch_word;
+  logic        clear_mark;
 
   logic        frame_next;
   logic        frame_start;
@@ -227,6 +228,16 @@ module config_tables (
     end
   end
 
+  // Mark the first status word launched after a clear
+  // A clear that completes in a launch cycle marks the next word, as that word still shows the old flags.
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      clear_mark <= 1'b0;
+    end else begin
+      clear_mark <= flag_clear || (clear_mark && !status_launch);
+    end
+  end
+
   // Launch the status word in the first control slot after each frame start
   assign status_launch = status_due && !sample_slot;
 
@@ -244,12 +255,12 @@ module config_tables (
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       status_launch_valid <= 1'b0;
-      status_launch_word <= 12'd0;
+      status_launch_word <= 13'd0;
       status_valid <= 1'b0;
-      status_word <= 12'd0;
+      status_word <= 13'd0;
     end else begin
       status_launch_valid <= status_launch;
-      status_launch_word <= {3'd0, pending_flag, truncated_flag, bad_flag, configuration};
+      status_launch_word <= {clear_mark, 3'd0, pending_flag, truncated_flag, bad_flag, configuration};
       status_valid <= status_launch_valid;
       status_word <= status_launch_word;
     end

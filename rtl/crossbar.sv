@@ -18,7 +18,7 @@ module crossbar (
   input  logic [3:0]       sample_zero,
   input  logic [3:0]       sample_negate,
   input  logic             status_valid,
-  input  logic [11:0]      status_word,
+  input  logic [12:0]      status_word,
   output logic [3:0]       downstream_valid,
   output logic [3:0]       downstream_control,
   output logic [3:0]       downstream_frame,
@@ -122,7 +122,7 @@ module crossbar (
           cross_valid[o] <= 1'b1;
           cross_control[o] <= 1'b1;
           cross_frame[o] <= 1'b0;
-          cross_data[o] <= {4'd0, status_word};
+          cross_data[o] <= {3'd0, status_word};
           cross_zero[o] <= 1'b0;
           cross_negate[o] <= 1'b0;
         end else begin

@@ -7,10 +7,11 @@ module egress #(
   input  logic        rst_n,
   input  logic [11:0] egress_data,
   input  logic        status_strobe,
-  input  logic [11:0] status_word,
+  input  logic [12:0] status_word,
   input  logic        underrun_flag,
   input  logic        overrun_flag,
   input  logic        control_overflow_flag,
+  output logic        flags_clear,
   output logic        beam_out_valid,
   output logic        beam_out_control,
   output logic [11:0] beam_out_data
@@ -23,7 +24,7 @@ module egress #(
   logic        unused_page;
 
   logic        status_pending;
-  logic [11:0] status_held;
+  logic [12:0] status_held;
   logic        status_send;
 
   // Track slot timebase
@@ -45,7 +46,7 @@ module egress #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       status_pending <= 1'b0;
-      status_held <= 12'd0;
+      status_held <= 13'd0;
     end else if (status_strobe) begin
       status_pending <= 1'b1;
       status_held <= status_word;
@@ -53,6 +54,9 @@ module egress #(
       status_pending <= 1'b0;
     end
   end
+
+  // Clear the own flags once a marked status word has gone out with them
+  assign flags_clear = status_send && status_held[12];
 
   // Load output register, adding own flags to the status word
   always_ff @(posedge clk or negedge rst_n) begin

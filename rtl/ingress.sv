@@ -13,6 +13,7 @@ module ingress #(
   output logic        control_ready,
   output logic [11:0] control_word,
   input  logic        control_pop,
+  input  logic        flags_clear,
   output logic        underrun_flag,
   output logic        overrun_flag,
   output logic        control_overflow_flag
@@ -200,7 +201,8 @@ module ingress #(
   assign control_ready = queue_count != 3'd0;
   assign control_word = queue_data[queue_read_index];
 
-  // Keep sticky flags
+  // Keep sticky flags until reset or a marked status word
+  // An event in the clearing cycle stands, so that it appears in the next status word.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stream_started <= 1'b0;
@@ -211,15 +213,9 @@ module ingress #(
       if (slot_take) begin
         stream_started <= 1'b1;
       end
-      if (slot_underrun) begin
-        underrun_flag <= 1'b1;
-      end
-      if (sample_drop) begin
-        overrun_flag <= 1'b1;
-      end
-      if (command_drop) begin
-        control_overflow_flag <= 1'b1;
-      end
+      underrun_flag <= (underrun_flag && !flags_clear) || slot_underrun;
+      overrun_flag <= (overrun_flag && !flags_clear) || sample_drop;
+      control_overflow_flag <= (control_overflow_flag && !flags_clear) || command_drop;
     end
   end
 

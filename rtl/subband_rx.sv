@@ -11,14 +11,14 @@ module subband_rx (
   output logic        rx_frame,
   output logic [15:0] rx_data,
   output logic        status_strobe,
-  output logic [11:0] status_word
+  output logic [12:0] status_word
 );
 
   logic        pin_valid;
   logic        pin_control;
   logic        pin_frame;
   logic [15:0] pin_data;
-  logic [3:0]  unused_status_high;
+  logic [2:0]  unused_status_high;
 
   // Register pins
   always_ff @(posedge clk or negedge rst_n) begin
@@ -40,7 +40,7 @@ module subband_rx (
   assign rx_frame = pin_frame;
   assign rx_data = pin_data;
   assign status_strobe = pin_valid && pin_control;
-  assign status_word = pin_data[11:0];
-  assign unused_status_high = pin_data[15:12];
+  assign status_word = pin_data[12:0];
+  assign unused_status_high = pin_data[15:13];
 
 endmodule

@@ -21,7 +21,7 @@ scan-shift-channelizer:
 scan-shift: scan-shift-beam_port scan-shift-channelizer
 
 # Spare cells of each level's final layout against its settings, and unchanged since placement
-# SPARES_CHANGE names a metal-only change under eco/ (clear_flags): its changed layouts are checked instead,
+# SPARES_CHANGE names a metal-only change under eco/: its changed layouts are checked instead,
 # the spares that it used against its list of used spare pins.
 SPARES_CHANGE ?=
 SPARES_FINAL = $(if $(SPARES_CHANGE),$(BUILD)/eco/$(SPARES_CHANGE)/$*,$(BUILD)/$*)/final/final.def

@@ -215,7 +215,14 @@ run_mutants() {
   expect_mutant_caught ingress_short_queue ingress.sv \
     "s/queue_count == 3'(QUEUE_DEPTH)/queue_count == 3'(QUEUE_DEPTH - 1)/" "$lists/ingress.f" "MULTIPLIERS=8"
   expect_mutant_caught ingress_no_overflow_flag ingress.sv \
-    "s/control_overflow_flag <= 1'b1/control_overflow_flag <= 1'b0/" "$lists/ingress.f" "MULTIPLIERS=4"
+    "s/control_overflow_flag <= (control_overflow_flag \&\& !flags_clear) || command_drop/control_overflow_flag <= control_overflow_flag \&\& !flags_clear/" \
+    "$lists/ingress.f" "MULTIPLIERS=4"
+  expect_mutant_caught ingress_clear_drops_event ingress.sv \
+    "s/overrun_flag <= (overrun_flag \&\& !flags_clear) || sample_drop/overrun_flag <= (overrun_flag || sample_drop) \&\& !flags_clear/" \
+    "$lists/ingress.f" "MULTIPLIERS=8"
+  expect_mutant_caught ingress_clear_ignored ingress.sv \
+    "s/underrun_flag <= (underrun_flag \&\& !flags_clear) || slot_underrun/underrun_flag <= underrun_flag || slot_underrun/" \
+    "$lists/ingress.f" "MULTIPLIERS=5"
   expect_mutant_caught subband_tx_no_frame subband_tx.sv \
     "s/subband_out_frame <= tx_frame/subband_out_frame <= 1'b0/" "$lists/ingress.f" "MULTIPLIERS=7"
   expect_mutant_caught subband_rx_status_strobe subband_rx.sv \
@@ -224,6 +231,12 @@ run_mutants() {
   expect_mutant_caught egress_early_status egress.sv \
     "s/assign status_send = control_slot \&\& status_pending/assign status_send = control_slot \&\& (status_pending || status_strobe)/" \
     "$lists/egress.f" "MULTIPLIERS=6"
+  expect_mutant_caught egress_clear_unmarked egress.sv \
+    "s/assign flags_clear = status_send \&\& status_held\[12\]/assign flags_clear = status_send/" "$lists/egress.f" \
+    "MULTIPLIERS=7"
+  expect_mutant_caught egress_clear_on_sample_bit egress.sv \
+    "s/assign flags_clear = status_send \&\& status_held\[12\]/assign flags_clear = status_send \&\& status_held[12] || status_word[12] \&\& !status_strobe/" \
+    "$lists/egress.f" "MULTIPLIERS=8"
   expect_mutant_caught egress_no_underrun egress.sv \
     "s/status_held\[9\] || underrun_flag/status_held[9]/" "$lists/egress.f" "MULTIPLIERS=8"
   expect_mutant_caught sram_assert_in_scan sram_2p_256x32.sv \

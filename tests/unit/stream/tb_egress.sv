@@ -19,7 +19,8 @@ module tb;
   logic        rx_frame;
   logic [15:0] rx_data;
   logic        status_strobe;
-  logic [11:0] status_word;
+  logic [12:0] status_word;
+  logic        flags_clear;
   logic        beam_out_valid;
   logic        beam_out_control;
   logic [11:0] beam_out_data;
@@ -28,6 +29,7 @@ module tb;
   int model_cycle = 0;
   int status_sent = 0;
   int status_seen = 0;
+  int marked_sent = 0;
 
   always #5 clk = !clk;
 
@@ -56,6 +58,7 @@ module tb;
     .underrun_flag        (underrun_flag),
     .overrun_flag         (overrun_flag),
     .control_overflow_flag(control_overflow_flag),
+    .flags_clear          (flags_clear),
     .beam_out_valid       (beam_out_valid),
     .beam_out_control     (beam_out_control),
     .beam_out_data        (beam_out_data)
@@ -96,13 +99,16 @@ module tb;
     if (!rst_n) begin
       reset_model();
       model_cycle = 0;
+      if (flags_clear !== 1'b0) begin
+        fail($sformatf("flags_clear %b in reset", flags_clear));
+      end
     end
 
     if ({rx_strobe, status_strobe, rx_frame, rx_data} !== {expect_rx[18] && !expect_rx[17],
                                                              expect_rx[18] && expect_rx[17], expect_rx[16:0]}) begin
       fail($sformatf("cycle %0d: receive outputs %b %b %b %h", model_cycle, rx_strobe, status_strobe, rx_frame, rx_data));
     end
-    if (status_strobe && status_word !== 12'(expect_rx[11:0])) begin
+    if (status_strobe && status_word !== 13'(expect_rx[12:0])) begin
       fail($sformatf("cycle %0d: status word %h", model_cycle, status_word));
     end
     if ({beam_out_valid, beam_out_control, beam_out_data} !== expect_out) begin
@@ -126,6 +132,14 @@ module tb;
       status_here = expect_rx[18] && expect_rx[17];
       send = !slot && pending;
 
+      // The flags clear in the cycle that sends a marked word, never on bit 12 of a sample
+      if (flags_clear !== (send && held[12])) begin
+        fail($sformatf("cycle %0d: flags_clear %b, expected %b", model_cycle, flags_clear, send && held[12]));
+      end
+      if (send && held[12]) begin
+        marked_sent++;
+      end
+
       // Output register takes a sample or the held status word
       if (slot) begin
         expect_out = {1'b1, 1'b0, egress_data};
@@ -138,7 +152,7 @@ module tb;
       // First control slot after the cycle in which the input register holds the status word
       if (status_here) begin
         pending = 1'b1;
-        held = int'(expect_rx[11:0]);
+        held = int'(expect_rx[12:0]);
         status_cycle = model_cycle;
         send_cycle = -1;
         for (int c = model_cycle + 1; send_cycle < 0; c++) begin
@@ -197,6 +211,18 @@ module tb;
       end
     end
 
+    // Marked and unmarked status words among samples with bit 12 set
+    start_run("marked status words");
+    for (int c = 0; c < 600; c++) begin
+      if (c % 61 == 7) begin
+        drive_cycle(1'b1, 1'b1, int'({1'(c % 3 != 0), 12'($urandom)}));
+      end else if (c % 5 == 2) begin
+        drive_cycle(1'b0, 1'b1, 'h1000);
+      end else begin
+        drive_cycle(1'b1, 1'b0, 'h1000 | $urandom);
+      end
+    end
+
     // Status words with flags set by the switch and by the partition
     start_run("random status words, flags and idle inputs, reset in mid-traffic");
     for (int c = 0; c < 3000; c++) begin
@@ -224,6 +250,10 @@ module tb;
     $display("egress M=%0d: %0d status words sent, %0d seen on egress", MULTIPLIERS, status_sent, status_seen);
     if (status_sent == 0 || status_seen != status_sent) begin
       fail("status words lost or extra control words on egress");
+    end
+    $display("egress M=%0d: %0d marked status words sent", MULTIPLIERS, marked_sent);
+    if (marked_sent == 0) begin
+      fail("no marked status word sent");
     end
     if (errors != 0) begin
       $fatal(1, "egress M=%0d: FAIL with %0d errors", MULTIPLIERS, errors);

@@ -21,6 +21,7 @@ module tb;
   logic        control_ready;
   logic [11:0] control_word;
   logic        control_pop;
+  logic        flags_clear = 1'b0;
   logic        underrun_flag;
   logic        overrun_flag;
   logic        control_overflow_flag;
@@ -35,6 +36,8 @@ module tb;
   bit bad_source = 1'b0;
   int first_overflow;
   int flagged_exact_runs = 0;
+  int cleared [3];
+  int kept [3];
 
   always #5 clk = !clk;
 
@@ -51,6 +54,7 @@ module tb;
     .control_ready        (control_ready),
     .control_word         (control_word),
     .control_pop          (control_pop),
+    .flags_clear          (flags_clear),
     .underrun_flag        (underrun_flag),
     .overrun_flag         (overrun_flag),
     .control_overflow_flag(control_overflow_flag)
@@ -147,6 +151,16 @@ module tb;
     if (rst_n) begin
       slot = phase + MULTIPLIERS >= 16;
 
+      // A clear removes the flags held now, and an event in the same cycle stands
+      if (flags_clear) begin
+        cleared[0] += int'(expect_underrun);
+        cleared[1] += int'(expect_overrun);
+        cleared[2] += int'(expect_overflow);
+        expect_underrun = 1'b0;
+        expect_overrun = 1'b0;
+        expect_overflow = 1'b0;
+      end
+
       // Sample slot takes from the buffer
       skip = UNEVEN && slot && buffer.size() != 0 && !skip_done;
       take = slot && buffer.size() != 0 && !skip;
@@ -155,12 +169,14 @@ module tb;
       end
       if (slot && buffer.size() == 0 && started) begin
         expect_underrun = 1'b1;
+        kept[0] += int'(flags_clear);
       end
 
       // Sample at the pin register enters the buffer
       if (pin_valid && !pin_control) begin
         if (buffer.size() == BUFFER_DEPTH) begin
           expect_overrun = 1'b1;
+          kept[1] += int'(flags_clear);
         end else begin
           buffer.push_back(pin_data);
         end
@@ -187,6 +203,7 @@ module tb;
       if (pin_valid && pin_control) begin
         if (queue.size() == QUEUE_DEPTH) begin
           expect_overflow = 1'b1;
+          kept[2] += int'(flags_clear);
         end else begin
           queue.push_back(pin_data);
         end
@@ -362,6 +379,32 @@ module tb;
         end else begin
           drive(1'b0, 1'(draw % 2), $urandom);
         end
+      end
+    end
+
+    // Bursts of samples, control words and gaps while the flags are cleared at random
+    for (int run = 0; run < 3; run++) begin
+      start_run($sformatf("flags cleared in traffic %0d", run));
+      for (int c = 0; c < 900; c++) begin
+        int part;
+
+        part = (c / 30 + run) % 3;
+        flags_clear = $urandom_range(3) == 0;
+        if (part == 0) begin
+          drive(1'b1, 1'b0, $urandom);
+        end else if (part == 1) begin
+          drive(1'b1, 1'b1, $urandom);
+        end else begin
+          drive(1'b0, 1'b0, 0);
+        end
+      end
+      flags_clear = 1'b0;
+    end
+    $display("ingress M=%0d: clears of a set underrun, overrun, overflow flag %0d %0d %0d, events in a clearing cycle %0d %0d %0d",
+             MULTIPLIERS, cleared[0], cleared[1], cleared[2], kept[0], kept[1], kept[2]);
+    for (int f = 0; f < 3; f++) begin
+      if (cleared[f] == 0 || kept[f] == 0) begin
+        fail($sformatf("flag %0d: no clear of a set flag or no event in a clearing cycle", f));
       end
     end
 

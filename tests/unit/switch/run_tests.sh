@@ -206,8 +206,17 @@ run_mutants() {
     "s/assign rejected = commit_pending \&\& (commit_request || table_request);/assign rejected = commit_pending \&\& (commit_request || table_request || (bad_packet != 4'd0));/" \
     "$lists/parser.f" "tb_parser: FAIL"
   expect_mutant_caught launch_cycle_flag_included config_tables.sv \
-    "s/status_launch_word <= {3'd0, pending_flag, truncated_flag, bad_flag, configuration};/status_launch_word <= {3'd0, pending_flag || rejected, truncated_flag, bad_flag, configuration};/" \
+    "s/status_launch_word <= {clear_mark, 3'd0, pending_flag, truncated_flag, bad_flag, configuration};/status_launch_word <= {clear_mark, 3'd0, pending_flag || rejected, truncated_flag, bad_flag, configuration};/" \
     "$lists/parser.f" "tb_parser: FAIL"
+  expect_mutant_caught mark_one_cycle config_tables.sv \
+    "s/clear_mark <= flag_clear || (clear_mark \&\& !status_launch);/clear_mark <= flag_clear;/" "$lists/parser.f" \
+    "tb_parser: FAIL"
+  expect_mutant_caught mark_kept config_tables.sv \
+    "s/clear_mark <= flag_clear || (clear_mark \&\& !status_launch);/clear_mark <= flag_clear || clear_mark;/" \
+    "$lists/parser.f" "tb_parser: FAIL"
+  expect_mutant_caught mark_in_launch_cycle config_tables.sv \
+    "s/status_launch_word <= {clear_mark, /status_launch_word <= {clear_mark || flag_clear, /" "$lists/parser.f" \
+    "tb_parser: FAIL" "MULTIPLIERS=5"
   expect_mutant_caught unknown_opcode_opens_packet config_parser.sv \
     "s/packet_open <= opcode_known;/packet_open <= 1'b1;/" "$lists/parser.f" "tb_parser: FAIL"
   expect_mutant_caught frame_start_in_block_1 config_tables.sv \

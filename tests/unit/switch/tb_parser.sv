@@ -30,6 +30,7 @@ module tb #(
   logic [3:0]  schedule_write;
   logic [3:0]  routing_write;
   logic [3:0]  commit;
+  logic [3:0]  clear;
   logic [3:0][4:0] entry_index;
   logic [3:0][9:0] entry_first;
   logic [3:0][4:0] entry_second;
@@ -38,7 +39,7 @@ module tb #(
   logic [31:0][7:0]  active_schedule;
   logic [31:0][15:0] active_routing;
   logic        status_valid;
-  logic [11:0] status_word;
+  logic [12:0] status_word;
 
   slot_generator #(
     .MULTIPLIERS(MULTIPLIERS)
@@ -61,6 +62,7 @@ module tb #(
       .schedule_write(schedule_write[b]),
       .routing_write (routing_write[b]),
       .commit        (commit[b]),
+      .clear         (clear[b]),
       .entry_index   (entry_index[b]),
       .entry_first   (entry_first[b]),
       .entry_second  (entry_second[b]),
@@ -79,6 +81,7 @@ module tb #(
     .schedule_write (schedule_write),
     .routing_write  (routing_write),
     .commit         (commit),
+    .clear          (clear),
     .entry_index    (entry_index),
     .entry_first    (entry_first),
     .entry_second   (entry_second),
@@ -104,7 +107,7 @@ module tb #(
   int errors = 0;
   int checks = 0;
   string scenario;
-  logic [11:0] status_words [int];
+  logic [12:0] status_words [int];
   int status_count;
   int frames_seen;
   bit corrupt;
@@ -166,6 +169,11 @@ module tb #(
     seal(words);
   endfunction
 
+  function automatic void clear_packet(ref logic [11:0] words[$]);
+    words = '{{1'b1, 3'd4, 8'd0}};
+    seal(words);
+  endfunction
+
   // Queue words so that the last one is in the receive register in cycle LAST, two cycles apart
   // The packet then completes in cycle LAST + 1.
   task automatic send(int last, int beam, logic [11:0] words[$]);
@@ -205,15 +213,16 @@ module tb #(
     cycle = 0;
   endtask
 
-  // Check the status word that follows frame start J
-  task automatic check_status(int j, int configuration, bit bad, bit cut, bit pending);
+  // Check the status word that follows frame start J, with the clear mark in bit 12
+  task automatic check_status(int j, int configuration, bit bad, bit cut, bit pending, bit mark = 1'b0);
     wait_cycle(status_cycle(j) + 1);
     checks++;
     if (!status_words.exists(j)) begin
       $error("%s: no status word %0d by cycle %0d", scenario, j, cycle);
       errors++;
     end else begin
-      check($sformatf("status word %0d", j), 32'(status_words[j]), {20'd0, 3'd0, pending, cut, bad, 6'(configuration)});
+      check($sformatf("status word %0d", j), 32'(status_words[j]),
+          {19'd0, mark, 3'd0, pending, cut, bad, 6'(configuration)});
     end
   endtask
 
@@ -377,14 +386,14 @@ module tb #(
     check_status(0, 0, 1'b1, 1'b1, 1'b0);
 
     restart("unknown_headers");
-    words = '{{1'b1, 3'd0, 8'd0}, {1'b1, 3'd4, 8'd0}, {1'b1, 3'd5, 8'd0}, {1'b1, 3'd6, 8'd0}, {1'b1, 3'd7, 8'd0}};
+    words = '{{1'b1, 3'd0, 8'd0}, {1'b1, 3'd5, 8'd0}, {1'b1, 3'd6, 8'd0}, {1'b1, 3'd7, 8'd0}};
     send(f0 - 301, 3, words);
     commit_packet(words);
     send(f0 - 101, 3, words);
     check_status(0, 1, 1'b1, 1'b0, 1'b0);
 
     restart("unknown_header_payload");
-    words = '{{1'b1, 3'd4, 8'd0}, 12'h012};
+    words = '{{1'b1, 3'd6, 8'd0}, 12'h012};
     send(f0 - 301, 2, words);
     check_status(0, 0, 1'b1, 1'b1, 1'b0);
 
@@ -472,6 +481,40 @@ module tb #(
     check("schedule 20 written by beams 1 and 2", 32'(active_schedule[20]), 32'b01_00_11_10);
     check("routing 1.3 written with the commit", 32'(active_routing[11]), {16'd0, 5'd1, 5'd2, 6'd2});
     check_status(1, 1, 1'b0, 1'b0, 1'b0);
+
+    // A clear marks the first status word launched after it, and clears the flags set before its own cycle
+    restart("clear_mark");
+    schedule_packet(words, 6, 8'b00_00_10_11);
+    send(f0 - 201, 1, words);
+    clear_packet(words);
+    send(f0 - 101, 2, words);
+    events.push_back('{f0 - 101, 3, 12'h001});
+    check_status(0, 0, 1'b0, 1'b1, 1'b0, 1'b1);
+    check_status(1, 0, 1'b0, 1'b1, 1'b0);
+
+    // A clear that completes in a launch cycle marks the next word, and two clears before a launch make one mark
+    restart("clear_in_launch");
+    events.push_back('{f0 - 301, 0, 12'h002});
+    clear_packet(words);
+    send(launch(0) - 1, 1, words);
+    check_status(0, 0, 1'b0, 1'b1, 1'b0);
+    check_status(1, 0, 1'b0, 1'b0, 1'b0, 1'b1);
+    clear_packet(words);
+    send(launch(1) + 1, 0, words);
+    send(launch(1) + 41, 3, words);
+    check_status(2, 0, 1'b0, 1'b0, 1'b0, 1'b1);
+    check_status(3, 0, 1'b0, 1'b0, 1'b0);
+
+    // A clear cut off by a header, or with a wrong check word, marks nothing
+    restart("clear_refused");
+    clear_packet(words);
+    send(f0 - 201, 2, words);
+    words[1][3] = !words[1][3];
+    send(launch(0) + 41, 1, words);
+    events.push_back('{launch(0) + 81, 3, {1'b1, 3'd4, 8'd0}});
+    events.push_back('{launch(0) + 83, 3, {1'b1, 3'd3, 8'd0}});
+    check_status(0, 0, 1'b0, 1'b0, 1'b0, 1'b1);
+    check_status(1, 0, 1'b1, 1'b1, 1'b0);
 
     if (errors == 0) begin
       $display("tb_parser: PASS (%0d multipliers, %0d checks)", MULTIPLIERS, checks);
