@@ -85,7 +85,7 @@ doc-signoff:
 	@test -n "$(RUN)" || { echo "doc-signoff: set RUN, for example RUN='run 041 (make signoff on 960997f)'"; exit 1; }
 	for name in $(SIGNOFF_EXCERPTS); do \
 	    $(PYTHON) scripts/signoff_excerpt.py --log $(BUILD)/signoff/$$name.verdict.log \
-	        --report $(BUILD)/signoff/$$name/report.json --title "Sign-off of $$name" --run "$(RUN)" \
+	        --report $(BUILD)/signoff/$$name/report.json --build $(BUILD) --title "Sign-off of $$name" --run "$(RUN)" \
 	        --out doc/signoff/$$name.rst || exit 1; \
 	done
 

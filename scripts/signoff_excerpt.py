@@ -3,7 +3,8 @@
 
 The excerpt holds the check lines of the command's console output in the order they came, the items that
 failed or stayed open (cut at 300 characters), the verdict line, and the main figures from the run's
-report.json. It fails on a log without a verdict line or a report that cannot be read.
+report.json. Paths into the build folder or the checkout are written relative to the project, and the
+script fails on a log without a verdict line, a report that cannot be read, or an absolute path that is left.
 
     signoff_excerpt.py --log build/signoff/NAME.verdict.log --report build/signoff/NAME/report.json \
         --title "Sign-off of NAME" --run "run 041 (...)" --out doc/signoff/NAME.rst
@@ -16,6 +17,7 @@ from pathlib import Path
 
 CHECK = re.compile(r"^(PASS|FAIL|OPEN|N/A|SKIP)\s+\S+")
 ITEM = re.compile(r"^\s+(fail|open)\s")
+ABSOLUTE = re.compile(r"(?<![\w.~-])/(?:[\w.+-]+/)+[\w.+-]*")
 FIGURES = [
     ("setup_slack_ns", "setup slack (ns)", "{:+.3f}"),
     ("hold_slack_ns", "hold slack (ns)", "{:+.3f}"),
@@ -41,7 +43,17 @@ def main():
     parser.add_argument("--title", required=True)
     parser.add_argument("--run", required=True, help="the run and commit, as the text names them")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--build", default="build", help="the build folder of the run, written as build/")
     args = parser.parse_args()
+
+    # Name build files by their path in the project, wherever the build folder lies
+    places = {str(Path(args.build).resolve()): "build", str(Path(args.build).absolute()): "build",
+              str(Path.cwd().resolve()): ".", str(Path.cwd()): "."}
+
+    def relative(line):
+        for place in sorted(places, key=len, reverse=True):
+            line = line.replace(place + "/", "" if places[place] == "." else places[place] + "/")
+        return line
 
     try:
         lines = Path(args.log).read_text().splitlines()
@@ -56,10 +68,15 @@ def main():
         return 1
     body = []
     for line in lines:
+        line = relative(line)
         if CHECK.match(line):
             body.append(line)
         elif ITEM.match(line):
             body.append(line[:300] + (" ..." if len(line) > 300 else ""))
+    left = [match.group(0) for line in body for match in ABSOLUTE.finditer(line)]
+    if left:
+        print(f"excerpt: FAIL absolute paths left: {' '.join(sorted(set(left))[:5])}")
+        return 1
     body.append(verdicts[-1])
 
     rows = [(label, form.format(figures[key])) for key, label, form in FIGURES if key in figures]
