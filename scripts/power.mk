@@ -1,0 +1,29 @@
+# Power figures from the sign-off runs
+
+BUILD ?= build
+PYTHON ?= python3
+POWER_BUILD ?= $(BUILD)/power
+
+# Partition runs with a west and an east instance's activity, and the top's run
+POWER_WEST ?= $(BUILD)/signoff/beam_port
+POWER_EAST ?= $(BUILD)/signoff/beam_port_east
+POWER_TOP ?= $(BUILD)/signoff/channelizer
+
+# Subsystem total; POWER_MAX=MW makes it a check
+power-subsystem:
+	$(PYTHON) scripts/power_subsystem.py --west $(POWER_WEST) --east $(POWER_EAST) --top $(POWER_TOP) \
+	    $(if $(POWER_MAX),--max $(POWER_MAX))
+
+# Class, unit and register group of one level
+power-breakdown-%:
+	mkdir -p $(POWER_BUILD)
+	$(PYTHON) scripts/power_breakdown.py $(BUILD)/signoff/$* $(BUILD)/$*/final/final.v \
+	    --output $(POWER_BUILD)/breakdown_$*.rst
+
+# Open share of each clock gate; GATE_PLAN=FILE compares it with a plan
+gate-share-%:
+	mkdir -p $(POWER_BUILD)
+	$(PYTHON) scripts/gate_share.py $(BUILD)/signoff/$* $(BUILD)/$*/final/final.v \
+	    --output $(POWER_BUILD)/gates_$*.csv $(if $(GATE_PLAN),--plan $(GATE_PLAN))
+
+.PHONY: power-subsystem
