@@ -134,15 +134,15 @@ run_sim() {
     expect "loopback_m$m" "expected$" loop_run "loopback_m$m" "$build/lists/partition.f" "$m"
   done
   # Reset in mid-traffic: SRAM contents survive, the output must equal that of a design started from zero
-  for m in 8 6 4; do
+  for m in 8 7 6 5 4; do
     expect "loopback_reset_m$m" "expected$" loop_run "loopback_reset_m$m" "$build/lists/partition.f" "$m" \
       "FIRST_BLOCKS=23"
   done
   # Reset, test mode and scan enable at the partition's pins; control and status words through the partition
-  for m in 8 5; do
+  for m in 8 7 5; do
     expect "test_mode_m$m" "clock gates" unit_run "test_mode_m$m" "$build/lists/test_mode.f" "$m"
   done
-  for m in 8 4; do
+  for m in 8 7 5 4; do
     expect "forwarding_m$m" "words checked" unit_run "forwarding_m$m" "$build/lists/forwarding.f" "$m"
   done
 }

@@ -4,8 +4,6 @@ module tb;
 
   parameter int MULTIPLIERS = 8;
 
-  localparam int PERIOD = 16 / MULTIPLIERS;
-
   typedef struct {
     int          cycle;
     logic [15:0] data;
@@ -91,14 +89,16 @@ module tb;
 
   // Drive the beam ingress: queued control words, else samples
   // A control word presented in cycle c is in the input register in cycle c + 1 and can leave in a control slot
-  // from cycle c + 2 on. Samples go out at the slot rate in the cycles that carry no control word.
+  // from cycle c + 2 on. The steady source follows the slot pattern three cycles ahead, one sample per slot, and
+  // sends control words only in the cycle after a sample. A fixed period of 16 / MULTIPLIERS cycles would
+  // exceed the slot rate at 5 and 7 multipliers and raise the overrun flag.
   always @(negedge clk) begin
     int slot;
     beam_in_valid <= 1'b0;
     beam_in_control <= 1'b0;
     beam_in_data <= 12'd0;
     if (u_dut.local_rst_n) begin
-      if (control_requests.size() > 0 && (burst || cycle % PERIOD == 1)) begin
+      if (control_requests.size() > 0 && (burst || (sample_cycle(cycle + 2) && !sample_cycle(cycle + 3)))) begin
         beam_in_valid <= 1'b1;
         beam_in_control <= 1'b1;
         beam_in_data <= control_requests[0];
@@ -108,7 +108,7 @@ module tb;
           upstream_queue.push_back('{slot + 1, {4'd0, control_requests[0]}});
         end
         void'(control_requests.pop_front());
-      end else if (sample_mode == 2 || (sample_mode == 1 && cycle % PERIOD == 0)) begin
+      end else if (sample_mode == 2 || (sample_mode == 1 && sample_cycle(cycle + 3))) begin
         beam_in_valid <= 1'b1;
         beam_in_data <= 12'($urandom);
       end

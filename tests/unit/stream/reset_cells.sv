@@ -58,6 +58,24 @@ module reset_cell_nand2 (
   always @(A, B) Y <= #(DELAY) !(A && B);
 endmodule
 
+// NAND with inverted input A_N, which passes an internal inverter and so reaches Y later than B
+module reset_cell_nand2b (
+  input  logic A_N,
+  input  logic B,
+  output logic Y
+);
+  parameter realtime INVERTER = 0.08;
+  parameter realtime STAGE = 0.05;
+
+  logic a;
+
+  initial a <= #(INVERTER) !A_N;
+  always @(A_N) a <= #(INVERTER) !A_N;
+
+  initial Y <= #(STAGE) !(a && B);
+  always @(a, B) Y <= #(STAGE) !(a && B);
+endmodule
+
 module reset_cell_nor2 (
   input  logic A,
   input  logic B,

@@ -14,6 +14,7 @@ MODELS = {
     "buf": "reset_cell_buf",
     "or2": "reset_cell_or2",
     "nand2": "reset_cell_nand2",
+    "nand2b": "reset_cell_nand2b",
     "nor2": "reset_cell_nor2",
     "and2": "reset_cell_and2",
     "a21oi": "reset_cell_a21oi",
