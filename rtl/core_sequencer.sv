@@ -133,6 +133,7 @@ module core_sequencer #(
   logic        rx_write;
 
   logic        state_capture;
+  logic        input_capture;
 
   function automatic logic [15:0] saturate(input logic [17:0] value);
     logic signed [17:0] signed_value;
@@ -208,20 +209,35 @@ module core_sequencer #(
   // Register read data at the macros
   // Reorder and state words are held by gated registers until the next read of their port. Their gates are
   // open during reset, because a simulator that starts registers at zero or at random gives a shut gate's
-  // registers no event that applies the reset.
+  // registers no event that applies the reset. Input words load only in the cycle after a read of port B,
+  // because the core takes each word as it arrives and never later. History words load in every cycle, because
+  // the window reads SRAM A's port B in every cycle at eight multipliers.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       reorder_capture <= 1'b0;
       state_capture <= 1'b0;
+      input_capture <= 1'b0;
       history_read_data <= 24'd0;
       input_data <= 32'd0;
     end else begin
       reorder_capture <= reorder_read;
       state_capture <= state_read;
+      input_capture <= input_read;
       history_read_data <= analysis_b_read_data;
-      input_data <= synthesis_b_read_data;
+      if (input_capture) begin
+        input_data <= synthesis_b_read_data;
+      end
     end
   end
+
+  // Check the input word in the cycle that the core reads it, two cycles after its request
+  // The core requests no word before its first block after a reset, which clears blocks_seen, so a reset pulse
+  // between two edges stays out of the comparison.
+  input_word_current: assert property (
+    @(posedge clk) disable iff (scan_en || rst_n !== 1'b1)
+    $past(scan_en, 1) || $past(scan_en, 2) || blocks_seen === 2'd0 || $past(input_read, 2) !== 1'b1
+    || input_data === $past(synthesis_b_read_data)
+  );
 
   logic reorder_clock;
   logic state_clock;

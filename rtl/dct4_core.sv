@@ -27,6 +27,7 @@ module dct4_core #(
   localparam int LANES = MULTIPLIERS;
   localparam bit EVEN_LANES = (LANES % 2) == 0;
   localparam bit WIDE_LANES = LANES == 8;
+  localparam int JOB_CYCLES = WIDE_LANES ? 1 : 4;
 
   localparam logic [1:0] KIND_PRE = 2'd0;
   localparam logic [1:0] KIND_SPAN8 = 2'd1;
@@ -330,6 +331,8 @@ module dct4_core #(
   logic [15:0] synthesis_lane_hit;
   logic [15:0] analysis_enable;
   logic [15:0] synthesis_enable;
+  logic        analysis_plan_load;
+  logic        synthesis_plan_load;
   logic [11:0] analysis_take_sum;
   logic [11:0] synthesis_take_sum;
   logic [15:0] analysis_clock;
@@ -351,6 +354,10 @@ module dct4_core #(
   logic [37:0] even_second;
   logic [37:0] odd_first;
   logic [37:0] odd_second;
+  logic        even_first_load;
+  logic        even_second_load;
+  logic        odd_first_load;
+  logic        odd_second_load;
 
   logic [37:0] even_operand;
   logic [37:0] odd_operand;
@@ -472,6 +479,16 @@ module dct4_core #(
       end
     end
   end
+
+  // Check that a pre-twiddle takes input_data directly only as a requested word arrives
+  // The sequencer loads input_data only for a request, and checks it in the arrival cycle alone. The checks of
+  // the core have no reset term, which the lint rules would count as a synchronous use of rst_n. Each one reads
+  // only under a condition that a register cleared by the reset gives, and with unknown values none of them fires.
+  input_taken_on_arrival: assert property (
+    @(posedge clk) disable iff (scan_en)
+    !(even_load.valid === 1'b1 && even_load.synthesis === 1'b1 && even_load.kind === KIND_PRE
+      && even_load.index[2] === 1'b0 && lower_arrival[1] !== 1'b1)
+  );
 
   // Register the issue decode for the read cycle
   always_ff @(posedge clk or negedge rst_n) begin
@@ -624,6 +641,13 @@ module dct4_core #(
   assign fold_even = fold_buffer[{1'b0, even_read.index[2:0]}];
   assign fold_odd = fold_buffer[{1'b1, odd_read.index[2:0]}];
 
+  // Load the first level only for the jobs whose operand reads it
+  // A synthesis pre-twiddle takes input words instead of the first term, and only post-twiddles read the second.
+  assign even_first_load = even_read.valid && !(even_read.synthesis && even_read.kind == KIND_PRE);
+  assign even_second_load = even_read.valid && even_read.kind == KIND_POST;
+  assign odd_first_load = odd_read.valid;
+  assign odd_second_load = odd_read.valid && odd_read.kind == KIND_POST;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       even_first <= 38'd0;
@@ -631,20 +655,57 @@ module dct4_core #(
       odd_first <= 38'd0;
       odd_second <= 38'd0;
     end else begin
-      if (even_read.synthesis) begin
-        even_first <= synthesis_first;
-      end else begin
-        even_first <= {{3{fold_even[31]}}, fold_even[31:16], {3{fold_even[15]}}, fold_even[15:0]};
+      if (even_first_load) begin
+        if (even_read.synthesis) begin
+          even_first <= synthesis_first;
+        end else begin
+          even_first <= {{3{fold_even[31]}}, fold_even[31:16], {3{fold_even[15]}}, fold_even[15:0]};
+        end
       end
-      even_second <= synthesis_second;
-      if (odd_read.kind == KIND_PRE) begin
-        odd_first <= {{3{fold_odd[31]}}, fold_odd[31:16], {3{fold_odd[15]}}, fold_odd[15:0]};
-      end else begin
-        odd_first <= analysis_first;
+      if (even_second_load) begin
+        even_second <= synthesis_second;
       end
-      odd_second <= analysis_second;
+      if (odd_first_load) begin
+        if (odd_read.kind == KIND_PRE) begin
+          odd_first <= {{3{fold_odd[31]}}, fold_odd[31:16], {3{fold_odd[15]}}, fold_odd[15:0]};
+        end else begin
+          odd_first <= analysis_first;
+        end
+      end
+      if (odd_second_load) begin
+        odd_second <= analysis_second;
+      end
     end
   end
+
+  // Check the first level in the load cycle of each job that reads it
+  even_first_current: assert property (
+    @(posedge clk) disable iff (scan_en)
+    $past(scan_en, 1) || $past(scan_en, 2)
+    || (even_load.valid && !(even_load.synthesis && even_load.kind == KIND_PRE)) !== 1'b1
+    || even_first === $past(even_read.synthesis ? synthesis_first
+                            : {{3{fold_even[31]}}, fold_even[31:16], {3{fold_even[15]}}, fold_even[15:0]})
+  );
+
+  even_second_current: assert property (
+    @(posedge clk) disable iff (scan_en)
+    $past(scan_en, 1) || $past(scan_en, 2) || (even_load.valid && even_load.kind == KIND_POST) !== 1'b1
+    || even_second === $past(synthesis_second)
+  );
+
+  odd_first_current: assert property (
+    @(posedge clk) disable iff (scan_en)
+    $past(scan_en, 1) || $past(scan_en, 2) || odd_load.valid !== 1'b1
+    || odd_first === $past(odd_read.kind == KIND_PRE
+                           ? {{3{fold_odd[31]}}, fold_odd[31:16], {3{fold_odd[15]}}, fold_odd[15:0]}
+                           : analysis_first)
+  );
+
+  odd_second_current: assert property (
+    @(posedge clk) disable iff (scan_en)
+    $past(scan_en, 1) || $past(scan_en, 2) || (odd_load.valid && odd_load.kind == KIND_POST) !== 1'b1
+    || odd_second === $past(analysis_second)
+  );
 
   // Form lane operands
   // Post-twiddles finish the radix-4 group here: the corner is rnd(first/2 +- second/2, 1).
@@ -713,13 +774,51 @@ module dct4_core #(
         odd_pipe[stage] <= '0;
       end
     end else begin
-      even_pipe[0] <= even_tag;
-      odd_pipe[0] <= odd_tag;
+      // Move the valid flags in every cycle and the rest of a tag only with its job
+      even_pipe[0].valid <= even_tag.valid;
+      odd_pipe[0].valid <= odd_tag.valid;
+      if (even_tag.valid) begin
+        even_pipe[0] <= even_tag;
+      end
+      if (odd_tag.valid) begin
+        odd_pipe[0] <= odd_tag;
+      end
       for (int stage = 1; stage < 6; stage++) begin
-        even_pipe[stage] <= even_pipe[stage - 1];
-        odd_pipe[stage] <= odd_pipe[stage - 1];
+        even_pipe[stage].valid <= even_pipe[stage - 1].valid;
+        odd_pipe[stage].valid <= odd_pipe[stage - 1].valid;
+        if (even_pipe[stage - 1].valid) begin
+          even_pipe[stage] <= even_pipe[stage - 1];
+        end
+        if (odd_pipe[stage - 1].valid) begin
+          odd_pipe[stage] <= odd_pipe[stage - 1];
+        end
       end
     end
+  end
+
+  // Check each tag against the every-cycle pipeline while its job is in the stage
+  even_tag_current: assert property (
+    @(posedge clk) disable iff (scan_en)
+    $past(scan_en, 1) || $past(scan_en, 2) || even_pipe[0].valid !== 1'b1 || even_pipe[0] === $past(even_tag)
+  );
+
+  odd_tag_current: assert property (
+    @(posedge clk) disable iff (scan_en)
+    $past(scan_en, 1) || $past(scan_en, 2) || odd_pipe[0].valid !== 1'b1 || odd_pipe[0] === $past(odd_tag)
+  );
+
+  for (genvar stage = 1; stage < 6; stage++) begin : g_tag_check
+    even_tag_moved: assert property (
+      @(posedge clk) disable iff (scan_en)
+      $past(scan_en, 1) || $past(scan_en, 2) || even_pipe[stage].valid !== 1'b1
+      || even_pipe[stage] === $past(even_pipe[stage - 1])
+    );
+
+    odd_tag_moved: assert property (
+      @(posedge clk) disable iff (scan_en)
+      $past(scan_en, 1) || $past(scan_en, 2) || odd_pipe[stage].valid !== 1'b1
+      || odd_pipe[stage] === $past(odd_pipe[stage - 1])
+    );
   end
 
   // Multiply in lanes
@@ -747,9 +846,13 @@ module dct4_core #(
       logic signed [35:0] real_sum;
       logic signed [35:0] imag_sum;
       logic [37:0]        result_pipe [3];
+      logic [5:2]         job_stage;
       logic [33:0]        unused_sum_bits;
 
       assign load = bus == 0 ? even_load.valid : odd_load.valid;
+      for (genvar stage = 2; stage < 6; stage++) begin : g_stage
+        assign job_stage[stage] = bus == 0 ? even_pipe[stage].valid : odd_pipe[stage].valid;
+      end
       assign operand_in = bus == 0 ? even_operand : odd_operand;
       assign twiddle_in = bus == 0 ? even_twiddle : odd_twiddle;
       assign span = bus == 0 ? even_pipe[2].span : odd_pipe[2].span;
@@ -782,17 +885,44 @@ module dct4_core #(
       assign imag_sum = lane_product[bus + 4] + lane_product[bus + 6] + rounding;
 
       // Delay the result to the sixth cycle after the load, as the phased lanes deliver it
+      // Each stage loads only with a job of the bus, so it is valid in the cycle that its tag stage says.
       always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
           for (int stage = 0; stage < 3; stage++) begin
             result_pipe[stage] <= 38'd0;
           end
         end else begin
-          result_pipe[0] <= {real_sum[34:16], imag_sum[34:16]};
-          result_pipe[1] <= result_pipe[0];
-          result_pipe[2] <= result_pipe[1];
+          if (job_stage[2]) begin
+            result_pipe[0] <= {real_sum[34:16], imag_sum[34:16]};
+          end
+          if (job_stage[3]) begin
+            result_pipe[1] <= result_pipe[0];
+          end
+          if (job_stage[4]) begin
+            result_pipe[2] <= result_pipe[1];
+          end
         end
       end
+
+      // Check each stage in the cycle that reads it
+      // The bus's own signals are named by their full path in $past, as in the lane checks below.
+      result_first_current: assert property (
+        @(posedge clk) disable iff (scan_en)
+        $past(scan_en, 1) || $past(scan_en, 2) || job_stage[3] !== 1'b1
+        || result_pipe[0] === $past({g_bus.g_side[bus].real_sum[34:16], g_bus.g_side[bus].imag_sum[34:16]})
+      );
+
+      result_second_current: assert property (
+        @(posedge clk) disable iff (scan_en)
+        $past(scan_en, 1) || $past(scan_en, 2) || job_stage[4] !== 1'b1
+        || result_pipe[1] === $past(g_bus.g_side[bus].result_pipe[0])
+      );
+
+      result_third_current: assert property (
+        @(posedge clk) disable iff (scan_en)
+        $past(scan_en, 1) || $past(scan_en, 2) || job_stage[5] !== 1'b1
+        || result_pipe[2] === $past(g_bus.g_side[bus].result_pipe[1])
+      );
 
       assign unused_sum_bits = {real_sum[35], real_sum[15:0], imag_sum[35], imag_sum[15:0]};
 
@@ -809,6 +939,10 @@ module dct4_core #(
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     logic signed [35:0] product_first;
     logic signed [35:0] product_second;
+    logic [JOB_CYCLES + 1:0] job_stage;
+    logic               first_load;
+    logic               second_load;
+    logic               second_read;
 
     if (!WIDE_LANES) begin : g_phase
       logic               load_clock;
@@ -916,17 +1050,52 @@ module dct4_core #(
       assign lane_imag[lane] = imag_sum[34:16];
     end
 
+    // Find the tag stages that hold a job of this lane
+    // Stage s holds the job whose operands entered the lane s + 1 edges earlier. A phased lane works four cycles on
+    // a job and a lane of a wide bus one, so the products load only in those cycles and are read one cycle later.
+    for (genvar stage = 0; stage < JOB_CYCLES + 2; stage++) begin : g_stage
+      logic even_job;
+      logic odd_job;
+      assign even_job = even_pipe[stage].valid && (WIDE_LANES || even_pipe[stage].lane == 3'(lane));
+      assign odd_job = odd_pipe[stage].valid && (WIDE_LANES || odd_pipe[stage].lane == 3'(lane));
+      assign job_stage[stage] = (even_job && (!EVEN_LANES || lane % 2 == 0))
+                             || (odd_job && (!EVEN_LANES || lane % 2 == 1));
+    end
+
+    assign first_load = |job_stage[JOB_CYCLES - 1:0];
+    assign second_load = |job_stage[JOB_CYCLES:1];
+    assign second_read = |job_stage[JOB_CYCLES + 1:2];
+
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         product_first <= 36'sd0;
         product_second <= 36'sd0;
       end else begin
-        product_first <= 36'(lane_factor[lane] * lane_coefficient[lane]);
-        product_second <= product_first;
+        if (first_load) begin
+          product_first <= 36'(lane_factor[lane] * lane_coefficient[lane]);
+        end
+        if (second_load) begin
+          product_second <= product_first;
+        end
       end
     end
 
     assign lane_product[lane] = product_second;
+
+    // Check the products in every cycle that reads them
+    // The lane's own register is named by its full path in $past, because Verilator 5.046 samples the signal of
+    // the first lane for every lane when the argument is a name local to a generate block.
+    product_first_current: assert property (
+      @(posedge clk) disable iff (scan_en)
+      $past(scan_en, 1) || $past(scan_en, 2) || second_load !== 1'b1
+      || product_first === $past(36'(lane_factor[lane] * lane_coefficient[lane]))
+    );
+
+    product_second_current: assert property (
+      @(posedge clk) disable iff (scan_en)
+      $past(scan_en, 1) || $past(scan_en, 2) || second_read !== 1'b1
+      || product_second === $past(g_lane[lane].product_first)
+    );
   end
 
   // Collect lane results
@@ -962,6 +1131,12 @@ module dct4_core #(
     end
   end
 
+  // Load the write plans only around writes
+  // The plans drive the working set gates in every cycle, so each loads while it or its next value has a bit
+  // set. It then holds only zeros that it would load again.
+  assign analysis_plan_load = (|analysis_enable) || (|(analysis_sum_hit | analysis_lane_hit));
+  assign synthesis_plan_load = (|synthesis_enable) || (|(synthesis_sum_hit | synthesis_lane_hit));
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       analysis_enable <= 16'd0;
@@ -970,13 +1145,33 @@ module dct4_core #(
       synthesis_take_sum <= 12'd0;
       upper_from_even <= 1'b0;
     end else begin
-      analysis_enable <= analysis_sum_hit | analysis_lane_hit;
-      synthesis_enable <= synthesis_sum_hit | synthesis_lane_hit;
-      analysis_take_sum <= analysis_sum_hit[11:0];
-      synthesis_take_sum <= synthesis_sum_hit[11:0];
+      if (analysis_plan_load) begin
+        analysis_enable <= analysis_sum_hit | analysis_lane_hit;
+        analysis_take_sum <= analysis_sum_hit[11:0];
+      end
+      if (synthesis_plan_load) begin
+        synthesis_enable <= synthesis_sum_hit | synthesis_lane_hit;
+        synthesis_take_sum <= synthesis_sum_hit[11:0];
+      end
       upper_from_even <= even_pipe[4].valid && !even_pipe[4].synthesis;
     end
   end
+
+  // Check the plans in every cycle of a running core
+  // The core plans no write before its first block after a reset, and the reset clears running, so a reset
+  // pulse between two edges stays out of the comparison.
+  analysis_plan_current: assert property (
+    @(posedge clk) disable iff (scan_en)
+    $past(scan_en, 1) || $past(scan_en, 2) || running !== 1'b1
+    || {analysis_enable, analysis_take_sum} === $past({analysis_sum_hit | analysis_lane_hit, analysis_sum_hit[11:0]})
+  );
+
+  synthesis_plan_current: assert property (
+    @(posedge clk) disable iff (scan_en)
+    $past(scan_en, 1) || $past(scan_en, 2) || running !== 1'b1
+    || {synthesis_enable, synthesis_take_sum}
+       === $past({synthesis_sum_hit | synthesis_lane_hit, synthesis_sum_hit[11:0]})
+  );
 
   assign analysis_upper_data = upper_from_even ? even_rounded : odd_rounded;
 
@@ -1047,15 +1242,33 @@ module dct4_core #(
       synthesis_real <= 18'd0;
       synthesis_imag <= 18'd0;
     end else begin
+      // Load the results only with their valid flags, because the sequencer and the window read them then
       analysis_valid <= odd_pipe[5].valid && odd_pipe[5].post;
-      analysis_band <= odd_pipe[5].entry;
-      analysis_real <= odd_rounded[35:18];
-      analysis_imag <= odd_rounded[17:0];
       synthesis_valid <= even_pipe[5].valid && even_pipe[5].post;
-      synthesis_band <= even_pipe[5].entry;
-      synthesis_real <= even_rounded[35:18];
-      synthesis_imag <= even_rounded[17:0];
+      if (odd_pipe[5].valid && odd_pipe[5].post) begin
+        analysis_band <= odd_pipe[5].entry;
+        analysis_real <= odd_rounded[35:18];
+        analysis_imag <= odd_rounded[17:0];
+      end
+      if (even_pipe[5].valid && even_pipe[5].post) begin
+        synthesis_band <= even_pipe[5].entry;
+        synthesis_real <= even_rounded[35:18];
+        synthesis_imag <= even_rounded[17:0];
+      end
     end
   end
+
+  // Check the results while they are valid
+  analysis_result_current: assert property (
+    @(posedge clk) disable iff (scan_en)
+    $past(scan_en, 1) || $past(scan_en, 2) || analysis_valid !== 1'b1
+    || {analysis_band, analysis_real, analysis_imag} === $past({odd_pipe[5].entry, odd_rounded})
+  );
+
+  synthesis_result_current: assert property (
+    @(posedge clk) disable iff (scan_en)
+    $past(scan_en, 1) || $past(scan_en, 2) || synthesis_valid !== 1'b1
+    || {synthesis_band, synthesis_real, synthesis_imag} === $past({even_pipe[5].entry, even_rounded})
+  );
 
 endmodule
