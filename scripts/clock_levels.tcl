@@ -13,6 +13,14 @@ namespace eval clocks {
     variable offset_limit 0.15
     # Largest offset between the mean insertion of a partition's gated and free registers, ns
     variable gating_limit 0.1
+    # Register stages of the beam ports at the east edge
+    variable stations {u_ingress_station u_egress_station}
+    # Mean clock arrival at those registers in release 1.2.1, ns, measured by this script in run 041 on commit
+    # 960997f (both release 1.2.1 levels with the sign-off extraction)
+    # The converter interface's clock is balanced to this mean and the east-edge input and output delays count
+    # from it, so a later release must hold it within station_limit.
+    variable station_reference {slow 2.227 fast 0.956}
+    variable station_limit 0.05
     variable failures 0
     variable lines {}
 }
@@ -196,11 +204,74 @@ proc clocks::report {} {
         [expr {[tcl::mathfunc::max {*}$partition_means] - [tcl::mathfunc::min {*}$partition_means]}]]
 }
 
+# Clock arrival at the east-edge port registers against release 1.2.1
+proc clocks::stations {corner} {
+    variable stations
+    variable station_reference
+    variable station_limit
+    set times [dict create]
+    set names [dict create]
+    set cells {}
+    foreach pin [all_registers -edge_triggered -clock_pins] {
+        set cell [$pin instance]
+        set name [get_full_name $cell]
+        set station ""
+        foreach candidate $stations {
+            if {[string match $candidate.* $name] || [string match $candidate/* $name]} { set station $candidate }
+        }
+        if {$station eq ""} continue
+        set time [arrival $pin]
+        if {$time eq ""} { fail "[get_full_name $pin] has no clock arrival"; continue }
+        dict lappend times $station $time
+        regsub {\$.*$} [string range $name [string length $station]+1 end] {} register
+        regsub -all {\[[0-9]+\]} $register {} register
+        dict incr names $station,$register
+        lappend cells [format "%-48s %-18s %8.3f" $name [get_property $cell ref_name] $time]
+    }
+
+    # Cells taken, by station and register name
+    say ""
+    say "East-edge port registers, clock pins of every register whose name begins with [join $stations { or }]:"
+    set all {}
+    foreach station $stations {
+        if {![dict exists $times $station]} { fail "no register of $station found"; continue }
+        set registers [lsort [lmap key [dict keys $names $station,*] {
+            format "%s %d" [lindex [split $key ,] 1] [dict get $names $key] }]]
+        lassign [spread [dict get $times $station]] count low mean high
+        say [format "  %-18s %4d registers, least %.3f, mean %.3f, largest %.3f ns: %s" $station $count $low \
+            $mean $high [join $registers {, }]]
+        lappend all {*}[dict get $times $station]
+    }
+    set listing [file join [flat::folder clocks] east_edge_$corner.txt]
+    set channel [open $listing w]
+    puts $channel [join [lsort $cells] \n]
+    close $channel
+    say "  every cell with its master and arrival: $listing"
+    if {![llength $all]} return
+
+    # Mean against release 1.2.1
+    lassign [spread $all] count low mean high
+    say [format "  %-18s %4d registers, least %.3f, mean %.3f, largest %.3f ns" both $count $low $mean $high]
+    if {![dict exists $station_reference $corner]} {
+        fail "no release 1.2.1 reference for the east-edge port registers at $corner"
+        return
+    }
+    set reference [dict get $station_reference $corner]
+    set difference [expr {$mean - $reference}]
+    say [format "  mean %.3f ns against %.3f ns in release 1.2.1: %+.3f ns, limit %.3f ns" $mean $reference \
+        $difference $station_limit]
+    if {abs($difference) > $station_limit} {
+        fail [format "east-edge port registers: mean clock arrival %.3f ns is %+.3f ns from release 1.2.1's\
+            %.3f ns, beyond %.3f ns" $mean $difference $reference $station_limit]
+    }
+}
+
 # Run
 set corner [flat::setting TIMING_CORNER]
 flat::load func $corner
 clocks::say "Clock insertion delay at $corner in ns, rising edge midway between early and late"
 clocks::report
+clocks::stations $corner
 set channel [open [file join [flat::folder clocks] clock_levels_$corner.txt] w]
 puts $channel [join $clocks::lines \n]
 close $channel
