@@ -3,10 +3,14 @@ include = "signoff/beam_port.limits.toml"
 design = "designs/beam_port.json"
 patience = 3
 
+# Folder of the trial, which make sets to its own
+[vars]
+trial = "build/trial"
+
 [files]
-synth = "build/beam_port/synth/synth.v"
-def = "build/trial/beam_port/final.def"
-gds = "build/trial/beam_port/final.gds"
+synth = "$trial/released/beam_port/synth/synth.v"
+def = "$trial/beam_port/final.def"
+gds = "$trial/beam_port/final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
@@ -66,11 +70,12 @@ reason = "every unit derives block and frame positions from its own slot generat
 
 # The trial starts from the routed partition and only rewires spare cells
 [frozen]
-start = "build/beam_port/final/final.def"
+start = "$trial/released/beam_port/final/final.def"
 keep = ["base_layers", "clock_tree", "ports", "pins", "pin_order", "outline"]
-# Metal1 is not held: a rerouted pin can take its Via1 at a new place on the pin, whose enclosure is on Metal1
-layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "a spare flip-flop becomes a clone of a nearby register by new wires on Metal2 to Metal5; no cell is added, moved or resized, and the fill stays"
+# The change routes up to Metal4 and keeps every wire above it. Metal1 is not held: a rerouted pin can take its
+# Via1 at a new place on the pin, whose enclosure is on Metal1.
+layers = ["Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "spare cells are rewired on Metal2 to Metal4: a clone of a register, a new load on a net with Metal5 wires, and a new member of a clock-gated group with a hold multiplexer; no cell is added, moved or resized, and the fill stays"
 
 # Nothing placed, moved, resized or removed
 [[goal]]
@@ -89,8 +94,9 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# Only the four nets whose pins change are rerouted: the clone's D net, its tie, and the register's and the
-# spare's Q nets
+# Only the 15 nets whose pins change are rerouted: the six released nets that gain loads and keep their wires
+# with a new branch, the two registers' Q nets and four ties that lose pins, and the three new nets of the hold
+# multiplexer
 [[goal]]
 figure = "nets_rerouted"
-max = 4
+max = 15

@@ -3,19 +3,23 @@ include = "signoff/channelizer.limits.toml"
 design = "designs/channelizer.json"
 patience = 4
 
+# Folder of the trial, which make sets to its own
+[vars]
+trial = "build/trial"
+
 [files]
-synth = "build/channelizer/synth/synth.v"
-def = "build/trial/channelizer/final.def"
-gds = "build/trial/channelizer/final.gds"
+synth = "$trial/released/channelizer/synth/synth.v"
+def = "$trial/channelizer/final.def"
+gds = "$trial/channelizer/final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
 [[macro]]
 name = "beam_port"
-lef = "build/beam_port/views/beam_port.lef"
-gds = "build/beam_port/final/final.gds"
-lib = { slow = "build/beam_port/views/beam_port_slow.lib", typical = "build/beam_port/views/beam_port_typ.lib", fast = "build/beam_port/views/beam_port_fast.lib" }
+lef = "$trial/released/beam_port/views/beam_port.lef"
+gds = "$trial/released/beam_port/final/final.gds"
+lib = { slow = "$trial/released/beam_port/views/beam_port_slow.lib", typical = "$trial/released/beam_port/views/beam_port_typ.lib", fast = "$trial/released/beam_port/views/beam_port_fast.lib" }
 
 [[mode]]
 name = "func"
@@ -52,11 +56,12 @@ reason = "rst_n is an asynchronous, active-low input; u_reset_sync asserts at on
 
 # The trial starts from the routed top and only rewires spare cells
 [frozen]
-start = "build/channelizer/final/final.def"
+start = "$trial/released/channelizer/final/final.def"
 keep = ["base_layers", "clock_tree", "ports", "pins", "pin_order", "outline"]
-# Metal1 is not held: a rerouted pin can take its Via1 at a new place on the pin, whose enclosure is on Metal1
-layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "two spare inverters are put on a config parser's register output by new wires on Metal2 to Metal5; no cell is added, moved or resized, and the fill stays"
+# The change routes up to Metal4 and keeps every wire above it. Metal1 is not held: a rerouted pin can take its
+# Via1 at a new place on the pin, whose enclosure is on Metal1.
+layers = ["Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "spare cells are rewired on Metal2 to Metal4: two inverters on a config parser's register output and a new load on a net with Metal5 wires; no cell is added, moved or resized, and the fill stays"
 
 # Nothing placed, moved, resized or removed
 [[goal]]
@@ -75,8 +80,8 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# Only the four nets whose pins change are rerouted: the register's output, the cluster's tie and the two
-# new nets of the pair
+# Only the six nets whose pins change are rerouted: the register's output, two ties, the two new nets of the
+# pair, and the net with Metal5 wires that keeps its wire with a new branch
 [[goal]]
 figure = "nets_rerouted"
-max = 4
+max = 6

@@ -4,6 +4,7 @@ set trial_dir [file dirname [file normalize [info script]]]
 source [file join $trial_dir .. .. flow lib common.tcl]
 source [file join $trial_dir .. .. flow lib checks.tcl]
 source [file join $trial_dir .. .. flow lib eco.tcl]
+source [file join $trial_dir .. metal_only branch.tcl]
 namespace eval trial {}
 set started [clock seconds]
 
@@ -102,7 +103,8 @@ proc trial::reconnect {iterm net} {
 # Spare flip-flop as a clone of a nearby register
 # The spare nearest to the core's south-west corner takes the D net of the nearest register on its own reset
 # net and clock root, and the register's loads that lie nearer to the spare. Registers fed by a macro or a
-# port are passed over to keep the change off the SRAM read paths and the port budgets.
+# port are passed over to keep the change off the SRAM read paths and the port budgets, and so are those whose
+# output has wires above the top layer, since that net loses loads and is routed anew.
 proc trial::clone_register {} {
     set block [ord::get_db_block]
     set core [$block getCoreArea]
@@ -131,7 +133,7 @@ proc trial::clone_register {} {
         if {[[$inst findITerm Q_N] getNet] ne "NULL"} continue
         set d [[$inst findITerm D] getNet]
         set q [[$inst findITerm Q] getNet]
-        if {$d eq "NULL" || $q eq "NULL" || ![trial::internal $d] || ![trial::internal $q]} continue
+        if {$d eq "NULL" || $q eq "NULL" || ![trial::internal $d] || ![trial::internal $q] || [trial::above $q]} continue
         if {[llength [trial::function_loads $q]] < 2} continue
         set distance [trial::distance $inst $spare]
         if {$distance < $best} {
@@ -161,7 +163,8 @@ proc trial::clone_register {} {
 
 # Pair of spare inverters on a config parser's register output
 # The parser register nearest to a cluster whose two inverters are both free drives the first inverter, and
-# the second takes every function load of the register. The scan link stays on the register.
+# the second takes every function load of the register. The scan link stays on the register. A register whose
+# output has wires above the top layer is passed over, since that net loses its loads and is routed anew.
 proc trial::insert_pair {pattern} {
     set block [ord::get_db_block]
     set free [dict create]
@@ -183,7 +186,7 @@ proc trial::insert_pair {pattern} {
     foreach inst [$block getInsts] {
         if {![string match $pattern [$inst getName]] || [$inst findITerm CLK] eq "NULL"} continue
         set q [[$inst findITerm Q] getNet]
-        if {$q eq "NULL" || ![trial::internal $q] || ![llength [trial::function_loads $q]]} continue
+        if {$q eq "NULL" || ![trial::internal $q] || ![llength [trial::function_loads $q]] || [trial::above $q]} continue
         foreach {first second} $pairs {
             set distance [trial::distance $inst $first]
             if {$distance < $best} {
@@ -209,6 +212,160 @@ proc trial::insert_pair {pattern} {
     lappend lines [trial::reconnect [$second findITerm A] $inverted]
     lappend lines [trial::reconnect [$second findITerm Y] $restored]
     foreach iterm $loads { lappend lines [trial::reconnect $iterm $restored] }
+    return $lines
+}
+
+# Whether a net has wires above the layers that the trial routes on
+proc trial::above {net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} { return 0 }
+    foreach shape [branch::wire_shapes $wire] {
+        set layer [[[ord::get_db] getTech] findLayer [lindex $shape 0]]
+        if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > $::top_level} { return 1 }
+    }
+    return 0
+}
+
+# Whether every function input of a spare still sits on a tie
+proc trial::free {inst} {
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] in {CLK RESET_B SCD SCE}} continue
+        if {![trial::on_tie $iterm]} { return 0 }
+    }
+    return 1
+}
+
+# Spare inverter as a new load on a released net with wires above the top layer
+# The free spare inverter nearest to a pin of such a net reads it, and its output stays open. Clock nets, nets
+# at the fanout limit and nets that touch a port or macro are passed over.
+proc trial::add_load {} {
+    set block [ord::get_db_block]
+    set inverters {}
+    foreach inst [$block getInsts] {
+        if {![string match spare_* [$inst getName]] || ![string match sg13g2_inv_* [[$inst getMaster] getName]]} continue
+        if {[trial::free $inst]} { lappend inverters [list $inst {*}[$inst getLocation]] }
+    }
+    if {![llength $inverters]} { trial::fail "no free spare inverter" }
+    set pairs {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || ![trial::internal $net]} continue
+        if {[llength [trial::function_loads $net]] >= 7 || [trial::driver $net] eq "NULL"} continue
+        if {![trial::above $net]} continue
+        set best Inf
+        foreach iterm [$net getITerms] {
+            lassign [[$iterm getInst] getLocation] x y
+            foreach item $inverters {
+                lassign $item inst ix iy
+                set distance [expr {abs($x - $ix) + abs($y - $iy)}]
+                if {$distance < $best} {
+                    set best $distance
+                    set pair [list $distance $net $inst]
+                }
+            }
+        }
+        if {$best < Inf} { lappend pairs $pair }
+    }
+    if {![llength $pairs]} { trial::fail "no net with wires above $::top_layer" }
+
+    # Of the nearest twenty, take the one whose wire offers a tap nearest to the inverter
+    # A net's wires below the top layer near its pins are often short via landings with no room for a tap.
+    lassign [branch::layers $::route(bottom_layer) $::top_layer] layers
+    branch::index_shapes $layers
+    set best Inf
+    set chosen ""
+    foreach pair [lrange [lsort -integer -index 0 $pairs] 0 19] {
+        lassign $pair distance net inst
+        set tap [branch::tap $net [list [$inst findITerm A]] $layers]
+        if {$tap eq ""} continue
+        set length [lindex $tap 6]
+        if {$length < $best} {
+            set best $length
+            set chosen [list $net $inst $distance]
+        }
+    }
+    if {$chosen eq ""} { trial::fail "no tap on the nets with wires above $::top_layer near a free inverter" }
+    lassign $chosen net inst distance
+    flow::step [format "trial: %s reads %s, which has wires above %s, %.2f um from its pins and %.2f um from a tap" \
+        [$inst getName] [$net getName] $::top_layer [flow::um $distance] [flow::um $best]]
+    set lines [list "instance [$inst getName] new load of [$net getName]"]
+    lappend lines [trial::reconnect [$inst findITerm A] $net]
+    return $lines
+}
+
+# Spare flip-flop as a new member of a clock-gated group
+# The spare flip-flops run on the ungated clock, so the spare takes the group's enable through a hold
+# multiplexer of its own cluster's gates (D = enable ? new : Q, from two inverters and an a22oi) and mirrors the
+# gated register nearest to it on its reset net, whose loads nearer to the spare move to the spare's Q.
+proc trial::gated_register {} {
+    set block [ord::get_db_block]
+    set clusters {}
+    foreach inst [$block getInsts] {
+        if {![regexp {^(spare_\d+_\d+)_flop$} [$inst getName] -> cluster] || ![trial::free $inst]} continue
+        set cells [list $inst]
+        foreach part {inv0 inv1 a22oi} {
+            set cell [$block findInst ${cluster}_$part]
+            if {$cell eq "NULL" || ![trial::free $cell]} break
+            lappend cells $cell
+        }
+        if {[llength $cells] == 4} { lappend clusters [list $cluster {*}$cells] }
+    }
+    if {![llength $clusters]} { trial::fail "no cluster with a free flip-flop, two inverters and an a22oi" }
+
+    set best Inf
+    set chosen ""
+    foreach inst [$block getInsts] {
+        if {[string match spare_* [$inst getName]] || [$inst findITerm CLK] eq "NULL" || [$inst findITerm D] eq "NULL"} continue
+        set root [lindex [trial::clock_root [$inst findITerm CLK]] 0]
+        set gate [$block findInst $root]
+        if {$gate eq "NULL" || ![string match sg13g2_*lgcp_* [[$gate getMaster] getName]]} continue
+        if {[[$inst findITerm Q_N] getNet] ne "NULL"} continue
+        set d [[$inst findITerm D] getNet]
+        set q [[$inst findITerm Q] getNet]
+        if {$d eq "NULL" || $q eq "NULL" || ![trial::internal $d] || ![trial::internal $q] || [trial::above $q]} continue
+        if {[llength [trial::function_loads $q]] < 2} continue
+        foreach cluster $clusters {
+            set flop [lindex $cluster 1]
+            if {[[$inst findITerm RESET_B] getNet] ne [[$flop findITerm RESET_B] getNet]} continue
+            set distance [expr {[trial::distance $inst $flop] + [trial::distance $gate $flop]}]
+            if {$distance < $best} {
+                set best $distance
+                set chosen [list $inst $gate $cluster]
+            }
+        }
+    }
+    if {$chosen eq ""} { trial::fail "no gated register on the reset net of a free cluster" }
+    lassign $chosen register gate cluster
+    lassign $cluster name flop invert restore mux
+    set enable [[$gate findITerm GATE] getNet]
+    flow::step [format "trial: %s joins the group of %s as a mirror of %s, %.2f um from both, enable %s" [$flop getName] \
+        [$gate getName] [$register getName] [flow::um $best] [$enable getName]]
+
+    set loads [lmap iterm [trial::function_loads [[$register findITerm Q] getNet]] {
+        list [trial::distance [$iterm getInst] $flop] [trial::distance [$iterm getInst] $register] $iterm
+    }]
+    set loads [lsort -integer -index 0 $loads]
+    set moved [lmap load $loads { expr {[lindex $load 0] < [lindex $load 1] ? [lindex $load 2] : [continue]} }]
+    if {![llength $moved]} { set moved [list [lindex $loads 0 2]] }
+    if {[llength $moved] == [llength $loads]} { set moved [lrange $moved 0 end-1] }
+
+    set enable_n [odb::dbNet_create $block ${name}_enable_n]
+    set hold_n [odb::dbNet_create $block ${name}_hold_n]
+    set hold [odb::dbNet_create $block ${name}_hold]
+    set q [[$flop findITerm Q] getNet]
+    set lines [list "instance [$flop getName] gated by [$gate getName] as [$register getName]"]
+    lappend lines "net [$enable_n getName] created" "net [$hold_n getName] created" "net [$hold getName] created"
+    lappend lines [trial::reconnect [$invert findITerm A] $enable]
+    lappend lines [trial::reconnect [$invert findITerm Y] $enable_n]
+    lappend lines [trial::reconnect [$mux findITerm A1] $enable]
+    lappend lines [trial::reconnect [$mux findITerm A2] [[$register findITerm D] getNet]]
+    lappend lines [trial::reconnect [$mux findITerm B1] $enable_n]
+    lappend lines [trial::reconnect [$mux findITerm B2] $q]
+    lappend lines [trial::reconnect [$mux findITerm Y] $hold_n]
+    lappend lines [trial::reconnect [$restore findITerm A] $hold_n]
+    lappend lines [trial::reconnect [$restore findITerm Y] $hold]
+    lappend lines [trial::reconnect [$flop findITerm D] $hold]
+    foreach iterm $moved { lappend lines [trial::reconnect $iterm $q] }
+    set ::trial::gated [list $flop $register $gate]
     return $lines
 }
 
@@ -286,26 +443,33 @@ set cells_before [dict get [flow::cell_counts] cells]
 set snapshot [eco::snapshot]
 set wires_before [trial::wire_signatures]
 
-# Open an incremental route with the routing stage's room on the lower layers
+# Open an incremental route with the routing stage's room on the lower layers, and none above the top layer
+set top_layer [flow::env TRIAL_TOP_LAYER Metal4]
+set top_level [[[[ord::get_db] getTech] findLayer $top_layer] getRoutingLevel]
 foreach {layer adjustment} $route(adjustments) {
+    if {[[[[ord::get_db] getTech] findLayer $layer] getRoutingLevel] > $top_level} { set adjustment 1.0 }
     set_global_routing_layer_adjustment $layer $adjustment
 }
+set_routing_layers -signal $route(bottom_layer)-$top_layer
 flow::hook global_route
 global_route -start_incremental
 
 # Reconnect the spares
-switch -- $change {
-    clone { set edits [trial::clone_register] }
-    pair { set edits [trial::insert_pair u_config_parser_*] }
-    default { trial::fail "unknown change $change" }
+set edits {}
+set ::trial::gated {}
+foreach item $change {
+    switch -- $item {
+        clone { lappend edits {*}[trial::clone_register] }
+        pair { lappend edits {*}[trial::insert_pair u_config_parser_*] }
+        load { lappend edits {*}[trial::add_load] }
+        gated { lappend edits {*}[trial::gated_register] }
+        default { trial::fail "unknown change $item" }
+    }
 }
 
-# Unroute every net whose pins changed, and route them
-lassign [eco::unroute_changed $snapshot] unrouted created
-flow::step "trial: $unrouted nets unrouted, $created new"
-global_route -end_incremental -congestion_iterations $route(congestion_iterations) -verbose
-detailed_route -output_drc [flow::path final trial_drc.rpt] \
-    -bottom_routing_layer $route(bottom_layer) -top_routing_layer $route(top_layer) -verbose 1
+# Route the change up to the top layer, each released net that only gains loads by a branch from its wire
+lassign [branch::route $snapshot $top_layer [flow::path final trial_drc.rpt]] unrouted created tapped
+flow::step "trial: $unrouted nets unrouted, $created new, $tapped tapped"
 
 # No cell may have moved, changed or gone
 lassign $snapshot cells
@@ -354,6 +518,41 @@ foreach corner {slow fast} {
         -digits 3 > [flow::path final trial_hold_$corner.rpt]
 }
 
+# Compare the gated change's clock arrival with its group's, and time the paths into and out of the spare
+set gated_lines {}
+if {[llength $::trial::gated]} {
+    lassign $::trial::gated flop register gate
+    proc trial::clock_arrival {inst corner} {
+        set paths [find_timing_paths -from [get_pins -quiet [$inst getName]/CLK] -path_delay max -corner $corner \
+            -group_path_count 1]
+        if {![llength $paths]} { trial::fail "no path from [$inst getName] at $corner" }
+        get_property [lindex [get_property [lindex $paths 0] points] 0] arrival
+    }
+    proc trial::worst {args} {
+        set paths [find_timing_paths {*}$args -group_path_count 1]
+        if {![llength $paths]} { trial::fail "no path $args" }
+        get_property [lindex $paths 0] slack
+    }
+    foreach corner {slow fast} {
+        set own [trial::clock_arrival $flop $corner]
+        set group [trial::clock_arrival $register $corner]
+        lappend gated_lines [format "gated_clock_%s_ns %.3f %.3f %.3f" $corner $own $group [expr {$own - $group}]]
+    }
+    set pin_d [get_pins -quiet [$flop getName]/D]
+    set pin_clock [get_pins -quiet [$flop getName]/CLK]
+    lappend gated_lines [format "gated_setup_slow_ns %.3f %.3f" [trial::worst -to $pin_d -path_delay max -corner slow] \
+        [trial::worst -from $pin_clock -path_delay max -corner slow]]
+    lappend gated_lines [format "gated_hold_fast_ns %.3f %.3f" [trial::worst -to $pin_d -path_delay min -corner fast] \
+        [trial::worst -from $pin_clock -path_delay min -corner fast]]
+    foreach line $gated_lines { flow::step "trial: $line" }
+    foreach corner {slow fast} {
+        report_checks -path_delay max -corner $corner -to $pin_d -format full_clock_expanded -digits 3 \
+            > [flow::path final gated_setup_$corner.rpt]
+        report_checks -path_delay min -corner $corner -to $pin_d -format full_clock_expanded -digits 3 \
+            > [flow::path final gated_hold_$corner.rpt]
+    }
+}
+
 # Count the rerouted nets
 set wires_after [trial::wire_signatures]
 set rerouted {}
@@ -382,6 +581,7 @@ puts $channel "cells $cells_before [dict get [flow::cell_counts] cells]"
 puts $channel "cells_changed [llength $moved]"
 puts $channel "nets_unrouted $unrouted"
 puts $channel "nets_created $created"
+puts $channel "nets_tapped $tapped"
 puts $channel "nets_rerouted [llength $rerouted]"
 foreach corner {slow fast} {
     lassign [dict get $before $corner] setup_before hold_before
@@ -389,6 +589,7 @@ foreach corner {slow fast} {
     puts $channel [format "%s_setup_ns %.3f %.3f" $corner $setup_before $setup_after]
     puts $channel [format "%s_hold_ns %.3f %.3f" $corner $hold_before $hold_after]
 }
+foreach line $gated_lines { puts $channel $line }
 puts $channel "limit_violations $limits_before $limits_after"
 puts $channel "router_violations $violations"
 puts $channel "router_markers $markers"
