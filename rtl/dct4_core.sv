@@ -485,7 +485,7 @@ module dct4_core #(
   // the core have no reset term, which the lint rules would count as a synchronous use of rst_n. Each one reads
   // only under a condition that a register cleared by the reset gives, and with unknown values none of them fires.
   input_taken_on_arrival: assert property (
-    @(posedge clk) disable iff (scan_en)
+    @(posedge clk) disable iff (scan_en || rst_n !== 1'b1)
     !(even_load.valid === 1'b1 && even_load.synthesis === 1'b1 && even_load.kind === KIND_PRE
       && even_load.index[2] === 1'b0 && lower_arrival[1] !== 1'b1)
   );
@@ -680,7 +680,7 @@ module dct4_core #(
 
   // Check the first level in the load cycle of each job that reads it
   even_first_current: assert property (
-    @(posedge clk) disable iff (scan_en)
+    @(posedge clk) disable iff (scan_en || rst_n !== 1'b1)
     $past(scan_en, 1) || $past(scan_en, 2)
     || (even_load.valid && !(even_load.synthesis && even_load.kind == KIND_PRE)) !== 1'b1
     || even_first === $past(even_read.synthesis ? synthesis_first
@@ -688,13 +688,13 @@ module dct4_core #(
   );
 
   even_second_current: assert property (
-    @(posedge clk) disable iff (scan_en)
+    @(posedge clk) disable iff (scan_en || rst_n !== 1'b1)
     $past(scan_en, 1) || $past(scan_en, 2) || (even_load.valid && even_load.kind == KIND_POST) !== 1'b1
     || even_second === $past(synthesis_second)
   );
 
   odd_first_current: assert property (
-    @(posedge clk) disable iff (scan_en)
+    @(posedge clk) disable iff (scan_en || rst_n !== 1'b1)
     $past(scan_en, 1) || $past(scan_en, 2) || odd_load.valid !== 1'b1
     || odd_first === $past(odd_read.kind == KIND_PRE
                            ? {{3{fold_odd[31]}}, fold_odd[31:16], {3{fold_odd[15]}}, fold_odd[15:0]}
@@ -702,7 +702,7 @@ module dct4_core #(
   );
 
   odd_second_current: assert property (
-    @(posedge clk) disable iff (scan_en)
+    @(posedge clk) disable iff (scan_en || rst_n !== 1'b1)
     $past(scan_en, 1) || $past(scan_en, 2) || (odd_load.valid && odd_load.kind == KIND_POST) !== 1'b1
     || odd_second === $past(analysis_second)
   );
@@ -798,24 +798,24 @@ module dct4_core #(
 
   // Check each tag against the every-cycle pipeline while its job is in the stage
   even_tag_current: assert property (
-    @(posedge clk) disable iff (scan_en)
+    @(posedge clk) disable iff (scan_en || rst_n !== 1'b1)
     $past(scan_en, 1) || $past(scan_en, 2) || even_pipe[0].valid !== 1'b1 || even_pipe[0] === $past(even_tag)
   );
 
   odd_tag_current: assert property (
-    @(posedge clk) disable iff (scan_en)
+    @(posedge clk) disable iff (scan_en || rst_n !== 1'b1)
     $past(scan_en, 1) || $past(scan_en, 2) || odd_pipe[0].valid !== 1'b1 || odd_pipe[0] === $past(odd_tag)
   );
 
   for (genvar stage = 1; stage < 6; stage++) begin : g_tag_check
     even_tag_moved: assert property (
-      @(posedge clk) disable iff (scan_en)
+      @(posedge clk) disable iff (scan_en || rst_n !== 1'b1)
       $past(scan_en, 1) || $past(scan_en, 2) || even_pipe[stage].valid !== 1'b1
       || even_pipe[stage] === $past(even_pipe[stage - 1])
     );
 
     odd_tag_moved: assert property (
-      @(posedge clk) disable iff (scan_en)
+      @(posedge clk) disable iff (scan_en || rst_n !== 1'b1)
       $past(scan_en, 1) || $past(scan_en, 2) || odd_pipe[stage].valid !== 1'b1
       || odd_pipe[stage] === $past(odd_pipe[stage - 1])
     );
@@ -907,19 +907,19 @@ module dct4_core #(
       // Check each stage in the cycle that reads it
       // The bus's own signals are named by their full path in $past, as in the lane checks below.
       result_first_current: assert property (
-        @(posedge clk) disable iff (scan_en)
+        @(posedge clk) disable iff (scan_en || rst_n !== 1'b1)
         $past(scan_en, 1) || $past(scan_en, 2) || job_stage[3] !== 1'b1
         || result_pipe[0] === $past({g_bus.g_side[bus].real_sum[34:16], g_bus.g_side[bus].imag_sum[34:16]})
       );
 
       result_second_current: assert property (
-        @(posedge clk) disable iff (scan_en)
+        @(posedge clk) disable iff (scan_en || rst_n !== 1'b1)
         $past(scan_en, 1) || $past(scan_en, 2) || job_stage[4] !== 1'b1
         || result_pipe[1] === $past(g_bus.g_side[bus].result_pipe[0])
       );
 
       result_third_current: assert property (
-        @(posedge clk) disable iff (scan_en)
+        @(posedge clk) disable iff (scan_en || rst_n !== 1'b1)
         $past(scan_en, 1) || $past(scan_en, 2) || job_stage[5] !== 1'b1
         || result_pipe[2] === $past(g_bus.g_side[bus].result_pipe[1])
       );
@@ -1086,13 +1086,13 @@ module dct4_core #(
     // The lane's own register is named by its full path in $past, because Verilator 5.046 samples the signal of
     // the first lane for every lane when the argument is a name local to a generate block.
     product_first_current: assert property (
-      @(posedge clk) disable iff (scan_en)
+      @(posedge clk) disable iff (scan_en || rst_n !== 1'b1)
       $past(scan_en, 1) || $past(scan_en, 2) || second_load !== 1'b1
       || product_first === $past(36'(lane_factor[lane] * lane_coefficient[lane]))
     );
 
     product_second_current: assert property (
-      @(posedge clk) disable iff (scan_en)
+      @(posedge clk) disable iff (scan_en || rst_n !== 1'b1)
       $past(scan_en, 1) || $past(scan_en, 2) || second_read !== 1'b1
       || product_second === $past(g_lane[lane].product_first)
     );
@@ -1161,13 +1161,13 @@ module dct4_core #(
   // The core plans no write before its first block after a reset, and the reset clears running, so a reset
   // pulse between two edges stays out of the comparison.
   analysis_plan_current: assert property (
-    @(posedge clk) disable iff (scan_en)
+    @(posedge clk) disable iff (scan_en || rst_n !== 1'b1)
     $past(scan_en, 1) || $past(scan_en, 2) || running !== 1'b1
     || {analysis_enable, analysis_take_sum} === $past({analysis_sum_hit | analysis_lane_hit, analysis_sum_hit[11:0]})
   );
 
   synthesis_plan_current: assert property (
-    @(posedge clk) disable iff (scan_en)
+    @(posedge clk) disable iff (scan_en || rst_n !== 1'b1)
     $past(scan_en, 1) || $past(scan_en, 2) || running !== 1'b1
     || {synthesis_enable, synthesis_take_sum}
        === $past({synthesis_sum_hit | synthesis_lane_hit, synthesis_sum_hit[11:0]})
@@ -1195,16 +1195,22 @@ module dct4_core #(
     );
 
     // Select write data
-    // Entries 12 to 15 are never the upper entry of a butterfly, so they take lane results only.
+    // Entries 12 to 15 are never the upper entry of a butterfly, so they take lane results only. The data is
+    // held at zero outside the entry's write cycles: the shared buses move in most cycles, while an entry is
+    // written in about one cycle in twenty, and a toggle at a register's data pin costs twice a clock edge.
     if (entry < 8) begin : g_upper
-      assign analysis_data = analysis_take_sum[entry] ? analysis_sum : analysis_upper_data;
-      assign synthesis_data = synthesis_take_sum[entry] ? synthesis_sum : even_rounded;
+      assign analysis_data = !analysis_enable[entry] ? 36'd0
+                           : analysis_take_sum[entry] ? analysis_sum : analysis_upper_data;
+      assign synthesis_data = !synthesis_enable[entry] ? 36'd0
+                            : synthesis_take_sum[entry] ? synthesis_sum : even_rounded;
     end else if (entry < 12) begin : g_lower
-      assign analysis_data = analysis_take_sum[entry] ? analysis_sum : odd_rounded;
-      assign synthesis_data = synthesis_take_sum[entry] ? synthesis_sum : even_rounded;
+      assign analysis_data = !analysis_enable[entry] ? 36'd0
+                           : analysis_take_sum[entry] ? analysis_sum : odd_rounded;
+      assign synthesis_data = !synthesis_enable[entry] ? 36'd0
+                            : synthesis_take_sum[entry] ? synthesis_sum : even_rounded;
     end else begin : g_result
-      assign analysis_data = odd_rounded;
-      assign synthesis_data = even_rounded;
+      assign analysis_data = analysis_enable[entry] ? odd_rounded : 36'd0;
+      assign synthesis_data = synthesis_enable[entry] ? even_rounded : 36'd0;
     end
 
     logic [35:0] analysis_value;
@@ -1260,13 +1266,13 @@ module dct4_core #(
 
   // Check the results while they are valid
   analysis_result_current: assert property (
-    @(posedge clk) disable iff (scan_en)
+    @(posedge clk) disable iff (scan_en || rst_n !== 1'b1)
     $past(scan_en, 1) || $past(scan_en, 2) || analysis_valid !== 1'b1
     || {analysis_band, analysis_real, analysis_imag} === $past({odd_pipe[5].entry, odd_rounded})
   );
 
   synthesis_result_current: assert property (
-    @(posedge clk) disable iff (scan_en)
+    @(posedge clk) disable iff (scan_en || rst_n !== 1'b1)
     $past(scan_en, 1) || $past(scan_en, 2) || synthesis_valid !== 1'b1
     || {synthesis_band, synthesis_real, synthesis_imag} === $past({even_pipe[5].entry, even_rounded})
   );
