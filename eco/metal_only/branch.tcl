@@ -396,7 +396,7 @@ proc branch::ends {wire layer box} {
 }
 
 # Join each routed branch to its released wire by a via at its tap, and give its loads back
-proc branch::join {} {
+proc branch::merge {} {
     variable tapped
     foreach item $tapped {
         lassign $item net branch_net bterm loads tap
@@ -457,6 +457,6 @@ proc branch::route {snapshot top_layer report} {
     branch::hold_above $top_layer
     detailed_route -output_drc $report -bottom_routing_layer $route(bottom_layer) -top_routing_layer $top_layer -verbose 1
     branch::release
-    branch::join
+    branch::merge
     list $whole $new $tapped
 }
