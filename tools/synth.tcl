@@ -21,6 +21,12 @@ set_dont_use -unless_named sg13g2_slgcp_1
 set_register_policy keep
 set_keep_registers
 
+# Turn register enables into clock gates
+# Each gate is the kit's gating cell. Synthesis ties its test enable low, and the layout's scan step puts it on
+# scan_en, as the wrappers' gates have it, so that scan shift clocks every register. Sets of fewer than 16 bits
+# keep their multiplexers, where a gate and its branch of the clock tree would cost more than they save.
+set_clock_gating -cells sg13g2_slgcp_1 -min_bits [setting SYNTH_GATE_MIN_BITS 16]
+
 # Let the product registers of the multiplier pipelines move
 # Only the listed registers may be retimed, so that every other register keeps its name for the checks. The
 # local reset follows rst_n through the pin register, hence two edges of reset.
