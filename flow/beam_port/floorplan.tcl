@@ -1,16 +1,25 @@
 # Beam-port floorplan
 
-# Size a square die from the synthesized cells and SRAMs
+# Size a square die from the synthesized cells and SRAMs, or keep the released die
 # The die steps by one site, and the core ends at the last whole row, so its top margin is up to a row wider.
+# A released die stays as it is whatever the synthesized area, so that the top's floorplan holds.
 set cell_area [flow::instance_area]
 set margin_x $floorplan(margin_x)
 set margin_y $floorplan(margin_y)
-set die [flow::ceil_to [expr {sqrt($cell_area / $floorplan(utilization)) + 2 * $margin_x}] 0.48]
+if {[info exists floorplan(die)]} {
+    set die $floorplan(die)
+} else {
+    set die [flow::ceil_to [expr {sqrt($cell_area / $floorplan(utilization)) + 2 * $margin_x}] 0.48]
+}
 while 1 {
     set rows [expr {int(($die - 2 * $margin_y) / 3.78 + 1e-9)}]
     set core [list $margin_x $margin_y [expr {$die - $margin_x}] [expr {$margin_y + $rows * 3.78}]]
     set core_area [expr {($die - 2 * $margin_x) * $rows * 3.78}]
     if {$cell_area / $core_area <= $floorplan(utilization)} break
+    if {[info exists floorplan(die)]} {
+        error [format "floorplan: cells and SRAMs take %.1f%% of the kept die's core, above %.0f%%" \
+            [expr {100 * $cell_area / $core_area}] [expr {100 * $floorplan(utilization)}]]
+    }
     set die [expr {$die + 0.48}]
 }
 initialize_floorplan -site CoreSite -die_area [list 0 0 $die $die] -core_area $core

@@ -18,6 +18,8 @@ set design(dont_use) {sg13g2_dfrbp_* sg13g2_dfrbpq_* sg13g2_sdfbbp_1 sg13g2_sigh
 
 # Floorplan
 set floorplan(utilization) 0.52
+# The die of release 1.0.1, which the top's floorplan and the partition's pin plan are built around
+set floorplan(die) 1266.72
 set floorplan(margin_x) 3.84
 set floorplan(margin_y) 3.78
 set floorplan(sram_north) u_sram_analysis*
