@@ -217,6 +217,14 @@ proc check_scan_cells {goal} {
     }
     result [expr {![llength $plain]}] scan.cells "$flops scan flip-flops, [llength $plain] others"
     result [expr {![llength $loose]}] scan.enable "[llength $loose] scan flip-flops not enabled by scan_en"
+    set gates 0
+    set closed {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match sg13g2_*lgcp* [[$inst getMaster] getName]]} continue
+        incr gates
+        if {$inst ni $enabled} { lappend closed [$inst getName] }
+    }
+    result [expr {![llength $closed]}] scan.gates "[llength $closed] of $gates clock gates without scan_en on SCE"
     return $flops
 }
 

@@ -51,6 +51,7 @@ set floorplan(test_pins) {clk rst_n scan_en test_mode scan_in[0] scan_out[0] sca
 # Scan
 set scan(flops) {sg13g2_dfrbp_1 sg13g2_dfrbpq_1 sg13g2_dfrbp_2 sg13g2_dfrbpq_2}
 set scan(cell) sg13g2_sdfrbp_1
+set scan(gate) sg13g2_slgcp_1
 set scan(chains) 4
 set scan(band) 60.0
 

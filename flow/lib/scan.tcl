@@ -60,6 +60,26 @@ proc scan::swap {flops cell enable} {
     return [llength $targets]
 }
 
+# Put the test enable of every clock gate on the scan enable
+# Synthesis ties the test enable of the gates that it infers low, where the wrappers' gates take scan_en, and
+# a gate closed in scan shift would stop its registers' chain. Returns the count of gates moved.
+proc scan::gate_enables {cell pin enable} {
+    set enable_net [scan::port_net $enable]
+    set moved 0
+    set gates 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ne $cell} continue
+        incr gates
+        set iterm [$inst findITerm $pin]
+        if {[$iterm getNet] eq $enable_net} continue
+        if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
+        $iterm connect $enable_net
+        incr moved
+    }
+    flow::step "scan: $moved of $gates clock gates take $enable as their test enable"
+    return $moved
+}
+
 # Distance between an instance's centre and a point, in database units
 proc scan::distance {inst x y} {
     set box [$inst getBBox]
