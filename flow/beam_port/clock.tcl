@@ -9,7 +9,13 @@ set cts(max_fanout) 8
 # The tree builder places its own repeaters on long branches. A distance between buffers of 160 um, or a
 # cluster diameter of 60 um, made a tree of 23 levels and 3.2 ns, whose derates cost the pin paths 0.3 ns.
 set cts(buffers) {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-set cts(root_buffer) sg13g2_buf_16
+
+# Root cells
+# The tree builder starts the branch behind every clock gate with a root cell, and most of the partition's
+# gates drive one leaf cluster. With buf_16 roots, release 1.3's first layouts had 284 of them behind the
+# gates that synthesis infers, a third of the clock network's power, and leakage above release 1.2.1's; buf_4
+# roots took 1.4 mW off the partition. The clock port's own root is followed by the tree's buf_16 cells.
+set cts(root_buffer) sg13g2_buf_4
 
 # Skew bound
 # The tree builder would otherwise spend skew on timing.
