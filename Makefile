@@ -6,6 +6,8 @@ include scripts/timing.mk
 include scripts/capture.mk
 include scripts/handoff.mk
 include eco/spares.mk
+include scripts/power.mk
+include tests/lockstep/lockstep.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 8
@@ -50,7 +52,7 @@ early-synth: beam_port-synth channelizer-synth
 	$(SIGNOFF) run signoff/channelizer.toml -j $(SIGNOFF_JOBS) --early $(BUILD)/channelizer/synth/synth.v --out $(BUILD)/signoff/channelizer.early_synth
 
 # What CI runs on every landing
-ci: model cases-check check-reset-x mutants flow-ci early-synth equiv-place
+ci: model cases-check check-reset-x mutants lockstep flow-ci early-synth equiv-place
 
 # The README's test command
 test: ci
@@ -59,7 +61,8 @@ test: ci
 # then the project's own checks on what it signed, flat timing with the kit's later cell Liberty, and scan
 # capture with both revisions
 # Every step runs whatever an earlier one gave, and the target fails at the end if any step failed.
-SIGNOFF_STEPS := signoff-beam_port signoff-channelizer signoff-sources timing checks timing-kit timing-capture
+SIGNOFF_STEPS := signoff-beam_port signoff-beam_port_east signoff-channelizer signoff-sources power-check \
+    timing checks timing-kit timing-capture lockstep
 SIGNOFF_LOG := $(BUILD)/signoff/steps.txt
 
 signoff: flow-final beam_port-views channelizer-views
@@ -72,11 +75,28 @@ signoff: flow-final beam_port-views channelizer-views
 	@! grep -q '^FAIL' $(SIGNOFF_LOG)
 
 # One level's whole sign-off
-# SIGNOFF PASS counts as passed, and so does OPEN where every open item is a fault of the command.
+# SIGNOFF PASS counts as passed, and so does OPEN where every open item is a fault of the command or an item
+# that SIGNOFF_ACCEPT_LEVEL names exactly (--accept CHECK:ITEM), such as a goal missed after three attempts.
 signoff-%:
 	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) | tee $(BUILD)/signoff/$*.verdict.log
 	tail -1 $(BUILD)/signoff/$*.verdict.log | grep -q '^SIGNOFF \(PASS\|OPEN\) '
-	$(PYTHON) scripts/signoff_verdict.py --open-on-tool $(BUILD)/signoff/$*/report.json
+	$(PYTHON) scripts/signoff_verdict.py --open-on-tool $(SIGNOFF_ACCEPT_$*) $(BUILD)/signoff/$*/report.json
+
+# The partition's power check and goals with an east instance's activity, whose feedthroughs carry data
+signoff-beam_port_east:
+	$(SIGNOFF) run signoff/beam_port.toml -D side=_east -j $(SIGNOFF_JOBS) --only power,goals \
+	    --out $(BUILD)/signoff/beam_port_east | tee $(BUILD)/signoff/beam_port_east.verdict.log
+	tail -1 $(BUILD)/signoff/beam_port_east.verdict.log | grep -q '^SIGNOFF PARTIAL '
+	$(PYTHON) scripts/signoff_verdict.py --partial $(SIGNOFF_ACCEPT_beam_port_east) \
+	    $(BUILD)/signoff/beam_port_east/report.json
+
+# Subsystem power, two west and two east partitions and the spine, at most 85% of release 1.2.1's 333.34 mW,
+# and the clock gates' open shares against the plan at both levels
+POWER_SUBSYSTEM_MAX := 283.34
+power-check:
+	$(MAKE) --no-print-directory power-subsystem POWER_MAX=$(POWER_SUBSYSTEM_MAX)
+	$(MAKE) --no-print-directory gate-share-beam_port GATE_PLAN=doc/gate_plan_beam_port.csv
+	$(MAKE) --no-print-directory gate-share-channelizer GATE_PLAN=doc/gate_plan_channelizer.csv
 
 # Report excerpts of sign-off runs for doc/signoff/: RUN names the run and commit, NAMES the runs' folders
 # under build/signoff/ (each with NAME.verdict.log beside it)
@@ -116,4 +136,4 @@ doc-images-spares: $(BUILD)/beam_port/images/spares.png $(BUILD)/channelizer/ima
 	    IMAGE_WIDTH=$${picture#*:} klayout -zz -r scripts/doc_images.py || exit 1; \
 	done
 
-.PHONY: doc-signoff doc-images-spares model cases cases-check unit bench mutants early-synth ci test signoff signoff-sources doc-images
+.PHONY: signoff-beam_port_east power-check doc-signoff doc-images-spares model cases cases-check unit bench mutants early-synth ci test signoff signoff-sources doc-images

@@ -9,10 +9,11 @@ POWER_WEST ?= $(BUILD)/signoff/beam_port
 POWER_EAST ?= $(BUILD)/signoff/beam_port_east
 POWER_TOP ?= $(BUILD)/signoff/channelizer
 
-# Subsystem total; POWER_MAX=MW makes it a check
+# Subsystem total; POWER_MAX=MW makes it a check, and POWER_ACCEPT=KEY lets a total above it stand when
+# signoff/pending holds a row under that key
 power-subsystem:
 	$(PYTHON) scripts/power_subsystem.py --west $(POWER_WEST) --east $(POWER_EAST) --top $(POWER_TOP) \
-	    $(if $(POWER_MAX),--max $(POWER_MAX))
+	    $(if $(POWER_MAX),--max $(POWER_MAX)) $(if $(POWER_ACCEPT),--accept $(POWER_ACCEPT))
 
 # Class, unit and register group of one level
 power-breakdown-%:

@@ -70,6 +70,20 @@ def read_instances(folder):
     return rows
 
 
+def pending_row(path, key):
+    """The reason of the pending row under exactly this key, if there is one."""
+    try:
+        with open(path) as handle:
+            lines = handle.read().splitlines()
+    except OSError as error:
+        fail(f"cannot read {path}: {error}")
+    for line in lines:
+        name, _, reason = line.partition(" ")
+        if name == key and reason.strip():
+            return reason.strip()
+    return None
+
+
 def main():
     parser = argparse.ArgumentParser(description="Subsystem power: two west and two east partitions and the spine")
     parser.add_argument("--west", required=True, help="sign-off run folder of the partition with a west instance's activity")
@@ -78,6 +92,9 @@ def main():
     parser.add_argument("--west-copies", type=int, default=2)
     parser.add_argument("--east-copies", type=int, default=2)
     parser.add_argument("--max", type=float, metavar="MW", help="fail when the total exceeds this")
+    parser.add_argument("--accept", metavar="KEY",
+                        help="let a total above --max stand when signoff/pending holds a row under this key")
+    parser.add_argument("--pending", default="signoff/pending", help="the pending list for --accept")
     args = parser.parse_args()
 
     # Partition runs
@@ -123,6 +140,11 @@ def main():
     print(f"{'spine':<24}{spine:>10.3f}")
     print(f"{'subsystem':<24}{total:>10.3f}")
     if args.max is not None and total > args.max:
+        row = pending_row(args.pending, args.accept) if args.accept else None
+        if row:
+            say(f"open: subsystem {total:.3f} mW exceeds {args.max:.3f} mW, accepted under the pending row "
+                f"{args.accept}: {row[:100]}")
+            return 0
         say(f"FAIL subsystem {total:.3f} mW exceeds {args.max:.3f} mW")
         return 1
     if args.max is not None:

@@ -1,6 +1,7 @@
 # Beam-port partition: sign-off configuration
 include = "signoff/beam_port.limits.toml"
-design = "designs/beam_port.json"
+name = "beam_port$side"
+design = "designs/beam_port$side.json"
 patience = 3
 
 [files]
@@ -10,6 +11,20 @@ gds = "build/beam_port/final/final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# Power on the workload run's steady window, as at the top
+# The bench's instance is a west partition, whose feedthroughs carry nothing; -D side=_east runs the power
+# check with an east instance's activity (designs/beam_port_east.json).
+[power]
+workload = "test=workload"
+from_ns = "steady_from_ns"
+to_ns = "steady_to_ns"
+
+# At most 85% of release 1.2.1's 73.06 mW (west instance, steady window); the east instance's bound is
+# 62.67 mW, so this bound holds both
+[[goal]]
+figure = "power_mw"
+max = 62.10
 
 [[mode]]
 name = "func"
@@ -70,3 +85,6 @@ reason = "every unit derives block and frame positions from its own slot generat
 top = "beam_port_pulse_tb"
 files = ["tb/beam_port_pulse_tb.sv"]
 plusargs = ["+test=pulse"]
+
+[vars]
+side = ""

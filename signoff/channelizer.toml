@@ -25,6 +25,11 @@ sdc = ["constraints/channelizer.sdc"]
 name = "shift"
 sdc = ["constraints/channelizer.sdc"]
 
+# At most 85% of release 1.2.1's 332.00 mW (steady window, four partition copies at the west run)
+[[goal]]
+figure = "power_mw"
+max = 282.20
+
 [power]
 workload = "test=workload"
 from_ns = "steady_from_ns"
