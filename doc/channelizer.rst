@@ -634,6 +634,142 @@ fifth off the partition's drop. Runs 021, 022 and 028 give the routing, deck and
 after each change, which left the overflow at 1 to 3 tracks and every router and deck check clean. The
 strap pairs of run 028 did not move the top's worst figure (0.538% in runs 023 and 029).
 
+Power recovery
+--------------
+
+Release 1.3 lowers the power of both levels and keeps the function of release 1.2.1 cycle for cycle at every
+port. The target is at most 85% of release 1.2.1's ``power_mw`` at each level, on the workload run of the
+bench in its steady window (``steady_from_ns`` to ``steady_to_ns``, 2,000 cycles) at the typical corner, as
+the sign-off command's power check measures it. The outline, pins, latencies, spare cells, the clock's
+arrival at the east-edge port registers and the timing margins of each block's clock and ECO files stay
+those of release 1.2.1. Leakage at the typical corner and at 125 C must not rise.
+
+Baseline
+~~~~~~~~
+
+Release 1.2.1 was measured again on its own layouts with the steady window at both levels (run 044). The
+partition's released figure averaged the whole run, a third of which is the fill after reset, and came
+from a west instance, whose feedthroughs carry nothing. The partition is now measured with the activity of
+a west instance (``u_beam_nw``) and of an east one (``u_beam_ne``), and the subsystem is two of each and
+the spine (``make power-subsystem``). The top's own figure counts its four copies at the partition's west
+run.
+
+================================== ================= ================= =================
+figure (mW, typical corner)        as released       steady window     85%
+================================== ================= ================= =================
+partition, west instance           70.49 (whole run) 73.06             62.10
+partition, east instance                             73.73             62.67
+spine                              39.74             39.74             33.78
+top, four copies at the west run   321.70            332.00            282.20
+subsystem, two west, two east      321.70            333.34            283.34
+and the spine
+================================== ================= ================= =================
+
+The east instance draws 0.67 mW more, in the feedthrough buffers that carry its west neighbour's streams.
+Leakage is below 0.1% of the power: 0.011 mW in the partition and 0.005 mW in the spine at the typical
+corner, 0.050 mW and 0.023 mW at 125 C.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+``make power-breakdown-LEVEL`` splits a level's power check by class and by unit, and gives each register
+group's clock and data activity. A combinational cell counts towards the units whose registers its output
+reaches first. In the partition's baseline (west instance):
+
+============================== ======= ========== =============== ======= ========
+unit                           clock   registers  combinational   SRAM    total mW
+============================== ======= ========== =============== ======= ========
+core lanes (``g_lane``)                5.80       6.04                    11.85
+clock tree                     9.02                                       9.02
+synthesis window               0.05    5.21       3.08                    8.33
+SRAM A (``u_sram_analysis``)                      0.47            6.65    7.11
+core registers, bus and fold   0.03    9.31       3.21                    12.55
+analysis window                        3.91       1.77                    5.69
+core sequencer                 0.02    4.53       0.93                    5.48
+core working set (``g_entry``) 0.09    3.08       2.13                    5.30
+SRAM B (``u_sram_synthesis``)                     0.27            4.58    4.84
+stream units, spare flip-flops         2.54       0.27                    2.81
+total                          9.21    34.38      18.25           11.22   73.06
+============================== ======= ========== =============== ======= ========
+
+The registers take 47% and the clock network 13%, so the registers' clocks and data pins are the lever. A
+scan flip-flop (``sg13g2_sdfrbp_1``) clocked in every cycle spends 2.9 uW in its clock pin's internal
+energy (0.021 pJ a cycle) and its share of the leaf buffers, and each toggle at its data pin costs 0.021 pJ
+as well, twice a clock edge. Of the 6,264 flip-flops, 3,300 were clocked in every cycle: 850 of them toggle
+in under 5% of cycles (4.1 mW), among them the sequencer's four tables (512 bits, 2.08 mW) and the ingress
+queue, and 1,905 carry new data in most cycles (21.3 mW). The working set's 1,152 bits sit behind their own
+gates, open in 5% of cycles, but their data pins follow the shared result buses, which move 0.3 to 0.44
+times a cycle. The SRAMs are enabled on the accesses that the schedule needs, and no more: port B of SRAM A
+reads the input history in every cycle at 8 multipliers (3.6 mW), because each block's analysis reads the
+64 words of four blocks, and the spine's banks write and read in half the cycles each. The windows'
+multipliers work in every cycle. In the spine, 88% of the top's figure is the four partitions, and the banks
+take 18.1 of the spine's 39.7 mW.
+
+Measures
+~~~~~~~~
+
+The measures go in this order, each judged on the partition's power check before the next:
+
+1. Clock gates from synthesis. Synthesis turns every register enable shared by at least 16 bits into a
+   clock gate of the kit's gating cell, with ``scan_en`` as its test enable, as the wrappers' gates have.
+   Smaller sets keep their multiplexers, because a gate and its branch of the tree cost more than a few
+   registers save: with sets of 4 bits the partition had 291 new gates and its clock network rose by
+   1.0 mW, with 32 bits only 64 sets qualified. Target: the registers with an enable that are clocked in
+   every cycle, 1,135 bits, the sequencer's tables and the windows' sums among them. Estimate: 2 to 3 mW.
+2. Load enables on the core's registers that hold between jobs. Each group below loads only in the cycles
+   whose value a later cycle reads, and synthesis gates it.
+
+   ========================================= ========== =========================== ============ ========
+   group                                     bits       loads when                  share at 8   estimate
+   ========================================= ========== =========================== ============ ========
+   lane products ``product_first``,          560        the lane has a job in its   0.75         0.70 mW
+   ``product_second``                                   product stages
+   bus results ``result_pipe``               228        a job is in stages 2 to 4   0.75         0.29 mW
+   tag payloads of ``even_pipe`` and         77         the previous stage is valid 0.75         0.10 mW
+   ``odd_pipe``
+   first and second operand levels           152        a job reads them            0.25 to 0.63 0.43 mW
+   post-twiddle results, bands               80         a post-twiddle result       0.25         0.30 mW
+   working-set write plan                    56         the plan or the next one    0.39, 0.52   0.15 mW
+                                                        is not empty
+   sequencer input word                      32         a requested word arrives    0.25         0.12 mW
+   ========================================= ========== =========================== ============ ========
+
+   At 4 multipliers the shares halve or stay. Estimate: 2.1 mW less the new gates.
+3. Quiet data pins in the working set. Each entry's write data is zero outside its write cycles, so its
+   1,152 data pins toggle only when the entry is written. Estimate: 1.1 mW at the data pins and part of the
+   entry multiplexers' 2.1 mW.
+4. Clock tree and repair. The tree builder may take ``sg13g2_buf_2`` for lightly loaded leaves, and the
+   repair after the tree hands spare setup slack back to power while it keeps the setup margin of the block's
+   clock file. Estimate: under 0.5 mW.
+
+Measures considered and not taken: pairing the two samples of an SRAM A history word into one write (1.1 mW)
+would move the history writes against the reads of the analysis window; the spine's banks write each sample
+alone so that the upstream bus latency stays three cycles; the spare flip-flops stay on the free clock, as
+their plan needs; lower margins are not a measure.
+
+Clock gates and their open shares
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each gate holds its registers in the cycles that the schedule leaves them idle, so a gate that opens more
+often than the plan says wastes power without changing any output. ``make gate-share-LEVEL
+GATE_PLAN=doc/gate_plan_LEVEL.csv`` gives every gate's open share on the workload run, named by the register
+group that it clocks, and fails when a share exceeds the plan's figure for that group, or when a gate or a
+plan row has no counterpart. The plan's figures follow from the schedule with a small margin (a working-set
+entry is written in one cycle in twenty, a lane's products load in three of four cycles at 8 multipliers).
+
+Verification of the changed registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A register whose enable the release adds has a shadow assertion: the value that the release 1.2.1 register,
+loading in every cycle, would hold (``$past`` of its old next state) must equal the gated register in every
+cycle in which the design reads it. The lockstep bench (``make lockstep``) runs release 1.2.1's RTL and the
+current RTL side by side, the top at 8 multipliers and the partition alone at 4 to 8, and compares every
+port in every cycle through random traffic, resets at every block position, reset pulses, clears and commits
+around frame starts and status launches, and scan shifts. The unit benches' reset, test-mode and forwarding
+runs cover 5 and 7 multipliers. The gates that synthesis infers leave the RTL as it is, so the equivalence
+checks of both levels cover them.
+
+
 Clock
 -----
 

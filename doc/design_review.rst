@@ -525,3 +525,70 @@ carry every fix below.
      - The plan's verification table lists each of them. The status registers load every cycle, so the
        spare flip-flops need no enable.
      - ``test=flags`` and the mixed-release runs; the spare check's count of spares left
+
+Review of the release 1.3 request
+---------------------------------
+
+Release 1.3 is a new hardening of both levels that lowers power and keeps release 1.2.1's function. Before it
+was taken up, one reviewer read the request, the requirements, the plan, the interface document, the design
+document's timebase, power, spare and clock-gating sections, the integration notes, the sign-off
+configurations and run 041, hunting what goes wrong at limits, mode changes and against the budgets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - RD-1
+     - The partition's configuration had no power window, so its 70.49 mW averaged the whole workload run,
+       a third of it the fill after reset, while the top averaged the steady window. A saving made only in
+       the fill would count towards the goal and save nothing in operation. The partition's activity was a
+       west instance's, whose feedthroughs carry nothing.
+     - serious
+     - The partition takes the top's window. Release 1.2.1 is measured again with it, with a west and an
+       east instance's activity, and the subsystem figure is two of each plus the spine. The goals are 85%
+       of those figures.
+     - run 044 (the baseline); the ``[power]`` table and goals of both configurations;
+       ``make signoff-beam_port_east`` and ``make power-check``
+   * - RD-2
+     - Regating or rebuilding the clock tree moves the clock's mean arrival at the east-edge port registers,
+       from which the I/O budgets count. Every budget check still passes, since each counts from the new
+       mean, while an integrator who keeps the old balance loses the difference on ingress.
+     - serious
+     - The mean arrival stays within 50 ps of release 1.2.1's (2.227 ns at slow, 0.956 ns at fast), measured
+       by the project's script. The integration notes give both.
+     - ``scripts/clock_levels.tcl`` in ``make timing`` and ``make timing-kit``, on both final layouts
+   * - RD-3
+     - An assertion that a gated register is not read in the cycle whose edge is stopped misses the stale
+       value read in the next cycle. The locked bench reaches few capture-pulse positions and commits around
+       a frame start, and runs only at 8 multipliers.
+     - serious
+     - Shadow assertions compare each gated register with an every-cycle copy in every cycle in which it is
+       read. A lockstep bench runs release 1.2.1's and the current RTL side by side, the top at 8 multipliers
+       and the partition at 4 to 8, with resets, pulses, clears and commits at every position. The unit
+       benches' reset, test-mode and forwarding runs cover 5 and 7.
+     - ``make lockstep`` (in CI and ``make signoff``); the shadow assertions in ``rtl/dct4_core.sv`` and
+       ``rtl/core_sequencer.sv``, run by the unit benches; ``tests/unit/dsp`` at 5 and 7 multipliers
+   * - RD-4
+     - A power goal missed after three attempts could not pass ``make signoff``, whose verdict step accepted
+       only ``tool:`` rows, so the only way through would have been to write a design miss as a fault of the
+       command.
+     - serious
+     - A missed goal stands under its own row, never ``tool:``. The sign-off step accepts exactly the items
+       named on its command line (``scripts/signoff_verdict.py --accept``), in a commit of its own, and the
+       README states the miss.
+     - ``scripts/signoff_verdict.py`` and ``scripts/power_subsystem.py --accept``, each seen to fail on an
+       open item or a miss that no argument names
+   * - RD-5
+     - A clock gate's enable stuck open changes no output, so its mutant survives every functional run, and
+       nothing but the total power shows that a gate ever closes.
+     - serious
+     - A project script gives every gate's open share on the workload run and holds it to the plan's figure
+       for its register group. The mutation proof replaces a power-only enable stuck open, since it changes
+       no output.
+     - ``make power-check`` (``scripts/gate_share.py`` with ``doc/gate_plan_LEVEL.csv``, seen to fail on a
+       tighter plan); the mutants of both levels
