@@ -36,8 +36,9 @@ lockstep: lockstep-reference
 	    sh $(LOCKSTEP_DIR)/run_lockstep.sh all
 
 # Bad inputs that the runs must fail on: a current copy whose state register loads a cycle early, a release
-# whose partitions clear their flags with every status word, and a release folder without its files
+# whose partitions clear their flags with every status word, a release folder without its files, and copies of
+# the current RTL with one gated register's enable broken, each caught by its own shadow assertion
 lockstep-negative: lockstep-reference
-	LOCKSTEP_BUILD=$(LOCKSTEP_BUILD) sh $(LOCKSTEP_DIR)/run_lockstep.sh negative
+	LOCKSTEP_BUILD=$(LOCKSTEP_BUILD) LOCKSTEP_RTL=$(LOCKSTEP_RTL) sh $(LOCKSTEP_DIR)/run_lockstep.sh negative
 
 .PHONY: lockstep-reference lockstep lockstep-negative

@@ -22,6 +22,7 @@ seeds=${LOCKSTEP_SEEDS:-1 2 3}
 multipliers="4 5 6 7 8"
 top_lines=100000
 partition_lines=80000
+shadow_lines=4000
 failures=0
 passes=0
 started=$(date +%s)
@@ -139,7 +140,102 @@ mutate() {
     fail "mutation of $3 changed nothing"
     return 1
   fi
+  changed=$(diff "$2/$3" "$1/$3" | grep -c '^>')
+  if [ "$changed" -ne 1 ]; then
+    fail "mutation of $3 changed $changed lines instead of one"
+    return 1
+  fi
   return 0
+}
+
+# Expect a failing run in which one assertion of the current design fires: NAME LIST MULTIPLIERS ASSERTION
+expect_assertion() {
+  name=$1
+  assertion=$4
+  begin=$(date +%s)
+  simulate "$name" "$2" beam_port_lockstep_tb 1 "MULTIPLIERS=$3" "+lines=$shadow_lines"
+  code=$?
+  log=$build/logs/$name.log
+  seconds=$(($(date +%s) - begin))
+  fired=$(grep -c "u_current\.[^ ]*\.$assertion\b" "$log")
+  if [ $code -ne 0 ] && [ "$fired" -gt 0 ]; then
+    others=$(grep -o "u_current\.[^ ]*" "$log" | sed 's/.*\.//' | grep -v "^$assertion\$" | sort -u | paste -sd ' ' -)
+    pass "$name fails as intended at $3 multipliers (${seconds} s, $assertion $fired times${others:+, also $others})"
+  else
+    fail "$name was meant to fail with $assertion (exit $code, ${seconds} s, see $log)"
+  fi
+}
+
+# Run the partition on a copy of the current RTL with one enable changed: NAME MULTIPLIERS ASSERTION FILE EXPRESSION
+shadow_mutant() {
+  folder=$build/negative/shadow/$1
+  if mutate "$folder" "$current" "$4" "$5"; then
+    write_list "shadow_$1" "$folder" "$reference" beam_port_lockstep_tb.sv
+    expect_assertion "shadow_$1" "shadow_$1" "$2" "$3"
+  fi
+}
+
+# Break the enable of each register that release 1.3 gated, one at a time
+# Each run must end on the shadow assertion of that register, because a port mismatch alone would not show that
+# the assertion can fail. The multiplier counts are those at which each mutant was seen to fire.
+run_shadow() {
+  echo "== shadow assertions of $current, one broken enable per run"
+  if [ ! -f "$current/dct4_core.sv" ] || [ ! -f "$current/core_sequencer.sv" ]; then
+    fail "no dct4_core.sv or core_sequencer.sv in $current"
+    return
+  fi
+
+  # Lane products
+  shadow_mutant product_first_early_stop 5 product_first_current dct4_core.sv \
+    's/assign first_load = |job_stage\[JOB_CYCLES - 1:0\];/assign first_load = |job_stage[JOB_CYCLES - 2:0];/'
+  shadow_mutant product_second_early_stop 7 product_second_current dct4_core.sv \
+    's/assign second_load = |job_stage\[JOB_CYCLES:1\];/assign second_load = |job_stage[JOB_CYCLES - 1:1];/'
+
+  # Result pipeline of the wide buses
+  shadow_mutant result_first_late 8 result_first_current dct4_core.sv \
+    's/if (job_stage\[2\]) begin/if (job_stage[3]) begin/'
+  shadow_mutant result_second_late 8 result_second_current dct4_core.sv \
+    's/if (job_stage\[3\]) begin/if (job_stage[4]) begin/'
+  shadow_mutant result_third_late 8 result_third_current dct4_core.sv \
+    's/if (job_stage\[4\]) begin/if (job_stage[5]) begin/'
+
+  # Tag pipelines
+  shadow_mutant even_tag_post_only 7 even_tag_current dct4_core.sv \
+    's/if (even_tag.valid) begin/if (even_tag.valid \&\& even_tag.post) begin/'
+  shadow_mutant odd_tag_post_only 8 odd_tag_current dct4_core.sv \
+    's/if (odd_tag.valid) begin/if (odd_tag.valid \&\& odd_tag.post) begin/'
+  shadow_mutant even_tag_late 7 even_tag_moved dct4_core.sv \
+    's/if (even_pipe\[stage - 1\].valid) begin/if (even_pipe[stage].valid) begin/'
+  shadow_mutant odd_tag_late 5 odd_tag_moved dct4_core.sv \
+    's/if (odd_pipe\[stage - 1\].valid) begin/if (odd_pipe[stage].valid) begin/'
+
+  # First and second levels
+  shadow_mutant even_first_inverted 7 even_first_current dct4_core.sv \
+    's/assign even_first_load = even_read.valid \&\& !(/assign even_first_load = even_read.valid \&\& (/'
+  shadow_mutant even_second_span4 5 even_second_current dct4_core.sv \
+    's/assign even_second_load = even_read.valid \&\& even_read.kind == KIND_POST;/assign even_second_load = even_read.valid \&\& even_read.kind == KIND_SPAN4;/'
+  shadow_mutant odd_first_pre_only 8 odd_first_current dct4_core.sv \
+    's/assign odd_first_load = odd_read.valid;/assign odd_first_load = odd_read.valid \&\& odd_read.kind == KIND_PRE;/'
+  shadow_mutant odd_second_span4 7 odd_second_current dct4_core.sv \
+    's/assign odd_second_load = odd_read.valid \&\& odd_read.kind == KIND_POST;/assign odd_second_load = odd_read.valid \&\& odd_read.kind == KIND_SPAN4;/'
+
+  # Post-twiddle results
+  shadow_mutant analysis_result_early 8 analysis_result_current dct4_core.sv \
+    's/if (odd_pipe\[5\].valid \&\& odd_pipe\[5\].post) begin/if (odd_pipe[4].valid \&\& odd_pipe[4].post) begin/'
+  shadow_mutant synthesis_result_early 5 synthesis_result_current dct4_core.sv \
+    's/if (even_pipe\[5\].valid \&\& even_pipe\[5\].post) begin/if (even_pipe[4].valid \&\& even_pipe[4].post) begin/'
+
+  # Write plans
+  shadow_mutant analysis_plan_sticky 5 analysis_plan_current dct4_core.sv \
+    's/assign analysis_plan_load = (|analysis_enable) || /assign analysis_plan_load = /'
+  shadow_mutant synthesis_plan_sticky 7 synthesis_plan_current dct4_core.sv \
+    's/assign synthesis_plan_load = (|synthesis_enable) || /assign synthesis_plan_load = /'
+
+  # Input words
+  shadow_mutant input_word_early 7 input_word_current core_sequencer.sv \
+    's/if (input_capture) begin/if (input_read) begin/'
+  shadow_mutant lower_arrival_early 8 input_taken_on_arrival dct4_core.sv \
+    's/lower_arrival <= {lower_arrival\[0\], request_lower};/lower_arrival <= {request_lower, request_lower};/'
 }
 
 run_negative() {
@@ -197,8 +293,9 @@ mkdir -p "$build/lists" "$build/logs"
 if check_inputs; then
   case ${1:-all} in
     all) run_all ;;
-    negative) run_negative ;;
-    *) fail "unknown step ${1}, use all or negative" ;;
+    negative) run_negative; run_shadow ;;
+    shadow) run_shadow ;;
+    *) fail "unknown step ${1}, use all, negative or shadow" ;;
   esac
 fi
 
