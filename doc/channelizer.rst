@@ -738,11 +738,17 @@ The measures go in this order, each judged on the partition's power check before
 3. Quiet data pins in the working set. Each entry's write data is zero outside its write cycles, so its
    1,152 data pins toggle only when the entry is written. Estimate: 1.1 mW at the data pins and part of the
    entry multiplexers' 2.1 mW.
-4. Clock tree and repair. The tree builder may take ``sg13g2_buf_2`` for lightly loaded leaves, and the
-   repair after the tree hands spare setup slack back to power while it keeps the setup margin of the block's
-   clock file. Estimate: under 0.5 mW.
+4. Small roots behind the gates. The tree builder starts the branch behind every gate with the root cell,
+   and most of the partition's gates drive a single leaf cluster. The partition's tree takes ``sg13g2_buf_4``
+   as its root cell in place of ``sg13g2_buf_16``; the clock port's root is followed by the tree's
+   ``buf_16`` cells as before. Target: the 284 ``buf_16`` roots behind inferred gates (3.9 mW). Estimate:
+   1 to 1.5 mW.
 
-Measures considered and not taken: pairing the two samples of an SRAM A history word into one write (1.1 mW)
+Measures tried and not kept: ``sg13g2_buf_2`` in the tree and a repair that hands spare setup slack back to
+power (0.3 mW, for 40 to 50 ps of the setup slack); a tree without ``buf_16`` cells (0.4 mW more); gates driving
+their registers with no tree behind them (1.2 ns of skew); buf_16 roots resized after the tree (the input
+paths to the pin registers missed by 2 ps with the kit's later Liberty). Measures considered and not taken:
+pairing the two samples of an SRAM A history word into one write (1.1 mW)
 would move the history writes against the reads of the analysis window; the spine's banks write each sample
 alone so that the upstream bus latency stays three cycles; the spare flip-flops stay on the free clock, as
 their plan needs; lower margins are not a measure.
