@@ -592,3 +592,109 @@ configurations and run 041, hunting what goes wrong at limits, mode changes and 
        no output.
      - ``make power-check`` (``scripts/gate_share.py`` with ``doc/gate_plan_LEVEL.csv``, seen to fail on a
        tighter plan); the mutants of both levels
+
+Review of the power plan
+------------------------
+
+The specification, the plan's section Power recovery and the changed RTL were given to a reviewer with no
+part in them, who worked a gated register read in the cycle after its stopped edge, a gate closed across
+reset release, a capture pulse and a configuration commit, an SRAM enable dropped on a cycle whose read data
+is used two cycles later, a gate's enable path at the slow corner through the gating cell's latch, and the
+multiplier counts 5 and 7, on the RTL, the lockstep bench and a layout of the first measures. Two faults
+and one gap in the tests were found (RP-1 to RP-3). The cases that held are listed as well.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - RP-1
+     - The 300 gates that synthesis infers had their test enable tied low. Scan shift failed on that layout
+       (``scan_out`` unknown after 1,631 edges, no pattern bit through any chain), while equivalence, which
+       holds ``scan_en`` at 0, and the floorplan check, which looked at flip-flops only, passed.
+     - serious
+     - The scan step puts every gate's test enable on ``scan_en``, and the floorplan and scan check fails on
+       a gate without it (``scan.gates``, seen to fail on that layout).
+     - ``make scan-shift`` in ``make signoff``; ``scan.gates`` of the floorplan check in CI
+   * - RP-2
+     - Leakage rose on that layout, 10.97 to 11.16 uW at the typical corner and 49.4 to 50.5 uW at 125 C,
+       against the rule that it must not. The rise was in the clock network: about 300 small gates and the
+       ``buf_16`` root that the tree builder put behind each.
+     - moderate
+     - The partition's tree takes ``buf_4`` roots (plan, measure 4). Leakage is compared with release 1.2.1's
+       at both corners in the closing run.
+     - the power check at the typical corner and at 125 C in the closing run
+   * - RP-3
+     - No test of the project showed a shadow assertion failing on a bad enable.
+     - minor
+     - ``make lockstep-negative`` runs the current RTL with one broken enable at a time, 19 mutants, and each
+       must fail on its own named assertion.
+     - ``make lockstep-negative``
+   * - RP-4
+     - The operand levels load in the read cycle and are read only there, by the lane or bus operand
+       registers; the second levels only by post-twiddle jobs.
+     - none
+     - The assertion compares in that cycle.
+     - ``make lockstep`` at 4 to 8 multipliers
+   * - RP-5
+     - Tags, bus results and products: each stage loads when the stage before is valid, and every read of a
+       payload is qualified by its valid flag, zeroed, or needs the write enable. The phased lanes'
+       accumulator reads ``product_second`` in every cycle, but overwrites it at the start of each job.
+     - none
+     - The assertions compare in exactly the read cycles.
+     - ``make lockstep-negative`` (``product_second_current`` at 5 and 7, ``result_third_current`` at 8)
+   * - RP-6
+     - The write plans: ``take_sum`` is a subset of the enable, so a held plan is the zero that it would
+       load again.
+     - none
+     - None needed.
+     - ``analysis_plan_current`` at 5 in ``make lockstep-negative``
+   * - RP-7
+     - The sequencer's input word is requested in cycle Q, arrives in Q+1, is captured at its end and read
+       by the core in Q+2 only.
+     - none
+     - None needed.
+     - ``input_word_current`` at 7 in ``make lockstep-negative``
+   * - RP-8
+     - A gate closed across reset release, a reset pulse between edges in test mode, and a commit: every
+       gated register clears asynchronously, the gating latch is closed while the clock is high, and no
+       reader uses a gated value before its first load. Commits are in the spine, where synthesis added no
+       gate.
+     - none
+     - None needed.
+     - ``make lockstep`` (reset pulses); unit test-mode runs at 5 and 7
+   * - RP-9
+     - No SRAM enable changed. The working set's zeroed write data and its entry's gate use the same enable
+       bit, so no write is lost.
+     - none
+     - None needed. A gate minimum above 32 bits would put a multiplexer between the SRAM's data pins and
+       ``input_data``.
+     - ``make lockstep``
+   * - RP-10
+     - The longest new enable runs from the issue decode (about 30 levels) to a gate's ``GATE`` pin: 0.87 ns
+       of slack at slow and 0.63 ns with the kit's later Liberty. The other new enables are register outputs
+       or two or three gates.
+     - minor
+     - None now. If that slack erodes, register the plan's load from the look-ahead decode.
+     - sign-off ``slack``, and ``make timing-kit``
+   * - RP-11
+     - At 5 and 7 multipliers the lanes take both buses and are matched by the tag's lane field; nothing
+       assumes eight lanes or an even count.
+     - none
+     - None needed.
+     - ``make lockstep`` at 5 and 7; ``tests/unit/dsp`` at 5 and 7
+   * - RP-12
+     - A power-only enable stuck at 1 is proved to change no output and replaced in the mutation draw.
+     - none
+     - None needed.
+     - the mutants of both levels
+   * - RP-13
+     - In scan shift the RTL holds gated registers, while the layout clocks them through the gates' test
+       enable. A reset always ends a shift, so nothing differs after it.
+     - none
+     - None needed.
+     - ``make lockstep`` (differences only in shift, where the interface document defines no output)
