@@ -785,7 +785,9 @@ each partition from its timing view. The clock pins of the west instances are re
 channel, and the tree matches their longer route.
 
 Clock gates use ``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper, with ``scan_en`` as the test enable,
-so the gated registers receive the clock in scan shift.
+so the gated registers receive the clock in scan shift. From release 1.3 synthesis also turns every register
+enable shared by 16 bits or more into a gate of the same cell, and the layout's scan step puts its test
+enable on ``scan_en`` as well (section Power recovery).
 
 Test
 ----
