@@ -91,12 +91,14 @@ signoff-beam_port_east:
 	    $(BUILD)/signoff/beam_port_east/report.json
 
 # Subsystem power, two west and two east partitions and the spine, at most 85% of release 1.2.1's 333.34 mW,
-# and the clock gates' open shares against the plan at both levels
+# the clock gates' open shares against the plan at both levels, and leakage at the typical corner and at
+# 125 C no higher than release 1.2.1's
 POWER_SUBSYSTEM_MAX := 283.34
 power-check:
 	$(MAKE) --no-print-directory power-subsystem POWER_MAX=$(POWER_SUBSYSTEM_MAX)
 	$(MAKE) --no-print-directory gate-share-beam_port GATE_PLAN=doc/gate_plan_beam_port.csv
 	$(MAKE) --no-print-directory gate-share-channelizer GATE_PLAN=doc/gate_plan_channelizer.csv
+	$(MAKE) --no-print-directory leakage-check
 
 # Report excerpts of sign-off runs for doc/signoff/: RUN names the run and commit, NAMES the runs' folders
 # under build/signoff/ (each with NAME.verdict.log beside it)

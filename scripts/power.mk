@@ -27,4 +27,15 @@ gate-share-%:
 	$(PYTHON) scripts/gate_share.py $(BUILD)/signoff/$* $(BUILD)/$*/final/final.v \
 	    --output $(POWER_BUILD)/gates_$*.csv $(if $(GATE_PLAN),--plan $(GATE_PLAN))
 
-.PHONY: power-subsystem
+# Leakage of both levels at the typical corner and at 125 C, against release 1.2.1's
+POWER_SLOW_CORNER := slow_1p08V_125C
+leakage-check:
+	$(SIGNOFF) run signoff/beam_port.toml -D power_corner=$(POWER_SLOW_CORNER) -j $(SIGNOFF_JOBS) --only power \
+	    --out $(BUILD)/signoff/beam_port_slow
+	$(SIGNOFF) run signoff/channelizer.toml -D power_corner=$(POWER_SLOW_CORNER) -j $(SIGNOFF_JOBS) --only power \
+	    --out $(BUILD)/signoff/channelizer_slow
+	$(PYTHON) scripts/leakage_check.py beam_port:typ=$(BUILD)/signoff/beam_port \
+	    beam_port:slow=$(BUILD)/signoff/beam_port_slow channelizer:typ=$(BUILD)/signoff/channelizer \
+	    channelizer:slow=$(BUILD)/signoff/channelizer_slow
+
+.PHONY: power-subsystem leakage-check

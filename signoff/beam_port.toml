@@ -19,6 +19,8 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 workload = "test=workload"
 from_ns = "steady_from_ns"
 to_ns = "steady_to_ns"
+# The typical corner; -D power_corner=slow_1p08V_125C measures leakage at 125 C
+corner = "$power_corner"
 
 # At most 85% of release 1.2.1's 73.06 mW (west instance, steady window); the east instance's bound is
 # 62.67 mW, so this bound holds both
@@ -88,3 +90,4 @@ plusargs = ["+test=pulse"]
 
 [vars]
 side = ""
+power_corner = "typ_1p20V_25C"

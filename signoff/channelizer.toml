@@ -34,6 +34,8 @@ max = 282.20
 workload = "test=workload"
 from_ns = "steady_from_ns"
 to_ns = "steady_to_ns"
+# The typical corner; -D power_corner=slow_1p08V_125C measures leakage at 125 C
+corner = "$power_corner"
 # Supply entries at both ends of every TopMetal2 strap, written by scripts/power_sources.py
 sources.VDD = [
     ["TopMetal2", 5.580, 1.100],
@@ -251,3 +253,6 @@ scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
 reason = "rst_n is an asynchronous, active-low input; u_reset_sync asserts at once and releases through two stages, and its output feeds only the partitions' pin registers and the spine's matching register"
+
+[vars]
+power_corner = "typ_1p20V_25C"
