@@ -101,47 +101,49 @@ proc trial::reconnect {iterm net} {
 }
 
 # Spare flip-flop as a clone of a nearby register
-# The spare nearest to the core's south-west corner takes the D net of the nearest register on its own reset
-# net and clock root, and the register's loads that lie nearer to the spare. Registers fed by a macro or a
-# port are passed over to keep the change off the SRAM read paths and the port budgets, and so are those whose
-# output has wires above the top layer, since that net loses loads and is routed anew.
+# The free spare nearest to the core's south-west corner that has such a register takes the D net of the
+# nearest register on its own reset net and clock root, and the register's loads that lie nearer to the spare.
+# Registers fed by a macro or a port are passed over to keep the change off the SRAM read paths and the port
+# budgets, and so are those whose output has wires above the top layer, since that net loses loads and is
+# routed anew.
 proc trial::clone_register {} {
     set block [ord::get_db_block]
     set core [$block getCoreArea]
-    set spare ""
-    set best Inf
+    set spares {}
     foreach inst [$block getInsts] {
         if {![string match spare_* [$inst getName]] || [$inst findITerm CLK] eq "NULL"} continue
+        if {![trial::on_tie [$inst findITerm D]]} continue
         lassign [$inst getLocation] x y
-        set corner [expr {$x - [$core xMin] + $y - [$core yMin]}]
-        if {$corner < $best} {
-            set best $corner
-            set spare $inst
-        }
+        lappend spares [list [expr {$x - [$core xMin] + $y - [$core yMin]}] $inst]
     }
-    if {$spare eq ""} { trial::fail "no spare flip-flop" }
-    if {![trial::on_tie [$spare findITerm D]]} { trial::fail "[$spare getName] is in use already" }
-    set reset [[$spare findITerm RESET_B] getNet]
-    set root [trial::clock_root [$spare findITerm CLK]]
+    if {![llength $spares]} { trial::fail "no free spare flip-flop" }
 
+    # Take the spares from the corner outwards until one has a register to clone
     set register ""
-    set best Inf
-    foreach inst [$block getInsts] {
-        if {[string match spare_* [$inst getName]] || [$inst getMaster] ne [$spare getMaster]} continue
-        if {[[$inst findITerm RESET_B] getNet] ne $reset} continue
-        if {[trial::clock_root [$inst findITerm CLK]] ne $root} continue
-        if {[[$inst findITerm Q_N] getNet] ne "NULL"} continue
-        set d [[$inst findITerm D] getNet]
-        set q [[$inst findITerm Q] getNet]
-        if {$d eq "NULL" || $q eq "NULL" || ![trial::internal $d] || ![trial::internal $q] || [trial::above $q]} continue
-        if {[llength [trial::function_loads $q]] < 2} continue
-        set distance [trial::distance $inst $spare]
-        if {$distance < $best} {
-            set best $distance
-            set register $inst
+    foreach item [lsort -integer -index 0 $spares] {
+        set spare [lindex $item 1]
+        set reset [[$spare findITerm RESET_B] getNet]
+        set root [trial::clock_root [$spare findITerm CLK]]
+        set best Inf
+        foreach inst [$block getInsts] {
+            if {[string match spare_* [$inst getName]] || [$inst getMaster] ne [$spare getMaster]} continue
+            if {[[$inst findITerm RESET_B] getNet] ne $reset} continue
+            if {[trial::clock_root [$inst findITerm CLK]] ne $root} continue
+            if {[[$inst findITerm Q_N] getNet] ne "NULL"} continue
+            set d [[$inst findITerm D] getNet]
+            set q [[$inst findITerm Q] getNet]
+            if {$d eq "NULL" || $q eq "NULL" || ![trial::internal $d] || ![trial::internal $q] || [trial::above $q]} continue
+            if {[llength [trial::function_loads $q]] < 2} continue
+            set distance [trial::distance $inst $spare]
+            if {$distance < $best} {
+                set best $distance
+                set register $inst
+            }
         }
+        if {$register ne ""} break
+        flow::step "trial: [$spare getName] has no register to clone on its reset net [$reset getName]"
     }
-    if {$register eq ""} { trial::fail "no register on the reset net [$reset getName] to clone" }
+    if {$register eq ""} { trial::fail "no spare flip-flop has a register to clone" }
     flow::step [format "trial: %s clones %s, %.2f um apart, reset net %s, clock root %s" [$spare getName] \
         [$register getName] [flow::um $best] [$reset getName] [lindex $root 0]]
 
