@@ -58,6 +58,8 @@ set floorplan(centre_pins) {clk rst_n scan_en test_mode scan_in[7:0] scan_out[7:
 set scan(flops) {sg13g2_dfrbp_1 sg13g2_dfrbpq_1 sg13g2_dfrbp_2 sg13g2_dfrbpq_2}
 set scan(cell) sg13g2_sdfrbp_1
 set scan(gate) sg13g2_slgcp_1
+# The reset synchronizer's stages stay next to each other in their chain
+set scan(pairs) {u_reset_sync.first_stage* u_reset_sync.sync_rst_n*}
 set scan(band) 60.0
 set scan(latch) sg13g2_dllrq_1
 # Top chains by number: the partition chains that follow the top's own segment, east instance first

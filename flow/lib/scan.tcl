@@ -149,7 +149,32 @@ proc scan::order {flops chains band pin} {
         lappend result [scan::insert_spares [concat [list [lindex $ends [expr {2 * $chain}]]] \
             [lrange $ordered $from $to] [list [lindex $ends [expr {2 * $chain + 1}]]]]]
     }
+    if {[info exists ::scan(pairs)]} { set result [scan::keep_pairs $result $::scan(pairs)] }
     return $result
+}
+
+# Put the first flip-flop of each pair straight ahead of the second in the chains
+# A synchronizer's first stage must feed its second stage and nothing else, so in scan it links only to that
+# stage. Placed anywhere else, it could also end a chain and drive a partition's lockup latch.
+proc scan::keep_pairs {chains pairs} {
+    foreach {first second} $pairs {
+        set first_inst ""
+        set second_inst ""
+        foreach members $chains {
+            foreach inst $members {
+                if {[string match $first [$inst getName]]} { set first_inst $inst }
+                if {[string match $second [$inst getName]]} { set second_inst $inst }
+            }
+        }
+        if {$first_inst eq "" || $second_inst eq ""} { error "scan: no flip-flops for the pair $first $second" }
+        set chains [lmap members $chains { lsearch -all -inline -not -exact $members $first_inst }]
+        set chains [lmap members $chains {
+            set at [lsearch -exact $members $second_inst]
+            expr {$at < 0 ? $members : [linsert $members $at $first_inst]}
+        }]
+        flow::step "scan: [$first_inst getName] ahead of [$second_inst getName]"
+    }
+    return $chains
 }
 
 # Move a chain's spare flip-flops to the cheapest places in it
