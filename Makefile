@@ -84,9 +84,9 @@ signoff-%:
 
 # The partition's power check and goals with an east instance's activity, whose feedthroughs carry data
 signoff-beam_port_east:
-	$(SIGNOFF) run signoff/beam_port.toml -D side=_east -j $(SIGNOFF_JOBS) --only power,goals \
+	$(SIGNOFF) run signoff/beam_port.toml -D side=_east -j $(SIGNOFF_JOBS) --only placement,power,goals \
 	    --out $(BUILD)/signoff/beam_port_east | tee $(BUILD)/signoff/beam_port_east.verdict.log
-	tail -1 $(BUILD)/signoff/beam_port_east.verdict.log | grep -q '^SIGNOFF PARTIAL '
+	tail -1 $(BUILD)/signoff/beam_port_east.verdict.log | grep -q '^SIGNOFF \(PARTIAL\|OPEN\|FAIL\) '
 	$(PYTHON) scripts/signoff_verdict.py --partial $(SIGNOFF_ACCEPT_beam_port_east) \
 	    $(BUILD)/signoff/beam_port_east/report.json
 

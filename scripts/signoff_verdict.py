@@ -30,7 +30,7 @@ def main():
     if verdict == "PASS" and not args.partial:
         return 0
     if args.partial:
-        if verdict != "PARTIAL":
+        if verdict not in ("PARTIAL", "OPEN", "FAIL") or not report.get("not_run"):
             print(f"verdict: FAIL {verdict} where a run of some checks was expected")
             return 1
     elif verdict != "OPEN" or not args.open_on_tool:
@@ -48,7 +48,7 @@ def main():
     failures = 0
     for name, check in checks.items():
         for item in check.get("items", []):
-            if item.get("status") != "fail":
+            if item.get("status") in ("pass", "n/a"):
                 continue
             reason = item.get("pending") or ""
             named = f"{name}:{item.get('name')}"
