@@ -95,10 +95,12 @@ signoff-beam_port_east:
 # 125 C no higher than release 1.2.1's
 POWER_SUBSYSTEM_MAX := 283.34
 power-check:
-	$(MAKE) --no-print-directory power-subsystem POWER_MAX=$(POWER_SUBSYSTEM_MAX)
-	$(MAKE) --no-print-directory gate-share-beam_port GATE_PLAN=doc/gate_plan_beam_port.csv
-	$(MAKE) --no-print-directory gate-share-channelizer GATE_PLAN=doc/gate_plan_channelizer.csv
-	$(MAKE) --no-print-directory leakage-check
+	@failed=0; \
+	$(MAKE) --no-print-directory power-subsystem POWER_MAX=$(POWER_SUBSYSTEM_MAX) || failed=1; \
+	$(MAKE) --no-print-directory gate-share-beam_port GATE_PLAN=doc/gate_plan_beam_port.csv || failed=1; \
+	$(MAKE) --no-print-directory gate-share-channelizer GATE_PLAN=doc/gate_plan_channelizer.csv || failed=1; \
+	$(MAKE) --no-print-directory leakage-check || failed=1; \
+	exit $$failed
 
 # Report excerpts of sign-off runs for doc/signoff/: RUN names the run and commit, NAMES the runs' folders
 # under build/signoff/ (each with NAME.verdict.log beside it)

@@ -768,7 +768,9 @@ Verification of the changed registers
 
 A register whose enable the release adds has a shadow assertion: the value that the release 1.2.1 register,
 loading in every cycle, would hold (``$past`` of its old next state) must equal the gated register in every
-cycle in which the design reads it. The lockstep bench (``make lockstep``) runs release 1.2.1's RTL and the
+cycle in which the design reads it. The project's own benches compile these assertions (``SHADOW_CHECKS``
+defined): the lockstep bench and the DSP unit benches. The sign-off command's benches start from random
+states, where ``$past`` holds no history in the first cycle, so they leave them out. The lockstep bench (``make lockstep``) runs release 1.2.1's RTL and the
 current RTL side by side, the top at 8 multipliers and the partition alone at 4 to 8, and compares every
 port in every cycle through random traffic, resets at every block position, reset pulses, clears and commits
 around frame starts and status launches, and scan shifts. The unit benches' reset, test-mode and forwarding

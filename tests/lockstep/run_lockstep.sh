@@ -58,7 +58,7 @@ check_inputs() {
 write_list() {
   cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
   srams=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-  printf '%s\n' "+define+FUNCTIONAL" "$cells/sg13g2_udp.v" "$cells/sg13g2_stdcell.v" \
+  printf '%s\n' "+define+FUNCTIONAL" "+define+SHADOW_CHECKS" "$cells/sg13g2_udp.v" "$cells/sg13g2_stdcell.v" \
     "$srams/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" "$srams/RM_IHPSG13_2P_256x32_c2_bm_bist.v" \
     "$2"/*.sv "$3"/*.sv "$here/lockstep_pkg.sv" "$here/$4" > "$build/lists/$1.f"
 }

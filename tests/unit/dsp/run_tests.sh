@@ -47,9 +47,9 @@ partition_sources="$rtl/clock_gate.sv $rtl/slot_generator.sv $rtl/sram_2p_256x32
 
 # Write the file lists of the testbenches
 write_lists() {
-  printf '%s\n' "$cell_models/sg13g2_udp.v" "$cell_models/sg13g2_stdcell.v" $core_sources \
+  printf '%s\n' "+define+SHADOW_CHECKS" "$cell_models/sg13g2_udp.v" "$cell_models/sg13g2_stdcell.v" $core_sources \
     "$here/tb_dct4_core.sv" > "$build/lists/core.f"
-  printf '%s\n' "+define+FUNCTIONAL" "$cell_models/sg13g2_udp.v" "$cell_models/sg13g2_stdcell.v" \
+  printf '%s\n' "+define+FUNCTIONAL" "+define+SHADOW_CHECKS" "$cell_models/sg13g2_udp.v" "$cell_models/sg13g2_stdcell.v" \
     "$sram_models/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" "$sram_models/RM_IHPSG13_2P_256x32_c2_bm_bist.v" \
     $partition_sources "$here/tb_beam_port.sv" > "$build/lists/partition.f"
   for bench in test_mode forwarding; do
@@ -290,7 +290,7 @@ lint_module() {
   top=$2
   shift 2
   log=$build/logs/lint_$name.log
-  if verilator --lint-only -Wall --timescale 1ns/1ps "$waivers" --top-module "$top" "$@" > "$log" 2>&1; then
+  if verilator --lint-only -Wall --timescale 1ns/1ps -DSHADOW_CHECKS "$waivers" --top-module "$top" "$@" > "$log" 2>&1; then
     pass "lint $name"
   else
     fail "lint $name (see $log)"
