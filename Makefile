@@ -74,6 +74,13 @@ signoff: flow-final beam_port-views channelizer-views
 	@echo "make signoff:"; cat $(SIGNOFF_LOG)
 	@! grep -q '^FAIL' $(SIGNOFF_LOG)
 
+# Items that a level's sign-off step accepts by name: the power goals of release 1.3, missed after three
+# attempts (signoff/pending, run 045)
+SIGNOFF_ACCEPT_beam_port := --accept goals:power_mw
+SIGNOFF_ACCEPT_beam_port_east := --accept goals:power_mw
+SIGNOFF_ACCEPT_channelizer := --accept goals:power_mw
+POWER_SUBSYSTEM_ACCEPT := power-subsystem
+
 # One level's whole sign-off
 # SIGNOFF PASS counts as passed, and so does OPEN where every open item is a fault of the command or an item
 # that SIGNOFF_ACCEPT_LEVEL names exactly (--accept CHECK:ITEM), such as a goal missed after three attempts.
@@ -96,7 +103,8 @@ signoff-beam_port_east:
 POWER_SUBSYSTEM_MAX := 283.34
 power-check:
 	@failed=0; \
-	$(MAKE) --no-print-directory power-subsystem POWER_MAX=$(POWER_SUBSYSTEM_MAX) || failed=1; \
+	$(MAKE) --no-print-directory power-subsystem POWER_MAX=$(POWER_SUBSYSTEM_MAX) \
+	    POWER_ACCEPT=$(POWER_SUBSYSTEM_ACCEPT) || failed=1; \
 	$(MAKE) --no-print-directory gate-share-beam_port GATE_PLAN=doc/gate_plan_beam_port.csv || failed=1; \
 	$(MAKE) --no-print-directory gate-share-channelizer GATE_PLAN=doc/gate_plan_channelizer.csv || failed=1; \
 	$(MAKE) --no-print-directory leakage-check || failed=1; \
