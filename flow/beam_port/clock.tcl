@@ -11,11 +11,14 @@ set cts(max_fanout) 8
 set cts(buffers) {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
 # Root cells
-# The tree builder starts the branch behind every clock gate with a root cell, and most of the partition's
-# gates drive one leaf cluster. With buf_16 roots, release 1.3's first layouts had 284 of them behind the
-# gates that synthesis infers, a third of the clock network's power, and leakage above release 1.2.1's; buf_4
-# roots took 1.4 mW off the partition. The clock port's own root is followed by the tree's buf_16 cells.
-set cts(root_buffer) sg13g2_buf_4
+# The tree builder starts the branch behind every clock gate with the root cell, and most of the partition's
+# gates drive a single leaf cluster. With buf_16 roots there, release 1.3's first layouts had 284 of them
+# behind the gates that synthesis infers, and leakage above release 1.2.1's. A buf_4 root cell for the whole
+# tree made the partition's insertion delay 0.25 ns longer, which the top's tree passed on to the east-edge
+# port registers, so only the roots behind gates become buf_8 once the tree is built.
+set cts(root_buffer) sg13g2_buf_16
+set cts(gate_master) sg13g2_slgcp_1
+set cts(gated_root_buffer) sg13g2_buf_8
 
 # Skew bound
 # The tree builder would otherwise spend skew on timing.

@@ -11,6 +11,13 @@ set cts(max_fanout) 8
 set cts(buffers) {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts(root_buffer) sg13g2_buf_16
 
+# Delay ahead of the tree
+# The east-edge port registers must keep release 1.2.1's mean clock arrival within 50 ps (2.227 ns at slow,
+# 0.956 ns at fast), since the integrator balances the converter interface's clock to it. The tree of release
+# 1.3 arrives earlier there, because the partitions' own insertion delay is shorter, so two buffers between the
+# clock port and the tree delay every sink alike.
+set cts(source_pad) {sg13g2_buf_8 2}
+
 # Skew bound
 # A partition's mean register insertion may lie at most 0.15 ns from the spine's, and the partitions' clock
 # pins are sinks of this tree.

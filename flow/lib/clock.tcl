@@ -83,3 +83,54 @@ proc clock::attach {detached max_fanout} {
     }
     flow::step "clock: $count macro clock pins hung on leaf nets of the register tree"
 }
+
+# Give the first buffer behind each clock gate a smaller cell
+# The tree builder starts every gated branch with the root cell, although most gates in the partition drive a
+# single leaf cluster. Returns the count of buffers resized.
+proc clock::resize_gated_roots {gate_master buffers cell} {
+    set master [[ord::get_db] findMaster $cell]
+    if {$master eq "NULL"} { error "clock: no cell $cell" }
+    set resized 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ne $gate_master} continue
+        set net [[$inst findITerm GCLK] getNet]
+        if {$net eq "NULL"} continue
+        foreach iterm [$net getITerms] {
+            set load [$iterm getInst]
+            if {![$iterm isInputSignal] || [[$load getMaster] getName] ni $buffers} continue
+            $load swapMaster $master
+            incr resized
+        }
+    }
+    flow::step "clock: $resized buffers behind clock gates resized to $cell"
+    return $resized
+}
+
+# Put a chain of buffers between a clock port and its tree
+# Every sink of the tree, registers, SRAMs and partition clock pins alike, arrives later by the chain's delay.
+proc clock::pad_source {port cell count} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $cell]
+    if {$master eq "NULL"} { error "clock: no cell $cell" }
+    set bterm [$block findBTerm $port]
+    if {$bterm eq "NULL"} { error "clock: no port $port" }
+    set net [$bterm getNet]
+    set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    set box [[lindex $loads 0] getBBox]
+    set previous $net
+    for {set stage 0} {$stage < $count} {incr stage} {
+        set inst [odb::dbInst_create $block $master "clock_pad_${port}_$stage"]
+        set next [odb::dbNet_create $block "clock_pad_${port}_${stage}_net"]
+        $next setSigType CLOCK
+        [$inst findITerm A] connect $previous
+        [$inst findITerm X] connect $next
+        $inst setLocation [$box xMin] [$box yMin]
+        $inst setPlacementStatus PLACED
+        set previous $next
+    }
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $previous
+    }
+    flow::step "clock: $count $cell between $port and its [llength $loads] loads"
+}

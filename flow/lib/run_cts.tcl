@@ -20,8 +20,18 @@ if {$cts(balance_gated)} { lappend ::flow::cts_options -balance_levels }
 flow::hook cts
 clock_tree_synthesis {*}$::flow::cts_options
 
+# Size down the roots of the branches behind clock gates
+if {[info exists cts(gated_root_buffer)]} {
+    clock::resize_gated_roots $cts(gate_master) $cts(root_buffer) $cts(gated_root_buffer)
+}
+
 # Hang the SRAM clock pins on leaves of the register tree
 clock::attach $detached $cts(max_fanout)
+
+# Delay the whole tree where its level must keep a released arrival
+if {[info exists cts(source_pad)]} {
+    clock::pad_source clk {*}$cts(source_pad)
+}
 set_propagated_clock [all_clocks]
 
 # Time against the built tree
