@@ -739,12 +739,12 @@ The measures go in this order, each judged on the partition's power check before
    1,152 data pins toggle only when the entry is written. Estimate: 1.1 mW at the data pins and part of the
    entry multiplexers' 2.1 mW.
 4. Small roots behind the gates. The tree builder starts the branch behind every gate with the root cell,
-   and most of the partition's gates drive a single leaf cluster. The partition's tree takes ``sg13g2_buf_4``
-   as its root cell in place of ``sg13g2_buf_16``; the clock port's root is followed by the tree's
-   ``buf_16`` cells as before. Target: the 284 ``buf_16`` roots behind inferred gates (3.9 mW). Estimate:
-   1 to 1.5 mW.
+   and most of the partition's gates drive a single leaf cluster. Once the tree is built, the flow resizes
+   each ``sg13g2_buf_16`` root behind a gate to ``sg13g2_buf_8``. Target: the 284 ``buf_16`` roots behind
+   inferred gates (3.9 mW), and the leakage that they add. Estimate: 1 to 1.5 mW.
 
-Measures tried and not kept: ``sg13g2_buf_2`` in the tree and a repair that hands spare setup slack back to
+Measures tried and not kept: ``sg13g2_buf_4`` as the tree's root cell (1.4 mW, but 0.19 ns more insertion
+delay, which moved the east-edge port registers' clock by 0.45 ns); ``sg13g2_buf_2`` in the tree and a repair that hands spare setup slack back to
 power (0.3 mW, for 40 to 50 ps of the setup slack); a tree without ``buf_16`` cells (0.4 mW more); gates driving
 their registers with no tree behind them (1.2 ns of skew); buf_16 roots resized after the tree (the input
 paths to the pin registers missed by 2 ps with the kit's later Liberty). Measures considered and not taken:
@@ -785,6 +785,11 @@ The design has one clock domain. ``clk`` enters at the east edge. The clock tree
 spine registers, the banks and the clock pins of the four partitions, and it takes the insertion delay of
 each partition from its timing view. The clock pins of the west instances are reached along the middle
 channel, and the tree matches their longer route.
+
+From release 1.3 two ``sg13g2_buf_8`` sit between ``clk`` and the top's tree. The partition's insertion
+delay became 0.2 ns shorter with the power measures, and the tree, which balances the spine to the partitions,
+would reach the east-edge port registers that much earlier; the buffers keep their mean arrival within 50 ps
+of release 1.2.1's 2.227 ns at slow and 0.956 ns at fast, from which the I/O budgets count.
 
 Clock gates use ``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper, with ``scan_en`` as the test enable,
 so the gated registers receive the clock in scan shift. From release 1.3 synthesis also turns every register

@@ -27,6 +27,8 @@ f9          f7 on the released die                        66.45  10.50  27.62  1
 f10         stock tree and repair, released die           67.27  11.33  27.68  17.04  11.22   0.124 / 0.077
 f13         f10 with buf_4 tree roots (25c8ddb)           65.83  9.79   27.63  17.19  10.96   0.055 / 0.009
 f15         f10 with buf_16 roots resized after the tree                                      0.041 / -0.002
+f16         f10, roots behind gates resized to buf_8      65.92  10.14  27.59  16.97  10.98   0.113 / 0.065
+            (63e5017)
 =========== ============================================= ====== ====== ====== ====== ======= =============
 
 Attempt 1: clock gates from synthesis
@@ -61,12 +63,32 @@ Its cost is setup slack on the input paths to the pin registers, whose clock now
 by which the port delays count: 0.055 ns at slow and 0.009 ns with the kit's later Liberty in the flow's own
 reports.
 
+The east-edge arrival
+---------------------
+
+Build f13's settings went into the first full layouts of both levels. There the partition's insertion delay
+was 1.77 ns inside its clock pin, 0.19 ns more than release 1.2.1's, the top's tree balanced the spine to it,
+and the mean clock arrival at the east-edge port registers moved +0.454 ns at slow and +0.199 ns at fast from
+release 1.2.1's 2.227 and 0.956 ns (review RD-2 allows 0.05 ns):
+
+::
+
+    mean 2.681 ns against 2.227 ns in release 1.2.1: +0.454 ns, limit 0.050 ns
+    FAIL east-edge port registers: mean clock arrival 2.681 ns is +0.454 ns from release 1.2.1's 2.227 ns
+
+Build f16 keeps ``buf_16`` as the partition's root cell and resizes only the roots behind the clock gates to
+``buf_8`` once the tree is built, which the tree's balance allowed where ``buf_4`` had not (f15). Its
+insertion is 0.2 ns shorter than release 1.2.1's, and the top built on it reached the east edge 0.168 ns
+early at slow and 0.110 ns early at fast. Two ``buf_8`` between the top's clock port and its tree delay every
+sink alike: 2.229 and 0.921 ns on the flow's extraction. Commit ``63e5017`` holds both.
+
 Result and cause
 ----------------
 
-The best layout, f13, is 65.83 mW: 9.9% below release 1.2.1, against 15%. The remaining power is work that the
-schedule needs at 8 multipliers. The lanes' products, the bus results and the windows' product pipelines load
-new data in three of four cycles or in every cycle (about 14 mW of registers and 17 mW of combinational
-logic), SRAM A's port B reads in every cycle (3.6 mW), the SRAMs' other ports are enabled only on the accesses
-that the schedule needs (7.6 mW), and the clock network of the free registers stays (about 9 mW). The goal is
-missed, and stands as pending rows under the goals of both levels and the subsystem figure.
+The layout of the release, f16's settings, reads 65.92 mW: 9.8% below release 1.2.1, against 15%. The remaining
+power is work that the schedule needs at 8 multipliers. The lanes' products, the bus results and the windows'
+product pipelines load new data in three of four cycles or in every cycle (about 14 mW of registers and 17 mW
+of combinational logic), SRAM A's port B reads in every cycle (3.6 mW), the SRAMs' other ports are enabled
+only on the accesses that the schedule needs (7.6 mW), and the clock network of the registers that load in
+every cycle stays (about 9 mW). The goal is missed, and stands as pending rows under the goals of both levels
+and the subsystem figure. The closing run's figures are in run 046.
