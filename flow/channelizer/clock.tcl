@@ -14,9 +14,10 @@ set cts(root_buffer) sg13g2_buf_16
 # Delay ahead of the tree
 # The east-edge port registers must keep release 1.2.1's mean clock arrival within 50 ps (2.227 ns at slow,
 # 0.956 ns at fast), since the integrator balances the converter interface's clock to it. The tree of release
-# 1.3 arrives earlier there, because the partitions' own insertion delay is shorter, so two buffers between the
-# clock port and the tree delay every sink alike.
-set cts(source_pad) {sg13g2_buf_8 2}
+# 1.3 arrives earlier there, because the partitions' own insertion delay is shorter, so a buffer between the
+# clock port and the tree delays every sink alike. Each buf_8 adds about 85 ps at slow and 38 ps at fast: with
+# two, the sign-off extraction put the mean 61 ps late at slow and 33 ps late at fast.
+set cts(source_pad) {sg13g2_buf_8 1}
 
 # Skew bound
 # A partition's mean register insertion may lie at most 0.15 ns from the spine's, and the partitions' clock
