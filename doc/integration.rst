@@ -403,6 +403,43 @@ hold +0.043 ns at fast (+0.150 and +0.049 ns with the kit's later Liberty). The 
 at most, the budgets by 0.010 ns (the generated tables above come from that run), and scan capture passes as
 before (section Scan capture). Static IR drop and power are within 0.1% of release 1.2's.
 
+Release 1.3: lower power, same ports
+------------------------------------
+
+Release 1.3 is a new hardening of both levels for lower power. Nothing changes at the ports: the function is
+release 1.2.1's cycle for cycle, the pins, pin order and outlines are those of release 1.2.1, the bus latencies
+stay 3 and 4 cycles, and the I/O budgets (input delay 3.3 ns, output delay 2.9 ns) count from the clock's mean
+arrival at the east-edge port registers, which stays within 50 ps of release 1.2.1's:
+
+=============== ===================== =====================
+corner          release 1.2.1         release 1.3
+=============== ===================== =====================
+slow, 125 C     2.227 ns              2.196 ns
+fast, -40 C     0.956 ns              0.949 ns
+=============== ===================== =====================
+
+Keep the balance of the converter interface's clock that you set for release 1.2.1. A release 1.3 partition
+behaves as a release 1.2.1 one, so the parts of the two releases can be mixed, but combine the views of one
+release: the top's views of release 1.3 are made with the partition's views of release 1.3.
+
+Power on the workload run's steady window at the typical corner, from the closing run 046. It is 8.7% to
+9.8% below release 1.2.1, short of the 15% that was asked:
+
+=================================== =============== ===============
+figure (mW)                         release 1.2.1   release 1.3
+=================================== =============== ===============
+partition, west instance            73.06           65.92
+partition, east instance            73.73           66.55
+spine                               39.74           39.43
+subsystem (two west, two east and   333.34          304.38
+the spine)
+=================================== =============== ===============
+
+Leakage is no higher than release 1.2.1's at the typical corner and at 125 C. The supply grid is release
+1.2.1's. The static drop is 0.170% in the partition and 0.526% at the top on this activity (0.119% and 0.552%
+in release 1.2.1). Inside the partition, registers that hold between jobs are clock gated, so the partition's
+current changes more from cycle to cycle than before; its average is the figure above.
+
 Spare cells
 -----------
 

@@ -244,3 +244,28 @@ Metal3 wires), and the trial passes over registers whose outputs have them. Trim
 wire is not done. The tap's clearance is judged against wires, special wires and ports, not against cell
 obstructions, which the router's check and sign-off's ``drc`` cover here. The copy step was seen to fail on
 dummy levels, once on a file that changed after its list was taken and once on a missing file.
+
+On the release 1.3 levels
+-------------------------
+
+The trial was made again with the same targets on copies of the levels of release 1.3's closing run 046
+(commit ``3ab99e4``), in a checkout of its own whose build held only those copies. The partition's gated-group
+change took ``spare_4_2_flop`` into the group of a gate that synthesis inferred, as a mirror of
+``u_core_sequencer.synthesis_lower[1][6]``, 21.9 um from both, with its hold multiplexer from spare gates:
+
+::
+
+    flow: trial: gated_clock_slow_ns 1.780 1.774 0.006
+    flow: trial: gated_clock_fast_ns 0.777 0.776 0.000
+    flow: trial: gated_setup_slow_ns 1.316 5.188
+    flow: trial: gated_hold_fast_ns 0.241 0.154
+
+The spare is clocked 6 ps after the group at slow and with it at fast; its paths in and out have 1.316 and
+5.188 ns of setup at slow and 0.241 and 0.154 ns of hold at fast. The masks that changed, from the GDS XOR of
+each layer: Metal2, Via1, Via2, Metal3, Via3 and Metal4 in the partition, Metal2, Via1, Via2, Metal3 and Via3 at
+the top; Metal1 and everything from Via4 up are unchanged at both levels. The sign-off groups run on these
+copies passed at both levels: ``frozen`` (base layers, and Via4 to TopMetal2 held), ``routing`` and
+``antenna``; ``parasitics``, ``slack``, ``electrical`` and ``clocks``, with the released slack (partition +0.084
+/ +0.067 ns, top +0.886 / +0.060 ns); and ``equiv``, ``rtl`` and ``structure`` at the partition. ``drc`` and
+``lvs`` were not run on these copies for lack of time (``drc`` passed on the release 1.2 copies and ``lvs`` on
+the partition of an earlier release 1.3 layout, above), nor ``equiv``, ``rtl`` and ``structure`` at the top.

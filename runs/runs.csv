@@ -55,3 +55,14 @@ run,level,stage,wns_ns,tns_ns,hold_wns_ns,overflow_tracks,drc,area_um2,cells
 041,beam_port_clear_flags,signoff,0.000,0.000,0.000,,0,827911,48817
 041,channelizer_clear_flags,signoff,0.000,0.000,0.000,,0,358535,21465
 042,all,release,,,,,,,
+043,beam_port_trial,eco,0.000,0.000,0.000,,0,,
+043,channelizer_trial,eco,0.000,0.000,0.000,,0,,
+044,all,power,,,,,,,
+045,beam_port,final,0.000,0.000,0.000,,,,45577
+045,beam_port,final,0.000,0.000,0.000,,,,46217
+045,beam_port,final,0.000,0.000,0.000,,,,46284
+045,beam_port,final,0.000,0.000,0.000,,,,46637
+045,beam_port,final,0.000,0.000,0.000,,,,46156
+046,beam_port,signoff,0.000,0.000,0.000,5,0,817059,46296
+046,channelizer,signoff,0.000,0.000,0.000,1,0,354343,21016
+047,all,release,,,,,,,
