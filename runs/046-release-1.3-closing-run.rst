@@ -7,7 +7,7 @@ the same inputs, which the build of run 045 had made. The first attempt, on ``63
 workspace (where the lock check has no locked files to read, N/A), failed one step: with two buffers ahead of
 the top's tree, the east-edge port registers' mean clock arrival was 61 ps late at slow on the sign-off
 extraction (2.288 ns against 2.227 ns, 50 ps allowed; 0.989 ns against 0.956 ns at fast passed). Commit
-``3ab99e4`` keeps one buffer, and this run was made from scratch on it. It took 106 minutes, with the
+``3ab99e4`` keeps one buffer, and this run was made from scratch on it. It took 58 minutes, with the
 partition's ``drc`` the longest check, and failed one step, scan capture with the kit's later cell Liberty
 (section Scan capture).
 
