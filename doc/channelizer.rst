@@ -753,6 +753,16 @@ would move the history writes against the reads of the analysis window; the spin
 alone so that the upstream bus latency stays three cycles; the spare flip-flops stay on the free clock, as
 their plan needs; lower margins are not a measure.
 
+Result
+~~~~~~
+
+The measures took the partition from 73.06 to 65.92 mW (west instance) and the subsystem from 333.34 to
+304.38 mW, 9.8% and 8.7% (runs 045 and 046), against the 15% that was the target. The registers fell from
+34.38 to 27.59 mW; the clock network rose from 9.21 to 10.14 mW, since each inferred gate drives about eight
+registers and starts a branch of the tree. What remains is the work that the schedule needs at 8
+multipliers: the lanes' and the windows' pipelines, port B of SRAM A and the SRAMs' other accesses, and the
+clock of the registers that load in every cycle. The goal stands as missed in ``signoff/pending``.
+
 Clock gates and their open shares
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
