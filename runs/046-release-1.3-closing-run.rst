@@ -115,3 +115,10 @@ Mutation
 The partition caught 27 of 30 (survivors 15, 26 and 27; survivor 12 proved equivalent) and 18 of 20 in control
 logic; the top 28 of 30 and 20 of 20. Survivor 15 is the same expression as in release 1.2.1, so the ``tool:``
 row stays, but the bar was met and the command noted that nothing failed under it.
+
+CI
+--
+
+``.ci/run`` with ``HOME`` empty passed in 17 minutes 15 seconds on a clean clone of ``63e5017``, beside the first
+closing attempt, and in 11 minutes 33 seconds on a clean clone of ``fc4c686``, which holds ``3ab99e4`` and the
+records of this run. It now runs the lockstep bench as well.
