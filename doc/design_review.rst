@@ -455,7 +455,7 @@ carry every fix below.
    * - RC-5
      - The procedure said that all six flags count from the clear, but bits 9 to 11 of the marked word
        report every partition event up to ``F + 6``, before or after the clear, and count again only from
-       ``F + 7``, up to 516 cycles after it.
+       ``F + 7``, up to 517 cycles after the clear's completion cycle.
      - low
      - The specification says so, and the controller logs bits 9 to 11 of the marked word as the
        partitions' report.

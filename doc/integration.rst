@@ -114,7 +114,8 @@ clock pins of the four partitions, and takes each partition's own insertion dela
 timing view.
 
 ``rst_n`` is asynchronous and active low. You can assert it at any time, but the clock must run while it is
-low, because the reset reaches the registers through clocked stages. In functional mode, hold it low across at
+low, because the reset reaches the registers through clocked stages. With ``rst_n`` high, ``clk`` may stop
+low for any time, and operation continues at the next rising edge. In functional mode, hold it low across at
 least one rising edge of ``clk``. ``u_reset_sync`` asserts at once and releases through two stages. Its output
 drives the ``rst_n`` pin of each partition, which registers it once more, and one matching register in the
 spine, so every register of both levels leaves reset on the same edge. If the synchronizer first samples
@@ -131,12 +132,14 @@ during reset are ignored, and a word presented in cycle 0 is the first accepted.
 Ingress sources and configuration
 ---------------------------------
 
-Your source may present a word on any beam in any cycle, without regard to the internal timebase, as long as
-it sends on average no more than one sample every second clock and no more than one control word in any two
-consecutive cycles. A sample that finds the elastic buffer full is dropped and sets the overrun flag, a
-sample slot that finds no sample after the first one carries zero and sets the underrun flag, and a control
-word that finds the forwarding queue full is dropped and sets the control-overflow flag. These flags are
-reported per beam in the status word, which is the one egress control word of each frame (512 clocks).
+Your source may present a word on any beam in any cycle, without regard to the internal timebase, and no more
+than one control word in any two consecutive cycles. At 8 multipliers a source that presents one sample every
+second clock, in cycles of either parity, never overruns or underruns; the Channelizer interface document,
+section Ingress, gives the rule for any count. Other sample timing is allowed. A sample that finds the elastic
+buffer full is dropped and sets the overrun flag, a sample slot that finds no sample after the first one
+carries zero and sets the underrun flag, and a control word that finds the forwarding queue full is dropped
+and sets the control-overflow flag. These flags are reported per beam in the status word, which is the one
+egress control word of each frame (512 clocks).
 
 The schedule and routing tables are loaded by configuration packets, which are sequences of ingress control
 words (``valid`` and ``control`` both high) on any beam. A header word has bit 11 set and the opcode in bits
@@ -349,17 +352,17 @@ not a mapping that was run.
 Release 1.2.1: the partitions' flags and a clear
 ------------------------------------------------
 
-From release 1.2.1 a valid clear packet clears the partitions' flags (status bits 9 to 11: underrun,
-overrun and control overflow) of all four beams as well as the switch's (bits 6 to 8), so that you no longer
-need a reset, which drops every open packet and the configuration, to clear them. Nothing changes at the
-ports. The switch carries the clear to the partitions in bit 12 of the first downstream status word that it
-launches after the clear, on the sub-band bus between the spine and the partitions, and each partition
-clears its flags once it has sent that marked word on its egress stream; the egress status word keeps bits
-11:0 as they were and has no bit 12. The Channelizer interface document, sections Configuration packets and
-Status word, gives the cycles: which egress status word is the marked one, from which cycle bits 9 to 11
-count again (up to 516 cycles after the clear), and how to confirm a clear. In short, read bits 6 to 8 of the
-marked word to confirm it, log bits 9 to 11 of the marked word as events up to its send, and take a bit of 9
-to 11 set in a later word as a new event, not a failed clear.
+From release 1.2.1 a valid clear packet clears the partitions' flags (status bits 9 to 11: underrun, overrun
+and control overflow) of all four beams as well as the switch's (bits 6 to 8), so that you no longer need a
+reset, which drops every open packet and the configuration, to clear them. Nothing changes at the ports. The
+switch carries the clear to the partitions in bit 12 of the first downstream status word that it launches
+after the clear, on the sub-band bus between the spine and the partitions, and each partition clears its flags
+once it has sent that marked word on its egress stream; the egress status word keeps bits 11:0 as they were
+and has no bit 12. The Channelizer interface document, sections Configuration packets and Status word, gives
+the cycles: which egress status word is the marked one, from which cycle bits 9 to 11 count again (up to 517
+cycles after the clear's completion cycle ``t``), and how to confirm a clear. In short, read bits 6 to 8 of
+the marked word to confirm it, log bits 9 to 11 of the marked word as events up to its send, and take a bit of
+9 to 11 set in a later word as a new event, not a failed clear.
 
 The status word does not tell the releases apart, nor a mixed part. A part built from a release 1.2.1 spine
 with release 1.2 partitions, or from a release 1.2 spine with release 1.2.1 partitions, clears bits 6 to 8

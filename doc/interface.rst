@@ -46,9 +46,10 @@ valid      control   meaning
 Ingress
 ~~~~~~~
 
-The source may present a word in any cycle. The source's rate must not exceed the slot rate
-(``MULTIPLIERS``/16 samples per cycle on average), and it must present at most one control word in any
-two consecutive cycles, with or without samples.
+The source may present a word in any cycle. A source that presents sample ``n`` in cycle
+``floor((16 n + k) / MULTIPLIERS)``, for one fixed integer ``k``, never overruns or underruns. Other timing
+is allowed, and the buffer rules below decide which samples are dropped and which slots carry zero. The
+source must present at most one control word in any two consecutive cycles, with or without samples.
 
 A sample is written into an elastic buffer in the cycle after it is registered at the partition's pin,
 and it can be read one cycle after that. Each sample slot takes one sample from the buffer. A slot that
@@ -90,8 +91,9 @@ Frames count sub-band blocks, not slot blocks: ``frame`` marks sub-band 0 of ana
 ``m + 5``.
 
 Upstream, from each partition to the switch, the stream carries sub-band samples and the forwarded ingress
-control words. Downstream, from the switch to each partition, it carries switched sub-band samples and one
-status word per frame.
+control words. In slots 0 to 95 after a reset the upstream stream carries zero samples. A forwarded control
+word is in data bits 11:0, and bits 15:12 are zero. Downstream, from the switch to each partition, it
+carries switched sub-band samples and one status word per frame.
 
 Signal processing
 -----------------
@@ -208,8 +210,9 @@ partition's output register in cycle ``c + 1``, in the spine's receive register 
 the write staging register in cycle ``c + 3``, and written to its bank at the edge that ends cycle
 ``c + 3``. The spine presents the bank read address for position ``k`` of block ``m`` in the cycle of its
 own slot ``32 (m + 5) + k``, the macro samples it at the edge that ends that cycle, and the partition's sub-band input register loads the sample
-four edges later, so it holds the sample in that cycle plus 5. Both levels run identical slot generators from the same release edge, so positions
-line up for every beam.
+four edges later, so it holds the sample in that cycle plus 5. A status word launched in cycle ``L`` is in
+that register in cycle ``L + 5``. The partition supports only this downstream timing at its pins. Both levels
+run identical slot generators from the same release edge, so positions line up for every beam.
 
 State after reset
 ~~~~~~~~~~~~~~~~~
@@ -340,15 +343,15 @@ followed it, and the controller repeats the clear. Because a clear removes every
 controller should send one only when no other beam has a packet in flight, or it may hide that packet's
 fault.
 
-From release 1.2.1 you confirm a clear in the same way, by bits 6 to 8 of the first status word that shows
-it, and you repeat it only for those bits. That word is the marked one. Its bits 9 to 11 are each
-partition's report of every event up to the cycle before the partition sends it, whether the event came
-before the clear or after it, so log them as such. At 8 multipliers that is cycle ``F + 6``, where ``F`` is
-the read-side frame start after which the marked word is launched (section Status word). The partition
-clears its flags as it sends the marked word, and bits 9 to 11 count again from that send cycle, ``F + 7``,
-which can be up to 516 cycles after the clear. The next status word is the first to show them. A bit of 9
-to 11 set there is an event from cycle ``F + 7`` on and not a failed clear, because a clear that completed
-can't fail to clear the partitions of a release 1.2.1 part. Log it, and don't repeat the clear for it.
+From release 1.2.1 you confirm a clear in the same way, by bits 6 to 8 of the first status word that shows it,
+and you repeat it only for those bits. That word is the marked one. Its bits 9 to 11 are each partition's
+report of every event up to the cycle before the partition sends it, whether the event came before the clear
+or after it, so log them as such. At 8 multipliers that is cycle ``F + 6``, where ``F`` is the read-side frame
+start after which the marked word is launched (section Status word). The partition clears its flags as it
+sends the marked word, and bits 9 to 11 count again from that send cycle, ``F + 7``, which can be up to 517
+cycles after the clear's completion cycle ``t``. The next status word is the first to show them. A bit of 9 to
+11 set there is an event from cycle ``F + 7`` on and not a failed clear, because a clear that completed can't
+fail to clear the partitions of a release 1.2.1 part. Log it, and don't repeat the clear for it.
 
 You can tell which egress status word is the marked one from the cycle ``c`` in which the clear's check
 word is presented at the ingress port. At 8 multipliers, with no earlier control word waiting in that
