@@ -351,7 +351,8 @@ proc capture::session {corner clock} {
         set setup [worst max -from [get_ports scan_en]]
         set hold [worst min -from [get_ports scan_en]]
         if {$setup eq "" || $hold eq ""} { error "timing: no path from scan_en" }
-        row "  scan_en changes" [lindex $setup 0] [lindex $hold 0] "setup to [lindex $setup 2]"
+        row "  scan_en changes" [lindex $setup 0] [lindex $hold 0] \
+            "setup to [lindex $setup 2], hold to [lindex $hold 2]"
         report_checks -from [get_ports scan_en] -path_delay max -format full_clock -digits 3 \
             > [file join $folder scan_en.rpt]
         report_checks -from [get_ports scan_en] -path_delay min -format full_clock -digits 3 \
