@@ -99,14 +99,13 @@ Scan capture
     capture fast   40.000     scan_en changes                            23.614   -0.022  setup to u_beam_nw/u_dct4_core.g_lane[3].product_second[12]$_DFFE_PP0P_/RESET_B
     timing: FAIL capture slow: 1 negative slacks
 
-``scan_en`` holds every reset inactive, so its change into a capture reaches the clear pins of the
-partition's registers. The lane product registers are behind clock gates that synthesis infers in release
-1.3, and their clock now arrives later than their neighbours', which the hold of that change loses. With the
-platform's Liberty 0.1.3 the same check passes (+0.026 ns at slow, +0.015 ns at fast), as do recovery and
-removal of ``rst_n`` (+9.966 ns), the 1 ns reset pulse (+0.330 ns) and every path at 25 MHz. In release 1.2.1
-the worst end of this check was a clock gate's test enable, at +0.116 ns. The repair, hold padding on those
-reset branches in the partition's routed repair, needs a new layout and another closing run; it stands in
-``signoff/pending`` and was not made in this run. The fastest capture clock with a reset released in the
+The ends that the row names are those of its setup figure. The hold end, which run 048 found on a rebuild of
+the same layouts with the same figures, is the SCE pin of ``spare_7_10_flop``, a spare flip-flop of the spine
+on the top's ``scan_en`` port net; an earlier version of this record took the setup ends for the failing ones.
+With the platform's Liberty 0.1.3 the same check passes (+0.026 ns at slow, +0.015 ns at fast), as do
+recovery and removal of ``rst_n`` (+9.966 ns), the 1 ns reset pulse (+0.330 ns) and every path at 25 MHz. In
+release 1.2.1 the worst end of this check was a clock gate's test enable, at +0.116 ns. The repair needs a new
+layout and another closing run (run 048); it stands in ``signoff/pending`` and was not made in this run. The fastest capture clock with a reset released in the
 cycle is 49.8 MHz (57.7 MHz in release 1.2).
 
 Mutation

@@ -66,3 +66,4 @@ run,level,stage,wns_ns,tns_ns,hold_wns_ns,overflow_tracks,drc,area_um2,cells
 046,beam_port,signoff,0.000,0.000,0.000,5,0,817059,46296
 046,channelizer,signoff,0.000,0.000,0.000,1,0,354343,21016
 047,all,release,,,,,,,
+048,flat,capture-timing,,,,,,,
