@@ -210,9 +210,9 @@ partition's output register in cycle ``c + 1``, in the spine's receive register 
 the write staging register in cycle ``c + 3``, and written to its bank at the edge that ends cycle
 ``c + 3``. The spine presents the bank read address for position ``k`` of block ``m`` in the cycle of its
 own slot ``32 (m + 5) + k``, the macro samples it at the edge that ends that cycle, and the partition's sub-band input register loads the sample
-four edges later, so it holds the sample in that cycle plus 5. A status word launched in cycle ``L`` is in
-that register in cycle ``L + 5``. The partition supports only this downstream timing at its pins. Both levels
-run identical slot generators from the same release edge, so positions line up for every beam.
+four edges later, so it holds the sample in that cycle plus 5. The partition supports only this downstream
+timing at its pins. Both levels run identical slot generators from the same release edge, so positions line
+up for every beam.
 
 State after reset
 ~~~~~~~~~~~~~~~~~
